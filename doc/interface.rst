@@ -784,7 +784,7 @@ Resets
    * - ``rst_n`` alone
      - 32 ``clk`` cycles
      - Everything in flight is dropped. ``tri_ready``, ``coef_valid``,
-       ``tile_valid`` and ``upd_credit`` are low from the second ``clk`` edge
+       ``tile_valid`` and ``upd_credit`` are low from the third ``clk`` edge
        after ``rst_n`` falls until after it rises. Registers return to their
        reset values and counters to 0. An APB access while the core is in
        reset completes with PSLVERR and has no effect. After reset the clear
