@@ -1,0 +1,212 @@
+Macoma-RAST design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, and each finding below is a case that they worked through the plan and
+showed to fail. Each row gives its severity, the fix now in Macoma-RAST
+specification or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 24 25 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With ``tile_ready`` (or ``coef_ready``) only registered, the port
+       register chooses its next contents before it knows whether the beat was
+       taken. A beat is lost if ready was low or shown twice if it was high,
+       and a lost ``last`` leaves the fine rasterizer's coefficient copy
+       unfreed.
+     - serious
+     - The port registers load when empty or when the raw ready pin is high,
+       one gate with a fanout of about 260, inside the 480 ps that the input
+       delay leaves.
+     - ``test=random,seed=1`` and ``test=random,seed=2``, with both ready
+       inputs random each cycle and exactly-once, in-order scoreboards on both
+       ports
+     - planned
+   * - R2
+     - The stall cause looked only at the lanes register. Updates U1 and U2
+       read bank 3 at edges 10 and 11, quad Q of bank 3 is held in transport
+       at 9, the check looks at the next quad (bank 4), and Q reads bank 3 at
+       edge 11 on top of U2.
+     - serious
+     - The cause is computed for the quad that will sit in transport next
+       cycle, which is the transport register's own while stalled. A held
+       lookup never reaches its bank while the stall is set.
+     - ``test=updates`` (an update burst at a stalled quad, ``tile_ready`` low
+       for 20 cycles under steady updates), the bank slice's assertion that no
+       bank edge carries a lookup and an update, the bank-pipeline model
+       (``make model``), and gate-level bench runs at sign-off (gatesim)
+     - planned
+   * - R3
+     - Twelve owned quads, of which only quad 2 survives. Its beat is ready at
+       cycle 8 but is known to be the last survivor only when quad 11 is
+       rejected at cycle 12, past the 7-cycle target.
+     - serious
+     - The walker marks the final walked quad, which always reaches the
+       output, as an empty beat when nothing in it survives.
+     - ``test=latency``, with a sliver triangle, each beat's latency and one
+       ``last`` per packet checked
+     - planned
+   * - R4
+     - ``coef_ready`` is low for 30 cycles. The walker issues the triangle's
+       first quad at cycle 1 and its beat leaves at 8, before the packet at
+       31.
+     - serious
+     - Each coefficient buffer entry has a sent bit, and the walker takes an
+       entry only after its packet has transferred.
+     - ``test=stalls``, with ``coef_ready`` low for 30 cycles and
+       ``tile_ready`` high, each beat's triangle ID checked against the
+       packets received
+     - planned
+   * - R5
+     - An update reads a valid word at c-1, the clear writes it invalid at c,
+       and the update writes back its stale merge at c+1, so three old tiles
+       and the valid bit survive the clear. The sweep also collides with
+       update writes.
+     - serious
+     - A clear holds the update queue, lets the read-merge-write stages drain,
+       then sweeps. Updates written before the sweep are erased and queued
+       ones apply after it.
+     - ``test=apb``, with the clear request moved across each cycle of an
+       update's read and write and the words probed by triangles, the
+       bank-pipeline model (``make model``), and gatesim at sign-off
+     - planned
+   * - R6
+     - A vertex at z = 0xFFFFFF, a common clear value, gives a rounded-up
+       maximum of ceil(16777215 / 1024) = 16384, which overflows 14 bits.
+       Truncated it culls everything, and saturated it is no longer an
+       outward bound.
+     - serious
+     - Both bounds are coded as z[23:10], a maximum code c stands for
+       c x 1024 + 1023, and culling uses strict compares of codes.
+     - ``test=depth``, with depths 0, 0x3FF, 0xFFFC00, 0xFFFC01 and 0xFFFFFF
+       under every depth function against fresh and updated words
+     - planned
+   * - R7
+     - Cluster 0 has cached quad (0, 0). After a write of cluster ID 1, quad
+       (1, 0) maps to the same word and tag, hits, and is culled where nothing
+       was drawn.
+     - serious
+     - ``CLUSTER_ID`` can be written only while the block is idle (PSLVERR
+       otherwise), and an accepted write starts a clear.
+     - ``test=apb``, with the ID written in mid-traffic and when idle
+     - planned
+   * - R8
+     - With SRAM hold buffers and tree growth counted, two lanes can come
+       nearer 50,000 placed cells than four. A quad then takes two cycles,
+       which caps throughput at 0.5 quads a cycle against 0.85.
+     - serious
+     - LANES is 4 or 8, whichever comes nearest, and the planned size is
+       corrected if four lands well above. SRAM hold is met by clocking the
+       SRAMs ahead of their slice registers, with delay cells as the
+       fallback, and is budgeted as its own item.
+     - the placement report (cell counts and the LANES decision, recorded in
+       runs/), and ``quads_per_cycle`` from ``test=workload`` at the chosen
+       LANES
+     - planned
+   * - R9
+     - The plan had power straps on M5, where the requirements allow power
+       only on M8 and M9.
+     - serious
+     - The grid is the M1 and M2 rails and an M8 and M9 mesh, joined by via
+       stacks to the rails and to the SRAMs' M4 stripes. A stack carries
+       about 40 uA and drops a few millivolts against 21 mV.
+     - the supply-layer check of the floorplan script (flow/pdn.tcl), and
+       IR drop at sign-off (``signoff run``, group layout)
+     - planned
+   * - R10
+     - The cache index used lqx[6:5], which left three quarters of the cache
+       unused for targets up to 2048 pixels wide.
+     - minor
+     - The index is {lqy[5:0], lqx[4:3]} and the tag {lqy[7:6], lqx[6:5]}.
+     - ``test=updates``, which writes every owned quad of a 2048 x 2048
+       target once and then walks it, expecting a hit on every quad
+     - planned
+   * - R11
+     - A core reset in the middle of a triangle breaks the pairing of one
+       ``last`` beat per packet unless the fine rasterizer resets too.
+     - minor
+     - The integration notes state that the fine rasterizer clears its
+       coefficient store, and the render backend its credit count, on the
+       same reset.
+     - ``test=resets``, with a fine-rasterizer model checking the pairing and
+       a core reset in each cycle of a triangle
+     - planned
+   * - R12
+     - The kit's behavioural SRAM model ORs each write into the old word and
+       reads X after an idle cycle, so the clear after reset leaves the banks
+       X in a four-state simulation.
+     - minor
+     - The project writes its own plain-write model from the Liberty view and
+       uses it in every simulation and as the macro's model at sign-off.
+     - every simulation, through the project's SRAM model, and the four-state
+       run (a short Icarus simulation, scripts/four_state.sh) with a triangle
+       after the clear
+     - model written, four-state run planned
+   * - R13
+     - The lane cluster was about 70% full before scan and repair, and the
+       coefficient pins needed 50 um of edge under a 35 um region.
+     - minor
+     - The coefficient buffer and its pins move to setup's east end, and the
+       walker and lanes take about 50 um.
+     - per-region density in the placement report, and scripts/check_floorplan
+       (per-region density, pin sides)
+     - planned
+   * - R14
+     - The plan gave a visibility of 3 cycles, but a lookup that reaches its
+       bank 3 cycles after acceptance is checked before the update is in the
+       queue and can read the old word. The true figure is 4, still inside
+       the target of 6.
+     - minor
+     - None needed in the design. The documents give 4 cycles.
+     - ``test=visibility``, with update then lookup on one word at acceptance
+       plus 3, 4 and 6 cycles
+     - planned
+   * - R15
+     - Under GREATER a word holds minimum 1000. An update lowering it to 200
+       is accepted at cycle 0, a lookup reads the old 1000 at cycle 2, and a
+       tile spanning 300 to 900 is culled although its fragments now pass.
+     - serious
+     - The culling bound is the maximum under LESS and LEQUAL and the minimum
+       under GREATER and GEQUAL. Inside the visibility window an update must
+       never move it away from the test, and a depth clear goes through
+       invalidates or an APB clear. The other bound is only the near hint.
+     - ``test=visibility``, with updates that move the culling bound toward
+       the test under each function and triangles 0 to 6 cycles later,
+       checked against a depth buffer in the bench. The rule is stated in
+       Macoma-RAST interface, section Visibility.
+     - planned
+   * - R16
+     - The stall is loaded at edge n and ``tri_ready`` rises at the same edge
+       from setup's local hold alone. A triangle transfers in cycle n, setup
+       is frozen at n+1, and the triangle is dropped or overwrites the one
+       waiting.
+     - serious
+     - A two-entry input skid that the stall does not freeze, with
+       ``tri_ready`` registered from its occupancy.
+     - ``test=stalls``, with ``tri_valid`` held high and conflicts forced in
+       both phases of setup's two-cycle rhythm, packets counted against
+       triangles
+     - planned
+   * - R17
+     - The SRAM's Liberty view already charges about 2.9 mW per macro at the
+       workload's clock, and the limit adds 3 mW to each, so IR drop is
+       judged at about 5.9 mW per SRAM against the requirements' 3 mW.
+     - minor
+     - None. The limit is stricter than the requirement, and the grid's
+       estimated drop is a few millivolts against 21 mV.
+     - the statement in Macoma-RAST specification, section Power grid and IR
+       drop, and the power report's macro figure with the IR figure at the
+       first full sign-off pass
+     - stated, power figure planned
+
+Runs written as ``test=NAME`` are runs of the ``signoff`` bench, named after
+their plusargs. A status of planned means that the test or run is defined and
+has not been run yet.
