@@ -559,7 +559,8 @@ cycle. An update that arrives without a credit is outside this specification.
 
 An update addresses quad ``(qx, qy)``. It is dropped, and counted in
 ``UPD_DROPPED``, when its opcode is reserved or the cluster does not own the
-quad. Otherwise, for the quad's word:
+quad. A dropped update still passes through the queue and returns its credit,
+so every accepted update returns exactly one credit. Otherwise, for the quad's word:
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +655,8 @@ The stall
 A lookup stalls when it would meet an update access in its bank, when its word
 matches an update that has been accepted and not yet written, when the output
 FIFO could not take what is in flight, and while a clear runs. A stall holds
-setup, the coefficient buffer's read side, the walker and the lanes for one
-cycle a time. The triangle input keeps taking triangles into its two-entry
+setup, the coefficient buffer's read side, the walker, the lanes and the
+transport stage for one cycle a time. The triangle input keeps taking triangles into its two-entry
 buffer while the rest is stalled.
 
 APB registers
