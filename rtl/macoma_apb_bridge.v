@@ -72,7 +72,7 @@ module macoma_apb_bridge (
   // APB sequencing
   reg       request;
   reg       waiting;
-  reg       wait_count;
+  reg [1:0] wait_count;
   reg       completed;
   wire      open_access;
   wire      start;
@@ -82,11 +82,15 @@ module macoma_apb_bridge (
   assign open_access = select & ~completed & ~apb_pready;
   assign start = open_access & ~request & ~waiting & ~ack_seen;
 
+  // An access that finds the core side not alive waits three more cycles
+  // before PSLVERR. That covers the alive flag's way back through both
+  // synchronizers, so an access right after a core reset ends goes through.
+
   always @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
       request <= 1'b0;
       waiting <= 1'b0;
-      wait_count <= 1'b0;
+      wait_count <= 2'd0;
       completed <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -100,17 +104,17 @@ module macoma_apb_bridge (
         request <= 1'b1;
       end else if (start) begin
         waiting <= 1'b1;
-        wait_count <= 1'b0;
+        wait_count <= 2'd0;
       end else if (waiting & alive_seen) begin
         waiting <= 1'b0;
         request <= 1'b1;
-      end else if (waiting & wait_count) begin
+      end else if (waiting & wait_count[1]) begin
         waiting <= 1'b0;
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= 32'd0;
       end else if (waiting) begin
-        wait_count <= 1'b1;
+        wait_count <= wait_count + 2'd1;
       end else if (request & ~alive_seen) begin
         request <= 1'b0;
         apb_pready <= 1'b1;
