@@ -197,7 +197,6 @@ module tb_apb;
   bit        model_done_next;
   bit [31:0] model_read_next;
   bit        model_error_next;
-  int        core_epoch = 0;
   bit        core_in_reset = 1'b1;
 
   function automatic bit [31:0] model_read(input bit [11:0] address, output bit error);
@@ -237,16 +236,20 @@ module tb_apb;
   bit [11:0] current_address;
   bit [31:0] current_data;
   int        current_executed;
-  int        current_epoch;
   bit [31:0] current_read;
   bit        current_error;
   bit        abandoned_valid = 1'b0;
   bit        abandoned_write;
   bit [11:0] abandoned_address;
   bit [31:0] abandoned_data;
-  int        abandoned_epoch;
   int        executions = 0;
-  int        stale_checks = 0;
+  int        reset_falls = 0;
+  int        request_falls_seen;
+
+  // Staleness is judged from the bridge's own request flop: a request raised
+  // before the synchronized core reset fell must never run after it.
+  always @(negedge core_reset_n) reset_falls++;
+  always @(posedge u_bridge.request) request_falls_seen = reset_falls;
 
   always @(posedge clk) begin
     bit        step_clear;
@@ -264,7 +267,6 @@ module tb_apb;
     if (!core_reset_n) begin
       // A request from the cycle before the reset edge is dropped with it
       if (core_in_reset && reg_request !== 1'b0) fail("reg_request during core reset");
-      if (!core_in_reset) core_epoch++;
       core_in_reset = 1'b1;
       model_reset();
     end else begin
@@ -288,14 +290,14 @@ module tb_apb;
           current_executed++;
           current_read = model_read_next;
           current_error = error;
-          if (current_epoch != core_epoch) fail("request from before a core reset executed after it");
+          if (request_falls_seen != reset_falls) fail($sformatf("request from before a core reset executed after it (reset pin %0.3f to %0.3f)", core_reset_fall, core_reset_rise));
           if (current_executed > 1) fail("access executed twice");
         end
         if (!matched && abandoned_valid && reg_write == abandoned_write && reg_address == {abandoned_address[11:2], 2'b00} &&
             (!reg_write || reg_write_data == abandoned_data)) begin
           matched = 1'b1;
           abandoned_valid = 1'b0;
-          if (abandoned_epoch != core_epoch) fail("cut-off request executed after a core reset");
+          if (request_falls_seen != reset_falls) fail("cut-off request executed after a core reset");
         end
         if (!matched) fail($sformatf("request %h write %b matches no APB access", reg_address, reg_write));
 
@@ -393,8 +395,6 @@ module tb_apb;
     current_address = address;
     current_data = data;
     current_executed = 0;
-    current_epoch = core_epoch;
-    if (!core_reset_n) current_epoch = core_epoch + (core_in_reset ? 0 : 1);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -414,7 +414,6 @@ module tb_apb;
         abandoned_write = write;
         abandoned_address = address;
         abandoned_data = data;
-        abandoned_epoch = current_epoch;
         current_valid = 1'b0;
         abandoned_count++;
         apb_psel = 1'b0;
@@ -720,6 +719,12 @@ module tb_apb;
       offset = ($urandom % 60000) * 0.001;
       reset_case(kind, offset, CORE_RESET_MIN + (($urandom % 2) ? 0 : $urandom % 200),
                  APB_RESET_MIN + (($urandom % 2) ? 0 : $urandom % 20));
+    end
+
+    // Core resets shorter than the minimum still never run a stale request
+    for (int cycles = 4; cycles < CORE_RESET_MIN; cycles++) begin
+      offset = ($urandom % 40000) * 0.001;
+      reset_case(0, offset, cycles, APB_RESET_MIN);
     end
 
     read_all();
