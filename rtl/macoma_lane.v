@@ -1,0 +1,158 @@
+// One tile of the issued quad: three edge tests at the reject and accept
+// corners, the box test and the depth bounds, registered one cycle after
+// issue. The walker hands over each edge value already moved to tile 0's
+// reject corner with the top-left bias added, and the depth at tile 0's
+// nearest sample corner, so a lane only adds its tile offset and the spread
+// between opposite corners before it takes a sign or a clamp.
+module macoma_lane #(
+  parameter TILE = 0
+) (
+  input  wire         clk,
+  input  wire         scan_en,
+  input  wire         stall_next,
+  input  wire         issue_valid,
+  input  wire [8:0]   issue_qx,
+  input  wire [8:0]   issue_qy,
+  input  wire [119:0] issue_edge,
+  input  wire [55:0]  issue_depth,
+  input  wire [59:0]  coef_edge_a,
+  input  wire [59:0]  coef_edge_b,
+  input  wire [2:0]   coef_top_left,
+  input  wire [31:0]  coef_dzdx,
+  input  wire [31:0]  coef_dzdy,
+  input  wire [39:0]  coef_tile_box,
+  input  wire [23:0]  coef_depth_lo,
+  input  wire [23:0]  coef_depth_hi,
+  output reg          cover,
+  output reg          full,
+  output reg  [13:0]  min_code,
+  output reg  [13:0]  max_code
+);
+
+  localparam TILE_X = TILE & 1;
+  localparam TILE_Y = (TILE >> 1) & 1;
+
+  // Stall copy
+  (* keep *) reg stall;
+
+  always @(posedge clk) begin
+    stall <= stall_next;
+  end
+
+  // Edge tests
+  wire [2:0] passes;
+  wire [2:0] interior;
+
+  genvar i;
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_edge
+      wire [39:0] value = issue_edge[40*i +: 40];
+      wire [39:0] a = {{20{coef_edge_a[20*i+19]}}, coef_edge_a[20*i +: 20]};
+      wire [39:0] b = {{20{coef_edge_b[20*i+19]}}, coef_edge_b[20*i +: 20]};
+      wire        a_negative = a[39];
+      wire        b_negative = b[39];
+
+      // Reject corner of this tile
+      wire [39:0] a_tile = TILE_X ? {a[32:0], 7'd0} : 40'd0;
+      wire [39:0] b_tile = TILE_Y ? {b[32:0], 7'd0} : 40'd0;
+      wire [39:0] reject = value + a_tile + b_tile;
+
+      // The accept corner lies 112 * (|A| + |B|) below the reject corner.
+      // Together with the tile offset each coefficient needs two terms and a
+      // carry: -112|A| for column 0, 128A - 112|A| (240A or 16A) for column 1.
+      wire [39:0] a_high = TILE_X ? ({a[31:0], 8'd0} & {40{a_negative}})
+                                  : ({a[32:0], 7'd0} ^ {40{~a_negative}});
+      wire [39:0] a_low  = {a[35:0], 4'd0} ^ {40{a_negative}};
+      wire        a_carry = TILE_X ? a_negative : 1'b1;
+      wire [39:0] b_high = TILE_Y ? ({b[31:0], 8'd0} & {40{b_negative}})
+                                  : ({b[32:0], 7'd0} ^ {40{~b_negative}});
+      wire [39:0] b_low  = {b[35:0], 4'd0} ^ {40{b_negative}};
+      wire        b_carry = TILE_Y ? b_negative : 1'b1;
+      wire [39:0] accept = value + a_high + a_low + b_high + b_low
+                         + {38'd0, a_carry & b_carry, a_carry ^ b_carry};
+
+      assign passes[i] = ~reject[39];
+      assign interior[i] = ~accept[39];
+    end
+  endgenerate
+
+  // Box test
+  wire [9:0] tile_x = {issue_qx, TILE_X[0]};
+  wire [9:0] tile_y = {issue_qy, TILE_Y[0]};
+  wire       in_box = (tile_x >= coef_tile_box[9:0])
+                    & (tile_x <= coef_tile_box[19:10])
+                    & (tile_y >= coef_tile_box[29:20])
+                    & (tile_y <= coef_tile_box[39:30]);
+
+  wire edge_cover = in_box & (&passes);
+  wire edge_full = edge_cover & (&interior);
+
+  // Depth at the nearest and farthest sample corners
+  wire [55:0] dx = {{24{coef_dzdx[31]}}, coef_dzdx};
+  wire [55:0] dy = {{24{coef_dzdy[31]}}, coef_dzdy};
+  wire        dx_negative = dx[55];
+  wire        dy_negative = dy[55];
+
+  wire [55:0] dx_tile = TILE_X ? {dx[48:0], 7'd0} : 56'd0;
+  wire [55:0] dy_tile = TILE_Y ? {dy[48:0], 7'd0} : 56'd0;
+  wire [55:0] depth_near = issue_depth + dx_tile + dy_tile;
+
+  // The far corner is 112 * (|dzdx| + |dzdy|) above the near one, split as
+  // for the accept corner: 112|d| for column 0, 128d + 112|d| for column 1.
+  wire [55:0] dx_high = TILE_X ? ({dx[47:0], 8'd0} & {56{~dx_negative}})
+                               : ({dx[48:0], 7'd0} ^ {56{dx_negative}});
+  wire [55:0] dx_low  = {dx[51:0], 4'd0} ^ {56{~dx_negative}};
+  wire        dx_carry = TILE_X ? ~dx_negative : 1'b1;
+  wire [55:0] dy_high = TILE_Y ? ({dy[47:0], 8'd0} & {56{~dy_negative}})
+                               : ({dy[48:0], 7'd0} ^ {56{dy_negative}});
+  wire [55:0] dy_low  = {dy[51:0], 4'd0} ^ {56{~dy_negative}};
+  wire        dy_carry = TILE_Y ? ~dy_negative : 1'b1;
+  wire [55:0] depth_far = issue_depth + dx_high + dx_low + dy_high + dy_low
+                        + {54'd0, dx_carry & dy_carry, dx_carry ^ dy_carry};
+
+  // Clamp and code
+  // Clamping commutes with dropping the low 22 bits, so we clamp the code
+  // (depth >>> 12 >> 10) against the codes of the vertex depth range.
+  wire [13:0] code_lo = coef_depth_lo[23:10];
+  wire [13:0] code_hi = coef_depth_hi[23:10];
+
+  function [13:0] clamp_code;
+    input [55:0] depth;
+    input [13:0] low;
+    input [13:0] high;
+    reg          negative;
+    reg          above;
+    begin
+      negative = depth[55];
+      above = ~depth[55] & (|depth[54:36]);
+      if (negative | (~above & (depth[35:22] < low))) begin
+        clamp_code = low;
+      end else if (above | (depth[35:22] > high)) begin
+        clamp_code = high;
+      end else begin
+        clamp_code = depth[35:22];
+      end
+    end
+  endfunction
+
+  wire [13:0] near_code = clamp_code(depth_near, code_lo, code_hi);
+  wire [13:0] far_code = clamp_code(depth_far, code_lo, code_hi);
+
+  // Lanes register
+  wire lane_clk;
+
+  macoma_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (~stall & issue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always @(posedge lane_clk) begin
+    cover <= edge_cover;
+    full <= edge_full;
+    min_code <= near_code;
+    max_code <= far_code;
+  end
+
+endmodule
