@@ -3,7 +3,9 @@
 // register, sent on the port, and taken by the walker. The walker may take an
 // entry only once its packet has been sent, and taking frees the entry. The
 // entries themselves serve as the skid in front of the port register, so only
-// the port register's load and its valid bit see the raw coef_ready pin.
+// the port register's load and its valid bit see the raw coef_ready pin. The
+// walker's record is stored with its edge and depth values already moved to
+// tile 0's test corners.
 module macoma_coef_buffer (
   input  wire         clk,
   input  wire         reset_n,
@@ -80,6 +82,55 @@ module macoma_coef_buffer (
     end
   end
 
+  // Corner fold
+  // Each entry keeps the record with its edge values moved to tile 0's
+  // reject corner, top-left bias included, and its depth moved to tile 0's
+  // nearest sample corner. Doing it on the way in keeps the sums off the
+  // walker's take path.
+  wire [119:0] record_edge = record_walk[119:0];
+  wire [59:0]  record_a = record_walk[179:120];
+  wire [59:0]  record_b = record_walk[239:180];
+  wire [55:0]  record_depth = record_walk[295:240];
+  wire [31:0]  record_dzdx = record_packet[191:160];
+  wire [31:0]  record_dzdy = record_packet[223:192];
+  wire [2:0]   record_top_left = record_packet[255:253];
+  wire [119:0] corner_edge;
+
+  genvar i;
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_fold
+      wire [39:0] a = {{20{record_a[20*i+19]}}, record_a[20*i +: 20]};
+      wire [39:0] b = {{20{record_b[20*i+19]}}, record_b[20*i +: 20]};
+      wire        a_positive = ~a[39];
+      wire        b_positive = ~b[39];
+
+      // A * (A >= 0 ? 120 : 8) as (A >= 0 ? 128A : 0) + (A >= 0 ? -8A : 8A)
+      wire [39:0] a_high = {a[32:0], 7'd0} & {40{a_positive}};
+      wire [39:0] a_low = {a[36:0], 3'd0} ^ {40{a_positive}};
+      wire [39:0] b_high = {b[32:0], 7'd0} & {40{b_positive}};
+      wire [39:0] b_low = {b[36:0], 3'd0} ^ {40{b_positive}};
+      wire [1:0]  carries = {1'b0, a_positive} + {1'b0, b_positive};
+      wire [39:0] bias = record_top_left[i] ? {38'd0, carries} : {38'd0, carries} - 40'd1;
+
+      assign corner_edge[40*i +: 40] = record_edge[40*i +: 40] + a_high + a_low + b_high + b_low + bias;
+    end
+  endgenerate
+
+  wire [55:0] dx = {{24{record_dzdx[31]}}, record_dzdx};
+  wire [55:0] dy = {{24{record_dzdy[31]}}, record_dzdy};
+  wire        dx_negative = dx[55];
+  wire        dy_negative = dy[55];
+
+  // dzdx * (dzdx < 0 ? 120 : 8) as (dzdx < 0 ? 128 dzdx : 0) + (dzdx < 0 ? -8 dzdx : 8 dzdx)
+  wire [55:0] dx_high = {dx[48:0], 7'd0} & {56{dx_negative}};
+  wire [55:0] dx_low = {dx[52:0], 3'd0} ^ {56{dx_negative}};
+  wire [55:0] dy_high = {dy[48:0], 7'd0} & {56{dy_negative}};
+  wire [55:0] dy_low = {dy[52:0], 3'd0} ^ {56{dy_negative}};
+  wire [55:0] corner_depth = record_depth + dx_high + dx_low + dy_high + dy_low
+                           + {54'd0, dx_negative & dy_negative, dx_negative ^ dy_negative};
+
+  wire [433:0] corner_walk = {record_walk[433:296], corner_depth, record_walk[239:120], corner_edge};
+
   // Entries
   genvar e;
   generate
@@ -97,7 +148,7 @@ module macoma_coef_buffer (
 
       always @(posedge entry_clk) begin
         packet <= record_packet;
-        walk <= record_walk;
+        walk <= corner_walk;
       end
     end
   endgenerate

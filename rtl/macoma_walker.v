@@ -1,9 +1,10 @@
 // Walks each triangle's quad range row by row over the quads this cluster
 // owns, issuing one quad a cycle to the lanes. The edge values and the plane
-// depth are kept by additions only: +4 quads along a row, and from the row's
-// first quad to the next row's first quad at a row change. An entry is taken
-// in the cycle its record is needed, so its first quad follows the previous
-// triangle's last quad without a gap.
+// depth, which the buffer has already moved to tile 0's test corners, are kept
+// by additions only: +4 quads along a row, and from the row's first quad to
+// the next row's first quad at a row change. An entry is taken in the cycle
+// its record is needed, so its first quad follows the previous triangle's last
+// quad without a gap.
 module macoma_walker (
   input  wire         clk,
   input  wire         reset_n,
@@ -77,6 +78,10 @@ module macoma_walker (
   reg         issue_last;
   reg [119:0] row_edge;
   reg [55:0]  row_depth;
+  reg [62:0]  delta_now;
+  reg [62:0]  delta_then;
+  reg [32:0]  depth_now;
+  reg [32:0]  depth_then;
 
   reg [15:0]  triangle_id;
   reg [1:0]   triangle_cull_class;
@@ -87,7 +92,6 @@ module macoma_walker (
   reg         single0;
   reg         single1;
   reg         alternate;
-  reg         direction;
   reg [8:0]   qy_hi;
 
   // Control
@@ -123,43 +127,33 @@ module macoma_walker (
   wire [10:0] start_row_next = {2'd0, record_first_qy} + (start_alternate ? 11'd2 : 11'd4);
   wire        start_row_after = start_row_next <= {2'd0, record_qy_hi};
 
-  // Edge values at tile 0's reject corner with the top-left bias, so that a
-  // lane passes an edge when its sum is not negative
-  wire [119:0] start_edge;
+  // Row changes: 512 (B + A) or 512 (B - A) for two rows and a two-quad
+  // shift, 1024 B for four rows. The delta of the coming row change and the
+  // one after it are kept apart and swap at every row change.
+  wire [62:0] start_delta_now;
+  wire [62:0] start_delta_then;
 
   genvar i;
   generate
-    for (i = 0; i < 3; i = i + 1) begin : g_start_edge
-      wire [39:0] a = {{20{record_a[20*i+19]}}, record_a[20*i +: 20]};
-      wire [39:0] b = {{20{record_b[20*i+19]}}, record_b[20*i +: 20]};
-      wire        a_positive = ~a[39];
-      wire        b_positive = ~b[39];
+    for (i = 0; i < 3; i = i + 1) begin : g_start_delta
+      wire [20:0] a = {record_a[20*i+19], record_a[20*i +: 20]};
+      wire [20:0] b = {record_b[20*i+19], record_b[20*i +: 20]};
+      wire [20:0] plus_delta = b + a;
+      wire [20:0] minus_delta = b - a;
+      wire [20:0] skip_delta = {b[19:0], 1'b0};
 
-      // A * (A >= 0 ? 120 : 8) as (A >= 0 ? 128A : 0) + (A >= 0 ? -8A : 8A)
-      wire [39:0] a_high = {a[32:0], 7'd0} & {40{a_positive}};
-      wire [39:0] a_low = {a[36:0], 3'd0} ^ {40{a_positive}};
-      wire [39:0] b_high = {b[32:0], 7'd0} & {40{b_positive}};
-      wire [39:0] b_low = {b[36:0], 3'd0} ^ {40{b_positive}};
-      wire [1:0]  carries = {1'b0, a_positive} + {1'b0, b_positive};
-      wire [39:0] bias = record_top_left[i] ? {38'd0, carries} : {38'd0, carries} - 40'd1;
-
-      assign start_edge[40*i +: 40] = record_edge[40*i +: 40] + a_high + a_low + b_high + b_low + bias;
+      assign start_delta_now[21*i +: 21] = ~start_alternate ? skip_delta : start_direction ? plus_delta : minus_delta;
+      assign start_delta_then[21*i +: 21] = ~start_alternate ? skip_delta : start_direction ? minus_delta : plus_delta;
     end
   endgenerate
 
-  // Depth at tile 0's nearest sample corner
-  wire [55:0] start_dx = {{24{record_dzdx[31]}}, record_dzdx};
-  wire [55:0] start_dy = {{24{record_dzdy[31]}}, record_dzdy};
-  wire        start_dx_negative = start_dx[55];
-  wire        start_dy_negative = start_dy[55];
-
-  // dzdx * (dzdx < 0 ? 120 : 8) as (dzdx < 0 ? 128 dzdx : 0) + (dzdx < 0 ? -8 dzdx : 8 dzdx)
-  wire [55:0] start_dx_high = {start_dx[48:0], 7'd0} & {56{start_dx_negative}};
-  wire [55:0] start_dx_low = {start_dx[52:0], 3'd0} ^ {56{start_dx_negative}};
-  wire [55:0] start_dy_high = {start_dy[48:0], 7'd0} & {56{start_dy_negative}};
-  wire [55:0] start_dy_low = {start_dy[52:0], 3'd0} ^ {56{start_dy_negative}};
-  wire [55:0] start_depth = record_depth + start_dx_high + start_dx_low + start_dy_high + start_dy_low
-                          + {54'd0, start_dx_negative & start_dy_negative, start_dx_negative ^ start_dy_negative};
+  wire [32:0] start_dx = {record_dzdx[31], record_dzdx};
+  wire [32:0] start_dy = {record_dzdy[31], record_dzdy};
+  wire [32:0] depth_plus = start_dy + start_dx;
+  wire [32:0] depth_minus = start_dy - start_dx;
+  wire [32:0] depth_skip = {start_dy[31:0], 1'b0};
+  wire [32:0] start_depth_now = ~start_alternate ? depth_skip : start_direction ? depth_plus : depth_minus;
+  wire [32:0] start_depth_then = ~start_alternate ? depth_skip : start_direction ? depth_minus : depth_plus;
 
   // Coefficient register
   wire coef_clk;
@@ -189,7 +183,6 @@ module macoma_walker (
     single0 <= start_single0;
     single1 <= start_single1;
     alternate <= start_alternate;
-    direction <= start_direction;
     qy_hi <= record_qy_hi;
   end
 
@@ -205,7 +198,6 @@ module macoma_walker (
   wire [8:0]  down_qx = next_phase ? first_x1 : first_x0;
   wire        down_row_end = next_phase ? single1 : single0;
   wire        down_row_after = down_after <= {2'd0, qy_hi};
-  wire        plus = direction ^ phase;
 
   wire [119:0] along_edge;
   wire [119:0] down_edge;
@@ -213,25 +205,16 @@ module macoma_walker (
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_step_edge
       wire [39:0] a = {{20{coef_edge_a[20*i+19]}}, coef_edge_a[20*i +: 20]};
-      wire [39:0] b = {{20{coef_edge_b[20*i+19]}}, coef_edge_b[20*i +: 20]};
-
-      // Row change: 512 (B +- A) for two rows and a two-quad shift, 1024 B for four rows
-      wire [39:0] a_shift = alternate ? ({a[30:0], 9'd0} ^ {40{~plus}}) : 40'd0;
-      wire        a_carry = alternate & ~plus;
-      wire [39:0] b_shift = alternate ? {b[30:0], 9'd0} : {b[29:0], 10'd0};
+      wire [39:0] delta = {{10{delta_now[21*i+20]}}, delta_now[21*i +: 21], 9'd0};
 
       assign along_edge[40*i +: 40] = issue_edge[40*i +: 40] + {a[29:0], 10'd0};
-      assign down_edge[40*i +: 40] = row_edge[40*i +: 40] + a_shift + b_shift + {39'd0, a_carry};
+      assign down_edge[40*i +: 40] = row_edge[40*i +: 40] + delta;
     end
   endgenerate
 
   wire [55:0] dx = {{24{coef_dzdx[31]}}, coef_dzdx};
-  wire [55:0] dy = {{24{coef_dzdy[31]}}, coef_dzdy};
-  wire [55:0] dx_shift = alternate ? ({dx[46:0], 9'd0} ^ {56{~plus}}) : 56'd0;
-  wire        dx_carry = alternate & ~plus;
-  wire [55:0] dy_shift = alternate ? {dy[46:0], 9'd0} : {dy[45:0], 10'd0};
   wire [55:0] along_depth = issue_depth + {dx[45:0], 10'd0};
-  wire [55:0] down_depth = row_depth + dx_shift + dy_shift + {55'd0, dx_carry};
+  wire [55:0] down_depth = row_depth + {{14{depth_now[32]}}, depth_now, 9'd0};
 
   // Walker register
   wire walk_clk;
@@ -257,6 +240,10 @@ module macoma_walker (
       issue_depth <= down_depth;
       row_edge <= down_edge;
       row_depth <= down_depth;
+      delta_now <= delta_then;
+      delta_then <= delta_now;
+      depth_now <= depth_then;
+      depth_then <= depth_now;
       phase <= next_phase;
       row_end <= down_row_end;
       row_after <= down_row_after;
@@ -264,10 +251,14 @@ module macoma_walker (
     end else begin
       issue_qx <= record_first_qx;
       issue_qy <= record_first_qy;
-      issue_edge <= start_edge;
-      issue_depth <= start_depth;
-      row_edge <= start_edge;
-      row_depth <= start_depth;
+      issue_edge <= record_edge;
+      issue_depth <= record_depth;
+      row_edge <= record_edge;
+      row_depth <= record_depth;
+      delta_now <= start_delta_now;
+      delta_then <= start_delta_then;
+      depth_now <= start_depth_now;
+      depth_then <= start_depth_then;
       phase <= 1'b0;
       row_end <= start_single0;
       row_after <= start_row_after;

@@ -5,7 +5,8 @@ module tb_walker;
 
   localparam int LANES = 4;
 
-  // Run options
+  // Run options. Size classes: 0 mixed, 1 small, 2 large, 3 two to thirty
+  // owned quads, 4 mostly single quads.
   int seed = 1;
   int triangle_target = 2000;
   int stall_percent = 20;
@@ -248,9 +249,11 @@ module tb_walker;
     case (size_class)
       0: extent = random_range(8, 200);
       1: extent = random_range(8, 40);
-      default: extent = random_range(8, 1200);
+      2: extent = random_range(8, 1200);
+      3: extent = random_range(4, 60);
+      default: extent = random_range(1, 12);
     endcase
-    if (($urandom % 8) == 0) extent = random_range(2, 3000);
+    if (size_class < 3 && ($urandom % 8) == 0) extent = random_range(2, 3000);
     center_x = random_range(-200, 8400);
     center_y = random_range(-200, 8400);
     if (($urandom % 16) == 0) center_x = random_range(7900, 8191);
@@ -417,6 +420,8 @@ module tb_walker;
       end
     end
     if (count == 0) return 0;
+    // Class 3 is the sustained workload's mix of 2 to 30 owned quads
+    if (size_class == 3 && (count < 2 || count > 30)) return 0;
     triangle_quads[count - 1].last = 1'b1;
     first_qx = triangle_quads[0].qx;
     first_qy = triangle_quads[0].qy;
@@ -560,10 +565,8 @@ module tb_walker;
         end else begin
           quad_t quad;
           quad = quads_expected.pop_front();
-          if (trace) $display("TRACE %0d issue (%0d,%0d) tri %0d first %0b last %0b | row_end %0b row_after %0b phase %0b last_x %0d/%0d first_x %0d/%0d alt %0b dir %0b single %0b%0b qy_hi %0d",
-                              cycle, issue_qx, issue_qy, quad.triangle, quad.first, quad.last, u_walker.row_end, u_walker.row_after, u_walker.phase,
-                              u_walker.last_x0, u_walker.last_x1, u_walker.first_x0, u_walker.first_x1, u_walker.alternate, u_walker.direction,
-                              u_walker.single0, u_walker.single1, u_walker.qy_hi);
+          if (trace) $display("TRACE %0d issue (%0d,%0d), expected (%0d,%0d) of triangle %0d, first %0b last %0b",
+                              cycle, issue_qx, issue_qy, quad.qx, quad.qy, quad.triangle, quad.first, quad.last);
           if (issue_qx !== quad.qx || issue_qy !== quad.qy)
             fail($sformatf("issued quad (%0d,%0d), expected (%0d,%0d) of triangle %0d", issue_qx, issue_qy, quad.qx, quad.qy, quad.triangle));
           if (quad.first) begin
