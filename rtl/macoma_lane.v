@@ -23,7 +23,7 @@ module macoma_lane #(
   input  wire [39:0]  coef_tile_box,
   input  wire [23:0]  coef_depth_lo,
   input  wire [23:0]  coef_depth_hi,
-  output reg          cover,
+  output reg          covered,
   output reg          full,
   output reg  [13:0]  min_code,
   output reg  [13:0]  max_code
@@ -93,9 +93,21 @@ module macoma_lane #(
   wire        dx_negative = dx[55];
   wire        dy_negative = dy[55];
 
+  // Carry-save adder, carries already moved up one bit
+  function [111:0] compress;
+    input [55:0] first;
+    input [55:0] second;
+    input [55:0] third;
+    reg   [55:0] carries;
+    begin
+      carries = (first & second) | (first & third) | (second & third);
+      compress = {first ^ second ^ third, carries[54:0], 1'b0};
+    end
+  endfunction
+
   wire [55:0] dx_tile = TILE_X ? {dx[48:0], 7'd0} : 56'd0;
   wire [55:0] dy_tile = TILE_Y ? {dy[48:0], 7'd0} : 56'd0;
-  wire [55:0] depth_near = issue_depth + dx_tile + dy_tile;
+  wire [111:0] near_pair = compress(issue_depth, dx_tile, dy_tile);
 
   // The far corner is 112 * (|dzdx| + |dzdy|) above the near one, split as
   // for the accept corner: 112|d| for column 0, 128d + 112|d| for column 1.
@@ -107,36 +119,51 @@ module macoma_lane #(
                                : ({dy[48:0], 7'd0} ^ {56{dy_negative}});
   wire [55:0] dy_low  = {dy[51:0], 4'd0} ^ {56{~dy_negative}};
   wire        dy_carry = TILE_Y ? ~dy_negative : 1'b1;
-  wire [55:0] depth_far = issue_depth + dx_high + dx_low + dy_high + dy_low
-                        + {54'd0, dx_carry & dy_carry, dx_carry ^ dy_carry};
+  wire [55:0] far_constant = {54'd0, dx_carry & dy_carry, dx_carry ^ dy_carry};
+  wire [111:0] far_first = compress(issue_depth, dx_high, dx_low);
+  wire [111:0] far_second = compress(dy_high, dy_low, far_constant);
+  wire [111:0] far_third = compress(far_first[111:56], far_first[55:0], far_second[111:56]);
+  wire [111:0] far_pair = compress(far_third[111:56], far_third[55:0], far_second[55:0]);
 
   // Clamp and code
   // Clamping commutes with dropping the low 22 bits, so we clamp the code
-  // (depth >>> 12 >> 10) against the codes of the vertex depth range.
+  // (depth >>> 12 >> 10) against the codes of the vertex depth range. Both
+  // range decisions come from the carry-save pair beside the sum, so the
+  // 14-bit compares do not follow the 56-bit adder.
   wire [13:0] code_lo = coef_depth_lo[23:10];
   wire [13:0] code_hi = coef_depth_hi[23:10];
+  wire [55:0] below_bound = ~{20'd0, code_lo, 22'd0};
+  wire [55:0] above_bound = {20'd0, code_hi, 22'h3FFFFF};
 
-  function [13:0] clamp_code;
-    input [55:0] depth;
-    input [13:0] low;
-    input [13:0] high;
-    reg          negative;
-    reg          above;
+  function [13:0] depth_code;
+    input [111:0] pair;
+    input [55:0]  below_term;
+    input [55:0]  above_term;
+    input [13:0]  low;
+    input [13:0]  high;
+    reg   [55:0]  depth;
+    reg   [111:0] below_pair;
+    reg   [111:0] above_pair;
+    reg   [55:0]  below_sum;
+    reg   [55:0]  above_sum;
     begin
-      negative = depth[55];
-      above = ~depth[55] & (|depth[54:36]);
-      if (negative | (~above & (depth[35:22] < low))) begin
-        clamp_code = low;
-      end else if (above | (depth[35:22] > high)) begin
-        clamp_code = high;
+      depth = pair[111:56] + pair[55:0];
+      below_pair = compress(pair[111:56], pair[55:0], below_term);
+      below_sum = below_pair[111:56] + below_pair[55:0] + 56'd1;
+      above_pair = compress(~pair[111:56], ~pair[55:0], above_term);
+      above_sum = above_pair[111:56] + above_pair[55:0] + 56'd2;
+      if (below_sum[55]) begin
+        depth_code = low;
+      end else if (above_sum[55]) begin
+        depth_code = high;
       end else begin
-        clamp_code = depth[35:22];
+        depth_code = depth[35:22];
       end
     end
   endfunction
 
-  wire [13:0] near_code = clamp_code(depth_near, code_lo, code_hi);
-  wire [13:0] far_code = clamp_code(depth_far, code_lo, code_hi);
+  wire [13:0] near_code = depth_code(near_pair, below_bound, above_bound, code_lo, code_hi);
+  wire [13:0] far_code = depth_code(far_pair, below_bound, above_bound, code_lo, code_hi);
 
   // Lanes register
   wire lane_clk;
@@ -149,7 +176,7 @@ module macoma_lane #(
   );
 
   always @(posedge lane_clk) begin
-    cover <= edge_cover;
+    covered <= edge_cover;
     full <= edge_full;
     min_code <= near_code;
     max_code <= far_code;

@@ -142,7 +142,7 @@ module tb_walker;
         .coef_tile_box (coef_tile_box),
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
-        .\cover        (lane_cover[tile]),
+        .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),
         .min_code      (lane_min_code[14*tile +: 14]),
         .max_code      (lane_max_code[14*tile +: 14])
