@@ -242,6 +242,8 @@ module tb_walker;
     logic [255:0] packet;
     logic [433:0] walk;
     int    center_x, center_y, extent;
+    logic  sliver;
+    logic  aligned;
     quad_t quad;
     quad_t triangle_quads [$];
 
@@ -258,9 +260,18 @@ module tb_walker;
     center_y = random_range(-200, 8400);
     if (($urandom % 16) == 0) center_x = random_range(7900, 8191);
     if (($urandom % 16) == 0) center_y = random_range(7900, 8191);
+    // Slivers: narrow in x, so that some rows of one phase hold no owned quad
+    sliver = ($urandom % 6) == 0;
+    // Aligned planes: samples, depths and gradients put every corner depth on
+    // a code boundary, where an error of one in the sum changes the code
+    aligned = ($urandom % 6) == 0;
     for (int v = 0; v < 3; v++) begin
-      int px = center_x * 16 + random_range(-extent * 16, extent * 16);
+      int px = center_x * 16 + random_range(-extent * 16, extent * 16) / (sliver ? 16 : 1);
       int py = center_y * 16 + random_range(-extent * 16, extent * 16);
+      if (aligned) begin
+        px = (px & ~15) | 8;
+        py = (py & ~15) | 8;
+      end
       if (px > 131071) px = 131071;
       if (px < -131072) px = -131072;
       if (py > 131071) py = 131071;
@@ -268,6 +279,7 @@ module tb_walker;
       vx[v] = 18'(px);
       vy[v] = 18'(py);
       vz[v] = 24'($urandom);
+      if (aligned) vz[v][9:0] = 10'd0;
     end
     // Depth extremes for the clamp and code corners
     if (($urandom % 8) == 0) begin
@@ -355,8 +367,14 @@ module tb_walker;
     recip = (((128'sd1 <<< (n + 24)) / area) + 1) >>> 1;
     dzdx = sat32(floor_shift(nx * recip + (128'sd1 <<< (n + 10)), n + 11));
     dzdy = sat32(floor_shift(ny * recip + (128'sd1 <<< (n + 10)), n + 11));
+    if (aligned) begin
+      dzdx = wide_t'(signed'(14'($urandom))) <<< 18;
+      dzdy = wide_t'(signed'(14'($urandom))) <<< 18;
+      if (($urandom % 4) == 0) dzdx = 0;
+      if (($urandom % 4) == 0) dzdy = 0;
+    end
     // A directly chosen plane now and then, to reach the saturated gradients
-    if (($urandom % 10) == 0) begin
+    if (!aligned && ($urandom % 10) == 0) begin
       dzdx = wide_t'(signed'(32'($urandom)));
       dzdy = wide_t'(signed'(32'($urandom)));
       if (($urandom % 2) == 0) dzdx = -128'sd2147483648;
@@ -657,6 +675,7 @@ module tb_walker;
     void'($value$plusargs("ready_low=%d", ready_low_burst));
     void'($value$plusargs("size=%d", size_class));
     void'($value$plusargs("trace=%d", trace));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
 
     while (made < triangle_target) begin
