@@ -96,6 +96,29 @@ module macoma_coef_buffer (
   wire [2:0]   record_top_left = record_packet[255:253];
   wire [119:0] corner_edge;
 
+  // Carry-save adders, carries already moved up one bit
+  function [79:0] compress_edge;
+    input [39:0] first;
+    input [39:0] second;
+    input [39:0] third;
+    reg   [39:0] carries;
+    begin
+      carries = (first & second) | (first & third) | (second & third);
+      compress_edge = {first ^ second ^ third, carries[38:0], 1'b0};
+    end
+  endfunction
+
+  function [111:0] compress_depth;
+    input [55:0] first;
+    input [55:0] second;
+    input [55:0] third;
+    reg   [55:0] carries;
+    begin
+      carries = (first & second) | (first & third) | (second & third);
+      compress_depth = {first ^ second ^ third, carries[54:0], 1'b0};
+    end
+  endfunction
+
   genvar i;
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_fold
@@ -111,8 +134,12 @@ module macoma_coef_buffer (
       wire [39:0] b_low = {b[36:0], 3'd0} ^ {40{b_positive}};
       wire [1:0]  carries = {1'b0, a_positive} + {1'b0, b_positive};
       wire [39:0] bias = record_top_left[i] ? {38'd0, carries} : {38'd0, carries} - 40'd1;
+      wire [79:0] first = compress_edge(record_edge[40*i +: 40], a_high, a_low);
+      wire [79:0] second = compress_edge(b_high, b_low, bias);
+      wire [79:0] third = compress_edge(first[79:40], first[39:0], second[79:40]);
+      wire [79:0] fourth = compress_edge(third[79:40], third[39:0], second[39:0]);
 
-      assign corner_edge[40*i +: 40] = record_edge[40*i +: 40] + a_high + a_low + b_high + b_low + bias;
+      assign corner_edge[40*i +: 40] = fourth[79:40] + fourth[39:0];
     end
   endgenerate
 
@@ -126,8 +153,12 @@ module macoma_coef_buffer (
   wire [55:0] dx_low = {dx[52:0], 3'd0} ^ {56{dx_negative}};
   wire [55:0] dy_high = {dy[48:0], 7'd0} & {56{dy_negative}};
   wire [55:0] dy_low = {dy[52:0], 3'd0} ^ {56{dy_negative}};
-  wire [55:0] corner_depth = record_depth + dx_high + dx_low + dy_high + dy_low
-                           + {54'd0, dx_negative & dy_negative, dx_negative ^ dy_negative};
+  wire [55:0] depth_constant = {54'd0, dx_negative & dy_negative, dx_negative ^ dy_negative};
+  wire [111:0] depth_first = compress_depth(record_depth, dx_high, dx_low);
+  wire [111:0] depth_second = compress_depth(dy_high, dy_low, depth_constant);
+  wire [111:0] depth_third = compress_depth(depth_first[111:56], depth_first[55:0], depth_second[111:56]);
+  wire [111:0] depth_fourth = compress_depth(depth_third[111:56], depth_third[55:0], depth_second[55:0]);
+  wire [55:0]  corner_depth = depth_fourth[111:56] + depth_fourth[55:0];
 
   wire [433:0] corner_walk = {record_walk[433:296], corner_depth, record_walk[239:120], corner_edge};
 
