@@ -387,19 +387,109 @@ module tb_setup;
   integer next_kind;
   outcome_t outcome;
 
+  // Directed triangles at the saturation limits. A sliver with vertex 0 on a pixel sample,
+  // v1 = v0 + (w, 1023) and v2 = v0 + (0, 1024) has area 1024 w and Nx = 1024 dz1 - 1023 dz2,
+  // so the depth differences can set Nx to any integer, and with w from 17 up the scaled
+  // product moves in steps below one (w up to 31 keeps the depth steps in range). Each limit and its neighbours are hit exactly, for
+  // dzdx and, with x and y exchanged, for dzdy. They are sent first, with cluster 0.
+  logic [207:0] directed [$];
+
+  task automatic build_directed();
+    logic signed [127:0] target;
+    logic signed [127:0] scale;
+    logic signed [127:0] reciprocal;
+    logic signed [127:0] normal;
+    logic signed [127:0] rows;
+    logic signed [127:0] near_step;
+    logic signed [127:0] far_step;
+    logic [23:0] base;
+    logic [207:0] word;
+    longint a;
+    integer n;
+    integer widths [0:3];
+    widths[0] = 17; widths[1] = 19; widths[2] = 24; widths[3] = 31;
+    for (int w = 0; w < 4; w++) begin
+      a = 1024 * widths[w];
+      n = 0;
+      for (int k = 0; k < 40; k++) if (a >= (longint'(1) << k)) n = k + 1;
+      reciprocal = ((128'sd1 <<< (n + 24)) + a) / (2 * a);
+      scale = 128'sd1 <<< (n + 10);
+      for (int side = 0; side < 2; side++) begin
+        for (int offset = -2; offset <= 2; offset++) begin
+          target = (side == 0) ? (128'sd4294967295 + offset) : (-128'sd4294967298 + offset);
+          // least normal whose scaled product floors to at least the target
+          if (target >= 0) normal = (target * scale + reciprocal - 1) / reciprocal;
+          else normal = -((-target * scale) / reciprocal);
+          // 1024 near - 1023 far = normal, with far in [0, 1024)
+          rows = (normal >= 0) ? normal / 1024 : -((-normal + 1023) / 1024);
+          far_step = normal - 1024 * rows;
+          near_step = normal - 1023 * rows;
+          if (normal < 0) begin
+            // negative depth steps from a far vertex depth
+            far_step = far_step - 1024;
+            near_step = near_step - 1023;
+          end
+          base = (normal < 0) ? 24'hFFFFFF : 24'd0;
+          for (int axis = 0; axis < 2; axis++) begin
+            word = '0;
+            word[59:36] = base;
+            word[119:96] = base + near_step[23:0];
+            word[179:156] = base + far_step[23:0];
+            if (axis == 0) begin
+              word[17:0] = 18'd8;              word[35:18] = 18'd8;
+              word[77:60] = 18'd8 + widths[w];  word[95:78] = 18'd8 + 18'd1023;
+              word[137:120] = 18'd8;           word[155:138] = 18'd8 + 18'd1024;
+            end else begin
+              word[17:0] = 18'd8;              word[35:18] = 18'd8;
+              word[77:60] = 18'd8 + 18'd1024;  word[95:78] = 18'd8;
+              word[137:120] = 18'd8 + 18'd1023; word[155:138] = 18'd8 + widths[w];
+              word[119:96] = base + far_step[23:0];
+              word[179:156] = base + near_step[23:0];
+            end
+            word[195:180] = 16'hD000 + directed.size();
+            directed.push_back(word);
+          end
+        end
+      end
+    end
+  endtask
+
+  integer kept_kind [0:6];
+  integer sent_kind [0:6];
+  integer saturated = 0;
+  integer second_row = 0;
+  integer clockwise = 0;
+  integer culling [0:2];
+  integer current_kind;
+  integer accepted_kind [$];
+
   task automatic new_triangle();
     integer kind;
-    kind = $urandom % 7;
+    integer pick;
+    pick = $urandom % 100;
+    kind = (pick < 15) ? 0 : (pick < 50) ? 1 : (pick < 60) ? 2 : (pick < 68) ? 3 : (pick < 80) ? 4 : (pick < 92) ? 5 : 6;
     if (sent < 64) kind = sent % 7;
+    current_kind = kind;
     tri_data = random_triangle(kind);
+    if (directed.size() != 0) begin
+      tri_data = directed.pop_front();
+      current_kind = 4;
+    end
     sent++;
   endtask
 
   task automatic new_configuration();
+    if (directed.size() != 0) begin
+      cluster_id = 3'd0;
+      hiz_enable = 1'b1;
+      scissor_x_min = 13'd0; scissor_x_max = 13'h1FFF;
+      scissor_y_min = 13'd0; scissor_y_max = 13'h1FFF;
+      return;
+    end
     cluster_id = $urandom;
     hiz_enable = $urandom;
-    case ($urandom % 4)
-      0: begin
+    case ($urandom % 6)
+      0, 4: begin
            scissor_x_min = 13'd0; scissor_x_max = 13'h1FFF;
            scissor_y_min = 13'd0; scissor_y_max = 13'h1FFF;
          end
@@ -410,6 +500,10 @@ module tb_setup;
       2: begin
            scissor_x_min = $urandom; scissor_x_max = $urandom;
            scissor_y_min = $urandom; scissor_y_max = $urandom;
+         end
+      5: begin
+           scissor_x_min = $urandom % 2048; scissor_x_max = scissor_x_min + ($urandom % 64);
+           scissor_y_min = $urandom % 2048; scissor_y_max = scissor_y_min + ($urandom % 64);
          end
       default: begin
            scissor_x_min = 13'd0; scissor_x_max = 13'd2047;
@@ -428,6 +522,9 @@ module tb_setup;
     stall_percent = (MODE == 1) ? 0 : 20;
     hold_percent = (MODE == 1) ? 0 : 10;
     valid_percent = (MODE == 0 || MODE == 3) ? 60 : 100;
+    for (int k = 0; k < 7; k++) begin kept_kind[k] = 0; sent_kind[k] = 0; end
+    for (int k = 0; k < 3; k++) culling[k] = 0;
+    build_directed();
     new_configuration();
     new_triangle();
 
@@ -453,7 +550,13 @@ module tb_setup;
         accepted++;
         epoch_accepted++;
         if (debug) $display("cycle %0d accept id %h kept %b word %h cid %0d sc %0d %0d %0d %0d", cycle, tri_data[195:180], outcome.kept, tri_data, cluster_id, scissor_x_min, scissor_x_max, scissor_y_min, scissor_y_max);
+        sent_kind[current_kind]++;
         if (outcome.kept) begin
+          kept_kind[current_kind]++;
+          if (outcome.packet[191:160] == 32'h7FFF_FFFF || outcome.packet[191:160] == 32'h8000_0000 || outcome.packet[223:192] == 32'h7FFF_FFFF || outcome.packet[223:192] == 32'h8000_0000) saturated++;
+          if (outcome.walk[313:305] != outcome.walk[370:362]) second_row++;
+          if (outcome.packet[81:64] != tri_data[77:60] || outcome.packet[99:82] != tri_data[95:78]) clockwise++;
+          culling[outcome.walk[430:429]]++;
           expected.push_back(outcome);
           accept_cycle.push_back(cycle);
         end else begin
@@ -521,6 +624,11 @@ module tb_setup;
     if (records + seen_drops != epoch_accepted) begin errors++; $display("ERROR: %0d records and %0d drops for %0d accepted", records, seen_drops, epoch_accepted); end
 
     $display("setup mode %0d seed %0d: %0d accepted, %0d records, %0d dropped, %0d errors", MODE, SEED, accepted, records, seen_drops, errors);
+    $display("  kept by kind (accepted): guard %0d/%0d medium %0d/%0d tiny %0d/%0d degenerate %0d/%0d sliver %0d/%0d power-of-two %0d/%0d corners %0d/%0d",
+             kept_kind[0], sent_kind[0], kept_kind[1], sent_kind[1], kept_kind[2], sent_kind[2], kept_kind[3], sent_kind[3],
+             kept_kind[4], sent_kind[4], kept_kind[5], sent_kind[5], kept_kind[6], sent_kind[6]);
+    $display("  kept with a saturated gradient %0d, first quad past the first row %0d, exchanged vertices %0d, cull classes %0d/%0d/%0d",
+             saturated, second_row, clockwise, culling[0], culling[1], culling[2]);
     if (MODE == 1) begin
       $display("FIGURE setup_latency_cycles min %0d max %0d", latency_min, latency_max);
       $display("FIGURE setup_triangles_per_cycle %0.3f", (1.0 * transfer_cycles) / ready_cycles);
