@@ -1,0 +1,107 @@
+# Back-end stages, from the placed database to GDS and the hand-off views
+#
+# Each stage keeps a stamp with the hashes of its inputs' content and is redone
+# only when that changes, not when a file is merely newer. A stage that fails
+# leaves its database as NAME.odb.failed for a look, and no stamp.
+
+BACKEND_DIR ?= build/backend
+FLOW_DIR ?= build/flow
+PLACE_ODB ?= $(FLOW_DIR)/place.odb
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+OPENROAD ?= openroad -no_init -no_splash -exit
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: cts groute droute route eco finish gds views scan_shift clock_skew backend backend_cases FORCE
+
+cts: $(BACKEND_DIR)/cts.odb
+groute: $(BACKEND_DIR)/groute.odb
+droute route: $(BACKEND_DIR)/route.odb
+eco: $(BACKEND_DIR)/eco.odb
+finish: $(BACKEND_DIR)/final.odb
+gds: $(BACKEND_DIR)/final.gds
+views: $(BACKEND_DIR)/views.stamp
+scan_shift: $(BACKEND_DIR)/scan_shift.stamp
+clock_skew: $(BACKEND_DIR)/clock_skew.stamp
+backend: gds views scan_shift clock_skew
+
+$(BACKEND_DIR):
+	mkdir -p $@
+
+# The hashes of a stage's inputs, rewritten only when they change
+define inputs_of
+$(BACKEND_DIR)/$(1).inputs: $(2) FORCE | $(BACKEND_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+$(eval $(call inputs_of,cts,flow/cts.tcl $(BACKEND_COMMON) $(PLACE_ODB)))
+$(eval $(call inputs_of,groute,flow/groute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/cts.odb))
+$(eval $(call inputs_of,droute,flow/droute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/groute.odb))
+$(eval $(call inputs_of,eco,flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/route.odb))
+$(eval $(call inputs_of,finish,flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb))
+$(eval $(call inputs_of,gds,flow/gds.py $(BACKEND_DIR)/final.odb))
+$(eval $(call inputs_of,views,flow/views.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))
+$(eval $(call inputs_of,scan_shift,scripts/scan_shift.sh $(BACKEND_DIR)/final.odb $(SCAN_CHAINS)))
+$(eval $(call inputs_of,clock_skew,scripts/clock_skew.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))
+
+# One OpenROAD stage: $(1) script, $(2) log name, $(3) environment
+define openroad_stage
+	@echo "$(2): $(1), log in $(BACKEND_DIR)/$(2).log"
+	@if BACKEND_DIR=$(BACKEND_DIR) $(3) $(OPENROAD) $(1) > $(BACKEND_DIR)/$(2).log 2>&1; then \
+	  grep '^STAGE' $(BACKEND_DIR)/$(2).log || true; \
+	else \
+	  tail -30 $(BACKEND_DIR)/$(2).log; \
+	  if [ -f $@ ]; then mv -f $@ $@.failed; fi; \
+	  exit 1; \
+	fi
+endef
+
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
+	$(call openroad_stage,flow/cts.tcl,cts,CTS_INPUT=$(PLACE_ODB))
+
+$(BACKEND_DIR)/groute.odb: $(BACKEND_DIR)/groute.inputs
+	$(call openroad_stage,flow/groute.tcl,groute,)
+
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/droute.inputs
+	$(call openroad_stage,flow/droute.tcl,droute,)
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
+	$(call openroad_stage,flow/eco.tcl,eco,)
+
+# finish also writes final.def and final.v
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.inputs
+	$(call openroad_stage,flow/finish.tcl,finish,)
+
+$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/gds.inputs
+	$(KLAYOUT_PYTHON) flow/gds.py $(BACKEND_DIR)/final.def $@ > $(BACKEND_DIR)/gds.log 2>&1 || { cat $(BACKEND_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BACKEND_DIR)/gds.log
+
+$(BACKEND_DIR)/views.stamp: $(BACKEND_DIR)/views.inputs
+	$(call openroad_stage,flow/views.tcl,views,)
+	@cp $< $@
+
+# Own checks on the final layout
+$(BACKEND_DIR)/scan_shift.stamp: $(BACKEND_DIR)/scan_shift.inputs
+	scripts/scan_shift.sh $(BACKEND_DIR)/final.v $(SCAN_CHAINS) $(BACKEND_DIR)/scan_shift
+	@cp $< $@
+
+$(BACKEND_DIR)/clock_skew.stamp: $(BACKEND_DIR)/clock_skew.inputs
+	SKEW_ODB=$(BACKEND_DIR)/final.odb $(OPENROAD) scripts/clock_skew.tcl
+	@cp $< $@
+
+# The own checks on the cases made to fail them; this target passes when each check fails.
+backend_cases: | $(BACKEND_DIR)
+	@for case in polarity lost_bit; do \
+	  if SCAN_TOP=chain_top scripts/scan_shift.sh tests/cases/scan_shift_$$case/chain.v tests/cases/scan_shift_$$case/chains.txt \
+	       $(BACKEND_DIR)/cases/scan_shift_$$case > $(BACKEND_DIR)/cases_scan_shift_$$case.log 2>&1; then \
+	    echo "scan_shift passed on tests/cases/scan_shift_$$case"; exit 1; \
+	  else grep '^chain' $(BACKEND_DIR)/cases_scan_shift_$$case.log; fi; \
+	done
+	@if SKEW_NETLIST=tests/cases/clock_skew_unbalanced/unbalanced.v SKEW_TOP=unbalanced \
+	     SKEW_SDC=tests/cases/clock_skew_unbalanced/unbalanced.sdc $(OPENROAD) scripts/clock_skew.tcl \
+	     > $(BACKEND_DIR)/cases_clock_skew.log 2>&1; then \
+	  echo "clock_skew passed on tests/cases/clock_skew_unbalanced"; exit 1; \
+	else grep 'FAIL skew' $(BACKEND_DIR)/cases_clock_skew.log; fi
+	@echo "backend_cases: every own check failed its bad case"

@@ -1,0 +1,282 @@
+# Clock tree: a trunk along the strip with taps about 50 um apart, local trees below the taps, then repair at SS and FF
+source flow/backend_setup.tcl
+
+read_db [stage_database CTS_INPUT $out_dir/place.odb]
+read_corners {SS FF}
+set_backend_rc
+read_constraints func 0
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($units)}]
+set core_right [expr {[$core xMax] / double($units)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $units}]
+set clock_net [[$block findBTerm clk] getNet]
+
+# SRAM clock pins
+# They leave the net before the tree is built, or the builder gives them a
+# macro tree of their own, and are hung on their slice registers' branches after.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+# Trunk
+# A binary tree laid flat along the centre line: the root beside the clk pin
+# drives the middle of the strip, and each level below halves the stretch, so
+# the eight taps stand 46 um apart with equal wire and buffers above each.
+# Places over an SRAM move to its nearest edge, into a channel.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_levels 4
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($units) - 2.0}] [expr {[$box yMin] / double($units)}] \
+                              [expr {[$box xMax] / double($units) + 2.0}] [expr {[$box yMax] / double($units)}]]
+  }
+}
+
+proc free_x {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  return $x
+}
+
+proc place_trunk_buffer {name x y} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [expr {round(([free_x $x $y] - 0.6) * $::units)}] [expr {round($y * $::units)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc connect_trunk {inst input output} {
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+}
+
+# Each driver is {net, left edge, width} of the stretch of strip that it serves.
+set root [place_trunk_buffer clock_trunk_root [expr {$core_left + 2.0}] $core_middle]
+set root_net [odb::dbNet_create $block clock_trunk_root]
+$root_net setSigType CLOCK
+set trunk_nets [list $root_net]
+set drivers [list [list $root_net $core_left [expr {$core_right - $core_left}]]]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set next {}
+  foreach driver $drivers {
+    lassign $driver input_net left width
+    if {$level == 1} {
+      set children [list [list $left $width]]
+    } else {
+      set half [expr {$width / 2.0}]
+      set children [list [list $left $half] [list [expr {$left + $half}] $half]]
+    }
+    foreach child $children {
+      lassign $child child_left child_width
+      set name clock_trunk_${level}_[llength $next]
+      set inst [place_trunk_buffer $name [expr {$child_left + $child_width / 2.0}] $core_middle]
+      set output_net [odb::dbNet_create $block $name]
+      $output_net setSigType CLOCK
+      connect_trunk $inst $input_net $output_net
+      lappend next [list $output_net $child_left $child_width]
+    }
+  }
+  set drivers $next
+  if {$level < $trunk_levels} {
+    foreach driver $drivers { lappend trunk_nets [lindex $driver 0] }
+  }
+}
+
+# Sinks to taps
+# Every flop and clock gate on clk moves to the tap nearest along the strip.
+set tap_nets {}
+set tap_places {}
+foreach driver $drivers {
+  lassign $driver net left width
+  lappend tap_nets $net
+  lappend tap_places [list $net [expr {$left + $width / 2.0}]]
+}
+foreach pin [$clock_net getITerms] {
+  set x [expr {[lindex [$pin getAvgXY] 1] / double($units)}]
+  set nearest ""
+  set distance 1e9
+  foreach tap $tap_places {
+    lassign $tap net tap_x
+    if {abs($x - $tap_x) < $distance} {
+      set distance [expr {abs($x - $tap_x)}]
+      set nearest $net
+    }
+  }
+  $pin disconnect
+  $pin connect $nearest
+}
+connect_trunk $root $clock_net $root_net
+foreach net $trunk_nets { lappend trunk_names [$net getName] }
+puts "clock trunk: [llength $tap_nets] taps, nets $trunk_names"
+
+# Local trees
+# The builder gets the tap nets and every gated net by name, so the trunk is
+# left as it is. Gated branches are not balanced against free ones this way,
+# which the leaf balancing below makes up for.
+set tree_roots [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm apb_pclk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_roots " "] \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts
+
+# SRAM clock pins onto the register tree
+# Each SRAM takes the net one stage above the leaf that clocks most of the
+# registers capturing its read data, so it is clocked a buffer delay ahead of
+# its slice for the input hold that it needs.
+foreach pin $sram_pins {
+  set inst [$pin getInst]
+  set leaves {}
+  foreach endpoint [get_fanout -from [get_pins [$inst getName]/rd_out*] -flat -endpoints_only] {
+    set clock_pin [get_pins -quiet [get_full_name [$endpoint instance]]/CLK]
+    if {[llength $clock_pin]} {
+      dict incr leaves [get_full_name [get_nets -of_objects $clock_pin]]
+    }
+  }
+  if {![dict size $leaves]} {
+    error "[$inst getName]: no register captures its read data"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set driver [[$block findNet $leaf] getFirstOutput]
+  set upper [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+  $pin connect [$upper getNet]
+  puts "clock: [$inst getName] on [[$upper getNet] getName], above leaf $leaf"
+}
+estimate_parasitics -placement
+write_db $build_dir/cts_tree.odb
+
+# Skew balancing
+# The builder does not balance the gated branches against the free ones, so
+# we add delay from the top down: a clock net whose registers all arrive more
+# than 20 ps before the latest register of the first tree gets a chain of
+# buffers at its root, one for each 30 ps short and four at most a round, and
+# a net that holds late registers is searched further down. The target stays
+# that of the first tree, so a chain that overshoots does not drag the rest.
+proc clock_children {net} {
+  set children {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set child [[$inst findITerm $output] getNet]
+      if {$child ne "NULL"} {
+        lappend children $child
+      }
+    }
+  }
+  return $children
+}
+
+proc latest_below {net} {
+  set name [$net getName]
+  if {[info exists ::latest($name)]} {
+    return $::latest($name)
+  }
+  set latest -1e9
+  foreach pin [$net getITerms] {
+    set key [$pin getId]
+    if {[info exists ::arrival($key)]} {
+      set latest [expr {max($latest, $::arrival($key))}]
+    }
+  }
+  foreach child [clock_children $net] {
+    set latest [expr {max($latest, [latest_below $child])}]
+  }
+  set ::latest($name) $latest
+  return $latest
+}
+
+proc delay_net {net target step} {
+  set latest [latest_below $net]
+  if {$latest < -1e8} {
+    return 0
+  }
+  set short [expr {$target - $latest}]
+  if {$short > 20.0} {
+    set count [expr {min(4, max(1, int($short / $step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      incr ::delay_index
+      insert_buffer -net [$net getName] -buffer_cell $::delay_master \
+        -buffer_name clock_delay_$::delay_index -net_name clock_delay_net_$::delay_index
+    }
+    return $count
+  }
+  set added 0
+  foreach child [clock_children $net] {
+    incr added [delay_net $child $target $step]
+  }
+  return $added
+}
+
+set delay_master BUFx12_ASAP7_75t_L
+set delay_index 0
+set target -1e9
+for {set round 1} {$round <= 4} {incr round} {
+  array unset arrival
+  array unset latest
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set time [get_property $pin arrival_max_rise]
+    set arrival([[$inst findITerm CLK] getId]) $time
+    if {$round == 1} {
+      set target [expr {max($target, $time)}]
+    }
+  }
+  set added 0
+  foreach net $tap_nets {
+    incr added [delay_net $net $target 30.0]
+  }
+  puts [format "clock balance round %d: target %.1f ps, %d delay buffers added" $round $target $added]
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
+# Trunk wires at double width and spacing on M6 and M7
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+foreach net $trunk_names {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# Repair with the tree's arrivals
+read_constraints func 1
+estimate_parasitics -placement
+report_stage_timing cts_before_repair
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing cts
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,23 @@
+# Detailed route along the global guides, on M2 to M7
+source flow/backend_setup.tcl
+
+read_db [stage_database DROUTE_INPUT $build_dir/groute.odb]
+if {![grt::have_routes]} {
+  error "detailed route: $build_dir/groute.odb holds no global route"
+}
+
+# The iteration cap ends a run that does not converge; its markers stay in the report.
+detailed_route \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] \
+  -droute_end_iter 64 \
+  -output_drc $build_dir/droute_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+write_db $build_dir/route.odb
+if {$violations > 0} {
+  error "detailed route ended with $violations violations, see $build_dir/droute_drc.rpt"
+}

@@ -1,0 +1,109 @@
+# Timing ECO on the routed database: the last setup, hold, slew and capacitance misses on extracted parasitics, then incremental routing
+source flow/backend_setup.tcl
+
+read_db [stage_database ECO_INPUT $build_dir/route.odb]
+read_corners {SS FF}
+set_backend_rc
+read_constraints func 1
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics
+write_spef $build_dir/eco_before.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco_before.spef
+}
+report_stage_timing eco_before
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
+  puts "eco: nothing to repair"
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# Starting point: every cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+
+# Only new and resized cells move in legalisation
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net on a new, resized or moved cell are routed again.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set rerouted {}
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+# A pin without an access point (DRT-1231) has stopped this step on nets that
+# were not touched. The fallback routes every signal net again along the
+# guides, which took about twice as long and kept slack within a few ps.
+set drc_report $build_dir/eco_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message), routing every signal net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+global_connect
+
+set violations [detailed_route_num_drvs]
+write_db $build_dir/eco.odb
+
+extract_parasitics
+write_spef $build_dir/eco_after.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco_after.spef
+}
+report_stage_timing eco
+if {$violations > 0} {
+  error "eco: detailed route ended with $violations violations, see $drc_report"
+}

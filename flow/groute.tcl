@@ -1,0 +1,44 @@
+# Global route on M2 to M7, repair on its parasitics, and the overflow that decides whether detailed routing starts
+source flow/backend_setup.tcl
+
+read_db [stage_database GROUTE_INPUT $build_dir/cts.odb]
+read_corners {SS FF}
+set_backend_rc
+read_constraints func 1
+set_dont_use $dont_use
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# Global route
+# Any overflow stops the stage here, with the database and the congestion
+# report kept for the picture.
+pin_access
+if {[catch {global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100} message]} {
+  write_db $build_dir/groute_failed.odb
+  error "global route: $message"
+}
+estimate_parasitics -global_routing
+report_stage_timing groute_before_repair
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_timing.rpt
+
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_timing groute
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_guides $build_dir/route.guide
+write_db $build_dir/groute.odb
