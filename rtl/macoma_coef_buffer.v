@@ -5,7 +5,7 @@
 // entries themselves serve as the skid in front of the port register, so only
 // the port register's load and its valid bit see the raw coef_ready pin. The
 // walker's record is stored with its edge and depth values already moved to
-// tile 0's test corners.
+// tile 0's test corners, and with its row plan worked out.
 module macoma_coef_buffer (
   input  wire         clk,
   input  wire         reset_n,
@@ -160,7 +160,31 @@ module macoma_coef_buffer (
   wire [111:0] depth_fourth = compress_depth(depth_third[111:56], depth_third[55:0], depth_second[55:0]);
   wire [55:0]  corner_depth = depth_fourth[111:56] + depth_fourth[55:0];
 
-  wire [433:0] corner_walk = {record_walk[433:296], corner_depth, record_walk[239:120], corner_edge};
+  // Row plan
+  // Owned rows alternate between two phases whose first owned columns are two
+  // quads apart. The alternate phase can be empty in a narrow range, and then
+  // the walk steps four rows at a time and stays in the first phase.
+  wire [8:0]  record_first_qx = record_walk[304:296];
+  wire [8:0]  record_first_qy = record_walk[313:305];
+  wire [8:0]  record_qx_lo = record_walk[322:314];
+  wire [8:0]  record_qx_hi = record_walk[331:323];
+  wire [8:0]  record_qy_hi = record_walk[340:332];
+  wire [1:0]  start_offset = record_first_qx[1:0] - record_qx_lo[1:0];
+  wire        direction = ~start_offset[1];
+  wire [9:0]  alternate_x = direction ? {1'b0, record_first_qx} + 10'd2 : {1'b0, record_first_qx} - 10'd2;
+  wire        alternate = alternate_x <= {1'b0, record_qx_hi};
+  wire [8:0]  row_top0 = {record_qx_hi[8:2], record_first_qx[1:0]};
+  wire [8:0]  row_top1 = {record_qx_hi[8:2], alternate_x[1:0]};
+  wire [8:0]  last_x0 = (row_top0 <= record_qx_hi) ? row_top0 : row_top0 - 9'd4;
+  wire [8:0]  last_x1 = (row_top1 <= record_qx_hi) ? row_top1 : row_top1 - 9'd4;
+  wire [10:0] second_row = {2'd0, record_first_qy} + (alternate ? 11'd2 : 11'd4);
+  wire        row_after = second_row <= {2'd0, record_qy_hi};
+
+  // The walker needs neither qx_lo, qx_hi nor the cluster ID, so their
+  // fields carry the row plan: the last owned column of each phase, and the
+  // row-after, alternate and direction flags.
+  wire [433:0] corner_walk = {row_after, alternate, direction, record_walk[430:332], last_x1, last_x0,
+                              record_walk[313:296], corner_depth, record_walk[239:120], corner_edge};
 
   // Entries
   genvar e;

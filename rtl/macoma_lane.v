@@ -39,6 +39,18 @@ module macoma_lane #(
     stall <= stall_next;
   end
 
+  // Carry-save adders, carries already moved up one bit
+  function [79:0] compress_edge;
+    input [39:0] first;
+    input [39:0] second;
+    input [39:0] third;
+    reg   [39:0] carries;
+    begin
+      carries = (first & second) | (first & third) | (second & third);
+      compress_edge = {first ^ second ^ third, carries[38:0], 1'b0};
+    end
+  endfunction
+
   // Edge tests
   wire [2:0] passes;
   wire [2:0] interior;
@@ -55,7 +67,8 @@ module macoma_lane #(
       // Reject corner of this tile
       wire [39:0] a_tile = TILE_X ? {a[32:0], 7'd0} : 40'd0;
       wire [39:0] b_tile = TILE_Y ? {b[32:0], 7'd0} : 40'd0;
-      wire [39:0] reject = value + a_tile + b_tile;
+      wire [79:0] reject_pair = compress_edge(value, a_tile, b_tile);
+      wire [39:0] reject = reject_pair[79:40] + reject_pair[39:0];
 
       // The accept corner lies 112 * (|A| + |B|) below the reject corner.
       // Together with the tile offset each coefficient needs two terms and a
@@ -68,8 +81,12 @@ module macoma_lane #(
                                   : ({b[32:0], 7'd0} ^ {40{~b_negative}});
       wire [39:0] b_low  = {b[35:0], 4'd0} ^ {40{b_negative}};
       wire        b_carry = TILE_Y ? b_negative : 1'b1;
-      wire [39:0] accept = value + a_high + a_low + b_high + b_low
-                         + {38'd0, a_carry & b_carry, a_carry ^ b_carry};
+      wire [39:0] accept_constant = {38'd0, a_carry & b_carry, a_carry ^ b_carry};
+      wire [79:0] accept_first = compress_edge(value, a_high, a_low);
+      wire [79:0] accept_second = compress_edge(b_high, b_low, accept_constant);
+      wire [79:0] accept_third = compress_edge(accept_first[79:40], accept_first[39:0], accept_second[79:40]);
+      wire [79:0] accept_pair = compress_edge(accept_third[79:40], accept_third[39:0], accept_second[39:0]);
+      wire [39:0] accept = accept_pair[79:40] + accept_pair[39:0];
 
       assign passes[i] = ~reject[39];
       assign interior[i] = ~accept[39];
@@ -85,7 +102,7 @@ module macoma_lane #(
                     & (tile_y <= coef_tile_box[39:30]);
 
   wire edge_cover = in_box & (&passes);
-  wire edge_full = edge_cover & (&interior);
+  wire edge_full = (&interior) & edge_cover;
 
   // Depth at the nearest and farthest sample corners
   wire [55:0] dx = {{24{coef_dzdx[31]}}, coef_dzdx};

@@ -59,8 +59,6 @@ module macoma_walker (
   wire [55:0]  record_depth = entry_walk[295:240];
   wire [8:0]   record_first_qx = entry_walk[304:296];
   wire [8:0]   record_first_qy = entry_walk[313:305];
-  wire [8:0]   record_qx_lo = entry_walk[322:314];
-  wire [8:0]   record_qx_hi = entry_walk[331:323];
   wire [8:0]   record_qy_hi = entry_walk[340:332];
   wire [39:0]  record_tile_box = entry_walk[380:341];
   wire [23:0]  record_depth_lo = entry_walk[404:381];
@@ -89,8 +87,6 @@ module macoma_walker (
   reg [8:0]   first_x1;
   reg [8:0]   last_x0;
   reg [8:0]   last_x1;
-  reg         single0;
-  reg         single1;
   reg         alternate;
   reg [8:0]   qy_hi;
 
@@ -110,22 +106,14 @@ module macoma_walker (
     end
   end
 
-  // Row plan of the next triangle
-  // Owned rows alternate between two phases whose first owned columns are two
-  // quads apart. The alternate phase can be empty in a narrow range, and then
-  // the walk steps four rows at a time and stays in the first phase.
-  wire [1:0]  start_offset = record_first_qx[1:0] - record_qx_lo[1:0];
-  wire        start_direction = ~start_offset[1];
-  wire [9:0]  start_x1 = start_direction ? {1'b0, record_first_qx} + 10'd2 : {1'b0, record_first_qx} - 10'd2;
-  wire        start_alternate = start_x1 <= {1'b0, record_qx_hi};
-  wire [8:0]  row_top0 = {record_qx_hi[8:2], record_first_qx[1:0]};
-  wire [8:0]  row_top1 = {record_qx_hi[8:2], start_x1[1:0]};
-  wire [8:0]  start_last0 = (row_top0 <= record_qx_hi) ? row_top0 : row_top0 - 9'd4;
-  wire [8:0]  start_last1 = (row_top1 <= record_qx_hi) ? row_top1 : row_top1 - 9'd4;
+  // Row plan of the next triangle, worked out by the buffer
+  wire [8:0]  start_last0 = entry_walk[322:314];
+  wire [8:0]  start_last1 = entry_walk[331:323];
+  wire        start_direction = entry_walk[431];
+  wire        start_alternate = entry_walk[432];
+  wire        start_row_after = entry_walk[433];
+  wire [8:0]  start_x1 = start_direction ? record_first_qx + 9'd2 : record_first_qx - 9'd2;
   wire        start_single0 = record_first_qx == start_last0;
-  wire        start_single1 = start_x1[8:0] == start_last1;
-  wire [10:0] start_row_next = {2'd0, record_first_qy} + (start_alternate ? 11'd2 : 11'd4);
-  wire        start_row_after = start_row_next <= {2'd0, record_qy_hi};
 
   // Row changes: 512 (B + A) or 512 (B - A) for two rows and a two-quad
   // shift, 1024 B for four rows. The delta of the coming row change and the
@@ -177,11 +165,9 @@ module macoma_walker (
     triangle_id <= record_id;
     triangle_cull_class <= record_cull_class;
     first_x0 <= record_first_qx;
-    first_x1 <= start_x1[8:0];
+    first_x1 <= start_x1;
     last_x0 <= start_last0;
     last_x1 <= start_last1;
-    single0 <= start_single0;
-    single1 <= start_single1;
     alternate <= start_alternate;
     qy_hi <= record_qy_hi;
   end
@@ -196,7 +182,7 @@ module macoma_walker (
   wire [10:0] down_qy = {2'd0, issue_qy} + row_step;
   wire [10:0] down_after = down_qy + row_step;
   wire [8:0]  down_qx = next_phase ? first_x1 : first_x0;
-  wire        down_row_end = next_phase ? single1 : single0;
+  wire        down_row_end = next_phase ? (first_x1 == last_x1) : (first_x0 == last_x0);
   wire        down_row_after = down_after <= {2'd0, qy_hi};
 
   wire [119:0] along_edge;
