@@ -31,8 +31,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM has only a typical view, so its arcs get twice the cells' derate.
-set_timing_derate -cell_delay -cell_check -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
+# Its setup and hold times grow by 10% on both sides, which is the pessimistic way for each.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Test controls
 if {$functional} {
