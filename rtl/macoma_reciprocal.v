@@ -18,31 +18,55 @@ module macoma_reciprocal #(
   output reg  [5:0]  shift
 );
 
-  // One SRT step. The remainder w is kept as sum and carry, 40 bits with three integer
-  // bits, and the digit comes from the top four bits of 2w. The operand for digit +1 is
-  // the one's complement of d, and its missing ulp goes into the free carry bit.
+  // Next-digit selection from the top bits of 2w, which are bits 38:35 of sum and carry
+  function [1:0] srt_select;
+    input [3:0] sum_top;
+    input [3:0] carry_top;
+    reg   [3:0] estimate;
+    begin
+      estimate = sum_top + carry_top;
+      srt_select = {~estimate[3], estimate[3] & ~(&estimate[2:0])};
+    end
+  endfunction
+
+  // One SRT step with the digit already chosen. The remainder w is kept as sum and
+  // carry, 40 bits with three integer bits. The operand for digit +1 is the one's
+  // complement of d, and its missing ulp goes into the free carry bit. The next digit is
+  // chosen for each of the three possible digits from the top bits alone and then picked
+  // by this step's digit, so the wide operand select stays off the digit-to-digit path.
   function [81:0] srt_step;
     input [39:0] sum;
     input [39:0] carry;
+    input        up;
+    input        down;
     input [36:0] divisor;
     reg   [39:0] sum_doubled;
     reg   [39:0] carry_doubled;
-    reg   [3:0]  estimate;
-    reg          up;
-    reg          down;
     reg   [39:0] operand;
     reg   [39:0] next_sum;
     reg   [39:0] next_carry;
+    reg   [4:0]  top_plus;
+    reg   [4:0]  top_minus;
+    reg   [1:0]  choice_plus;
+    reg   [1:0]  choice_zero;
+    reg   [1:0]  choice_minus;
+    reg   [1:0]  choice;
     begin
       sum_doubled = {sum[38:0], 1'b0};
       carry_doubled = {carry[38:0], 1'b0};
-      estimate = sum_doubled[39:36] + carry_doubled[39:36];
-      up = ~estimate[3];
-      down = estimate[3] & ~(&estimate[2:0]);
       operand = up ? ~{3'b000, divisor} : (down ? {3'b000, divisor} : 40'd0);
       next_sum = sum_doubled ^ carry_doubled ^ operand;
       next_carry = {((sum_doubled[38:0] & carry_doubled[38:0]) | (sum_doubled[38:0] & operand[38:0]) | (carry_doubled[38:0] & operand[38:0])), up};
-      srt_step = {up, down, next_carry, next_sum};
+      top_plus = ~{2'b00, divisor[36:34]};
+      top_minus = {2'b00, divisor[36:34]};
+      choice_plus = srt_select(sum_doubled[38:35] ^ carry_doubled[38:35] ^ top_plus[4:1],
+                               (sum_doubled[37:34] & carry_doubled[37:34]) | (sum_doubled[37:34] & top_plus[3:0]) | (carry_doubled[37:34] & top_plus[3:0]));
+      choice_zero = srt_select(sum_doubled[38:35] ^ carry_doubled[38:35],
+                               sum_doubled[37:34] & carry_doubled[37:34]);
+      choice_minus = srt_select(sum_doubled[38:35] ^ carry_doubled[38:35] ^ top_minus[4:1],
+                                (sum_doubled[37:34] & carry_doubled[37:34]) | (sum_doubled[37:34] & top_minus[3:0]) | (carry_doubled[37:34] & top_minus[3:0]));
+      choice = up ? choice_plus : (down ? choice_minus : choice_zero);
+      srt_step = {choice, next_carry, next_sum};
     end
   endfunction
 
@@ -89,7 +113,8 @@ module macoma_reciprocal #(
   end
 
   // Divider blocks. Block k holds digits q1 to q(2 STEPS k + 1) as separate plus and
-  // minus vectors. The first digit is always 1, so the first remainder is 1 - d.
+  // minus vectors, and the digit chosen for its next step. The first two digits are
+  // always 1, so the chain starts from the remainder 1 - d with a pending digit of 1.
   localparam BLOCKS = 12 / STEPS;
 
   wire [39:0]     chain_sum     [0:BLOCKS];
@@ -98,6 +123,8 @@ module macoma_reciprocal #(
   wire [5:0]      chain_shift   [0:BLOCKS];
   wire [24:0]     chain_plus    [0:BLOCKS];
   wire [24:0]     chain_minus   [0:BLOCKS];
+  wire [BLOCKS:0] chain_up;
+  wire [BLOCKS:0] chain_down;
   wire [BLOCKS:0] chain_valid;
 
   assign chain_sum[0] = {3'b000, ~norm_divisor};
@@ -106,6 +133,8 @@ module macoma_reciprocal #(
   assign chain_shift[0] = norm_shift;
   assign chain_plus[0] = 25'd1;
   assign chain_minus[0] = 25'd0;
+  assign chain_up[0] = 1'b1;
+  assign chain_down[0] = 1'b0;
   assign chain_valid[0] = norm_valid;
 
   genvar block;
@@ -120,6 +149,8 @@ module macoma_reciprocal #(
       reg  [5:0]        block_shift;
       reg  [DIGITS-1:0] block_plus;
       reg  [DIGITS-1:0] block_minus;
+      reg               block_up;
+      reg               block_down;
       reg               block_valid;
 
       // Phase 1 starts a triangle from the previous block, phase 0 continues it
@@ -127,6 +158,8 @@ module macoma_reciprocal #(
       wire [39:0]       in_carry = phase ? chain_carry[block-1] : block_carry;
       wire [36:0]       in_divisor = phase ? chain_divisor[block-1] : block_divisor;
       wire [5:0]        in_shift = phase ? chain_shift[block-1] : block_shift;
+      wire              in_up = phase ? chain_up[block-1] : block_up;
+      wire              in_down = phase ? chain_down[block-1] : block_down;
       wire [DIGITS-STEPS-1:0] in_plus = phase ? chain_plus[block-1][DIGITS-STEPS-1:0] : block_plus[DIGITS-STEPS-1:0];
       wire [DIGITS-STEPS-1:0] in_minus = phase ? chain_minus[block-1][DIGITS-STEPS-1:0] : block_minus[DIGITS-STEPS-1:0];
 
@@ -134,12 +167,12 @@ module macoma_reciprocal #(
       wire [STEPS-1:0] step_up;
       wire [STEPS-1:0] step_down;
 
-      assign step[0] = {2'b00, in_carry, in_sum};
+      assign step[0] = {in_up, in_down, in_carry, in_sum};
 
       for (digit = 1; digit <= STEPS; digit = digit + 1) begin : g_step
-        assign step[digit] = srt_step(step[digit-1][39:0], step[digit-1][79:40], in_divisor);
-        assign step_up[STEPS-digit] = step[digit][81];
-        assign step_down[STEPS-digit] = step[digit][80];
+        assign step[digit] = srt_step(step[digit-1][39:0], step[digit-1][79:40], step[digit-1][81], step[digit-1][80], in_divisor);
+        assign step_up[STEPS-digit] = step[digit-1][81];
+        assign step_down[STEPS-digit] = step[digit-1][80];
       end
 
       wire block_load = advance & (phase ? chain_valid[block-1] : block_valid);
@@ -155,6 +188,8 @@ module macoma_reciprocal #(
       always @(posedge block_clk) begin
         block_sum <= step[STEPS][39:0];
         block_carry <= step[STEPS][79:40];
+        block_up <= step[STEPS][81];
+        block_down <= step[STEPS][80];
         block_divisor <= in_divisor;
         block_shift <= in_shift;
         block_plus <= {in_plus, step_up};
@@ -179,6 +214,8 @@ module macoma_reciprocal #(
         assign chain_plus[block][24:DIGITS] = {(25-DIGITS){1'b0}};
         assign chain_minus[block][24:DIGITS] = {(25-DIGITS){1'b0}};
       end
+      assign chain_up[block] = block_up;
+      assign chain_down[block] = block_down;
       assign chain_valid[block] = block_valid;
     end
   endgenerate

@@ -348,6 +348,8 @@ module tb_setup;
   integer   latency_max = 0;
   logic     stall_model = 1'b0;
   logic     stall_model_next = 1'b0;
+  logic     stall_model_ok = 1'b0;
+  integer   in_flight;
   logic     measure_latency;
   integer   ready_cycles = 0;
   integer   transfer_cycles = 0;
@@ -542,6 +544,15 @@ module tb_setup;
         $display("ERROR: time-out with %0d records, %0d drops, %0d expected", records, seen_drops, expected.size());
         break;
       end
+      // idle is low exactly while a triangle is in setup; a drop pulse follows its drop
+      if (reset_n && stall_model_ok) begin
+        in_flight = epoch_accepted - records - seen_drops - (count_tri_dropped ? 1 : 0);
+        if ((in_flight > 0) == idle) begin
+          errors++;
+          if (errors <= 10) $display("ERROR cycle %0d: idle %b with %0d triangles in setup", cycle, idle, in_flight);
+        end
+      end
+      stall_model_ok = reset_n;
       if (reset_n && count_tri_in) seen_in++;
       if (reset_n && count_tri_dropped) seen_drops++;
       if (reset_n && record_valid && !stall_model && !buffer_hold) check_record();
