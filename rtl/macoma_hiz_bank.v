@@ -84,8 +84,10 @@ module macoma_hiz_bank #(
     .gated_clk (write_clk)
   );
 
+  // A sweep write clears only the valid bit, since the bounds of an invalid
+  // word are never read, and keeps the sweep enable off the data bits
   always @(posedge write_clk) begin
-    write_data <= sweep_valid ? 128'd0 : merged_word;
+    write_data <= {merged_word[127:117], merged_word[116] & ~sweep_valid, merged_word[115:0]};
   end
 
   // Lookups never share a bank edge with an update access
