@@ -191,7 +191,7 @@ module macoma_coef_buffer (
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_entry
       reg [255:0] packet;
-      reg [433:0] walk;
+      reg [385:0] walk;
       wire        entry_clk;
 
       macoma_clock_gate u_entry_gate (
@@ -203,7 +203,7 @@ module macoma_coef_buffer (
 
       always @(posedge entry_clk) begin
         packet <= record_packet;
-        walk <= corner_walk;
+        walk <= {corner_walk[433:429], corner_walk[380:0]};
       end
     end
   endgenerate
@@ -220,7 +220,9 @@ module macoma_coef_buffer (
     end
   endfunction
 
-  function [433:0] walk_at;
+  // The lanes clamp with the codes of the vertex depth range only, and the
+  // packet carries them, so the record's depth range is not stored.
+  function [385:0] walk_at;
     input [1:0] index;
     begin
       case (index)
@@ -235,7 +237,9 @@ module macoma_coef_buffer (
   // Walker side
   assign entry_valid = take_pointer != sent_count;
   assign entry_packet = packet_at(take_pointer[1:0]);
-  assign entry_walk = walk_at(take_pointer[1:0]);
+  wire [385:0] walk_taken = walk_at(take_pointer[1:0]);
+
+  assign entry_walk = {walk_taken[385:381], entry_packet[251:238], 10'd0, entry_packet[237:224], 10'd0, walk_taken[380:0]};
 
   // Port register
   // It loads when empty or when the raw pin is high, which is one gate after

@@ -76,10 +76,6 @@ module macoma_walker (
   reg         issue_last;
   reg [119:0] row_edge;
   reg [55:0]  row_depth;
-  reg [62:0]  delta_now;
-  reg [62:0]  delta_then;
-  reg [32:0]  depth_now;
-  reg [32:0]  depth_then;
 
   reg [15:0]  triangle_id;
   reg [1:0]   triangle_cull_class;
@@ -88,6 +84,7 @@ module macoma_walker (
   reg [8:0]   last_x0;
   reg [8:0]   last_x1;
   reg         alternate;
+  reg         direction;
   reg [8:0]   qy_hi;
 
   // Control
@@ -115,34 +112,6 @@ module macoma_walker (
   wire [8:0]  start_x1 = start_direction ? record_first_qx + 9'd2 : record_first_qx - 9'd2;
   wire        start_single0 = record_first_qx == start_last0;
 
-  // Row changes: 512 (B + A) or 512 (B - A) for two rows and a two-quad
-  // shift, 1024 B for four rows. The delta of the coming row change and the
-  // one after it are kept apart and swap at every row change.
-  wire [62:0] start_delta_now;
-  wire [62:0] start_delta_then;
-
-  genvar i;
-  generate
-    for (i = 0; i < 3; i = i + 1) begin : g_start_delta
-      wire [20:0] a = {record_a[20*i+19], record_a[20*i +: 20]};
-      wire [20:0] b = {record_b[20*i+19], record_b[20*i +: 20]};
-      wire [20:0] plus_delta = b + a;
-      wire [20:0] minus_delta = b - a;
-      wire [20:0] skip_delta = {b[19:0], 1'b0};
-
-      assign start_delta_now[21*i +: 21] = ~start_alternate ? skip_delta : start_direction ? plus_delta : minus_delta;
-      assign start_delta_then[21*i +: 21] = ~start_alternate ? skip_delta : start_direction ? minus_delta : plus_delta;
-    end
-  endgenerate
-
-  wire [32:0] start_dx = {record_dzdx[31], record_dzdx};
-  wire [32:0] start_dy = {record_dzdy[31], record_dzdy};
-  wire [32:0] depth_plus = start_dy + start_dx;
-  wire [32:0] depth_minus = start_dy - start_dx;
-  wire [32:0] depth_skip = {start_dy[31:0], 1'b0};
-  wire [32:0] start_depth_now = ~start_alternate ? depth_skip : start_direction ? depth_plus : depth_minus;
-  wire [32:0] start_depth_then = ~start_alternate ? depth_skip : start_direction ? depth_minus : depth_plus;
-
   // Coefficient register
   wire coef_clk;
 
@@ -169,6 +138,7 @@ module macoma_walker (
     last_x0 <= start_last0;
     last_x1 <= start_last1;
     alternate <= start_alternate;
+    direction <= start_direction;
     qy_hi <= record_qy_hi;
   end
 
@@ -185,22 +155,37 @@ module macoma_walker (
   wire        down_row_end = next_phase ? (first_x1 == last_x1) : (first_x0 == last_x0);
   wire        down_row_after = down_after <= {2'd0, qy_hi};
 
+  genvar i;
+
+  // Row change: 512 (B + A) or 512 (B - A) for two rows and a two-quad
+  // shift, 1024 B for four rows. The sums come from the coefficient register,
+  // so only the phase picks between them.
+  wire         plus = direction ^ phase;
   wire [119:0] along_edge;
   wire [119:0] down_edge;
 
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_step_edge
       wire [39:0] a = {{20{coef_edge_a[20*i+19]}}, coef_edge_a[20*i +: 20]};
-      wire [39:0] delta = {{10{delta_now[21*i+20]}}, delta_now[21*i +: 21], 9'd0};
+      wire [20:0] a_short = a[20:0];
+      wire [20:0] b_short = {coef_edge_b[20*i+19], coef_edge_b[20*i +: 20]};
+      wire [20:0] plus_delta = b_short + a_short;
+      wire [20:0] minus_delta = b_short - a_short;
+      wire [20:0] delta = ~alternate ? {b_short[19:0], 1'b0} : plus ? plus_delta : minus_delta;
 
       assign along_edge[40*i +: 40] = issue_edge[40*i +: 40] + {a[29:0], 10'd0};
-      assign down_edge[40*i +: 40] = row_edge[40*i +: 40] + delta;
+      assign down_edge[40*i +: 40] = row_edge[40*i +: 40] + {{10{delta[20]}}, delta, 9'd0};
     end
   endgenerate
 
   wire [55:0] dx = {{24{coef_dzdx[31]}}, coef_dzdx};
+  wire [32:0] dx_short = dx[32:0];
+  wire [32:0] dy_short = {coef_dzdy[31], coef_dzdy};
+  wire [32:0] depth_plus = dy_short + dx_short;
+  wire [32:0] depth_minus = dy_short - dx_short;
+  wire [32:0] depth_delta = ~alternate ? {dy_short[31:0], 1'b0} : plus ? depth_plus : depth_minus;
   wire [55:0] along_depth = issue_depth + {dx[45:0], 10'd0};
-  wire [55:0] down_depth = row_depth + {{14{depth_now[32]}}, depth_now, 9'd0};
+  wire [55:0] down_depth = row_depth + {{14{depth_delta[32]}}, depth_delta, 9'd0};
 
   // Walker register
   wire walk_clk;
@@ -226,10 +211,6 @@ module macoma_walker (
       issue_depth <= down_depth;
       row_edge <= down_edge;
       row_depth <= down_depth;
-      delta_now <= delta_then;
-      delta_then <= delta_now;
-      depth_now <= depth_then;
-      depth_then <= depth_now;
       phase <= next_phase;
       row_end <= down_row_end;
       row_after <= down_row_after;
@@ -241,10 +222,6 @@ module macoma_walker (
       issue_depth <= record_depth;
       row_edge <= record_edge;
       row_depth <= record_depth;
-      delta_now <= start_delta_now;
-      delta_then <= start_delta_then;
-      depth_now <= start_depth_now;
-      depth_then <= start_depth_then;
       phase <= 1'b0;
       row_end <= start_single0;
       row_after <= start_row_after;
