@@ -1,0 +1,1092 @@
+// Test sequences of the Macoma-RAST testbench, included in its module
+
+  task automatic wait_done(triangle t, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!t.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s not finished after %0d cycles", t.text(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_packet_held(triangle t);
+    int waited;
+    waited = 0;
+    while (!(expect_packets.size() > 0 && expect_packets[0] == t && coef_held)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("packet of %s never shown", t.text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_cycle(stamp_t target);
+    while (edge_count < target) @(posedge clk);
+  endtask
+
+  // Read back the configuration after a reset or a cut-off write, which may
+  // have taken either value
+  task automatic resync_config(logic [31:0] scissor_x_written, bit allow_written);
+    logic [31:0] data;
+    bit error;
+    apb_read(REG_SCISSOR_X, data, error);
+    if (error) fail("SCISSOR_X read ended with PSLVERR after reset");
+    else if (data == 32'h1fff_0000) begin
+      cfg.x_min = 0;
+      cfg.x_max = 8191;
+    end else if (allow_written && data == {3'd0, scissor_x_written[28:16], 3'd0, scissor_x_written[12:0]}) begin
+      cfg.x_min = data[12:0];
+      cfg.x_max = data[28:16];
+    end else begin
+      fail($sformatf("SCISSOR_X reads %h after reset, neither the reset value nor %h", data, scissor_x_written));
+      cfg.x_min = data[12:0];
+      cfg.x_max = data[28:16];
+    end
+  endtask
+
+  function automatic logic [11:0] random_state();
+    return make_state($urandom_range(7), $urandom_range(99) < 85, $urandom_range(99) < 85,
+                      ($urandom_range(99) < 70) ? 0 : $urandom_range(3), $urandom_range(1), $urandom_range(15));
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Sustained workload: boxes of 64 to 256 pixels over 2048 x 2048, an
+  // update every fourth cycle
+
+  task automatic test_workload();
+    logic [11:0] state;
+    triangle last;
+    real rate;
+    stamp_t span;
+    state = make_state(LESS, 1, 1, 0, 0);
+    upd_spacing = 4;
+    for (int i = 0; i < 2400; i++) begin
+      int qy;
+      int qx;
+      qy = $urandom_range(127);
+      qx = owned_qx($urandom_range(127), qy & ~1, 0);
+      queue_update(monotone_update(qx, qy & ~1, $urandom_range(3)));
+    end
+    for (int i = 0; i < 640; i++) begin
+      int w;
+      int h;
+      w = $urandom_range(64, 256);
+      h = $urandom_range(64, 256);
+      last = box_triangle($urandom_range(2048 - w), $urandom_range(2048 - h), w, h, state);
+    end
+    wait_done(last, 40000);
+    upd_queue.delete();
+    upd_not_before.delete();
+    span = last_beat_cycle - first_packet_cycle + 1;
+    rate = real'(counts.quads_walked) / real'(span);
+    $display("workload: %0d triangles, %0d quads walked in %0d cycles, %0d updates, %0d tiles culled",
+             counts.tri_in, counts.quads_walked, span, counts.upd_accepted, counts.culled);
+    $display("FIGURE quads_per_cycle %0.4f", rate);
+    if (rate < 0.85) note($sformatf("throughput %0.4f quads a cycle is below 0.85", rate));
+  endtask
+
+  // --------------------------------------------------------------------
+  // Quad latency of isolated triangles, without contention
+
+  task automatic test_latency();
+    logic [11:0] state;
+    triangle t;
+    int surviving;
+
+    // R3: a row of sixteen owned quads of which only the second survives culling
+    state = make_state(LESS, 1, 1, 0, 0);
+    for (int qx = 0; qx < 64; qx += 4) begin
+      if (qx != 4) begin
+        for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, qx, 0, tile, 0, 100));
+      end
+    end
+    wait_drained();
+    write_ok(REG_COUNTER_CLEAR, 1);
+    max_latency = 0;
+    latency_beats = 0;
+
+    t = send_triangle(0, 0, 24'h800000, 16 * 1024, 0, 24'h800000, 0, 16 * 32, 24'h800000, state);
+    wait_done(t);
+    if (t.quads.size() != 16 || t.beats.size() != 2 || t.beat_quad[0] != 1 || beat_cover(t.beats[1]) != 0) begin
+      fail($sformatf("sliver: %0d quads and %0d beats, expected 16 quads, a beat of quad 1 and an empty last beat",
+                     t.quads.size(), t.beats.size()));
+    end
+    cycles(12);
+
+    // diagonal needles, whose last quad gives an empty beat
+    t = send_triangle(16 * 2, 16 * 2, 1000, 16 * 250, 16 * 240, 5000, 16 * 240, 16 * 250, 9000, state);
+    wait_done(t);
+    cycles(12);
+    t = send_triangle(16 * 600, 16 * 40, 24'hffffff, 16 * 300, 16 * 300, 0, 16 * 602, 16 * 41, 12345, state);
+    wait_done(t);
+    cycles(12);
+
+    // assorted sizes and states, one at a time
+    for (int i = 0; i < 60; i++) begin
+      int w;
+      int h;
+      w = $urandom_range(1, (i % 3 == 0) ? 300 : 64);
+      h = $urandom_range(1, (i % 3 == 1) ? 300 : 64);
+      t = box_triangle($urandom_range(2000 - w), $urandom_range(2000 - h), w, h, random_state() & 12'hf9f);
+      wait_done(t);
+      cycles($urandom_range(10, 14));
+    end
+    wait_drained();
+    check_counters(1);
+    $display("latency: %0d beats, largest latency %0d cycles", latency_beats, max_latency);
+    $display("FIGURE quad_latency_cycles %0d", max_latency);
+    if (max_latency > 7) fail($sformatf("quad latency %0d cycles exceeds 7", max_latency));
+    else if (max_latency != 6) note($sformatf("quad latency %0d cycles, the interface gives 6", max_latency));
+  endtask
+
+  // --------------------------------------------------------------------
+  // R14, R15: update, then a lookup of that word 0 to 8 cycles later
+
+  task automatic test_visibility();
+    int functions[4] = '{LESS, LEQUAL, GREATER, GEQUAL};
+    int trial;
+    bit saw_new[int];
+    bit saw_old[int];
+    int figure;
+    trial = 0;
+    coef_ready_percent = 0;
+    for (int f = 0; f < 4; f++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int d = 0; d <= 8; d++) begin
+          int qx;
+          int qy;
+          int func;
+          triangle t;
+          stamp_t accept;
+          stamp_t transfer;
+          int seen_d;
+          bit culled;
+          logic [63:0] u;
+          func = functions[f];
+          qx = 4 * (trial % 32);
+          qy = 4 * (trial / 32);
+          trial++;
+
+          // kind 1 starts from a word that hits and does not cull
+          if (kind == 1) begin
+            for (int tile = 0; tile < 4; tile++) begin
+              if (func == LESS || func == LEQUAL) queue_update(make_update(0, qx, qy, tile, 0, 9000));
+              else queue_update(make_update(0, qx, qy, tile, 7000, 16383));
+            end
+            wait_drained();
+          end
+          if (func == LESS || func == LEQUAL) u = make_update(0, qx, qy, 0, 0, 8000);
+          else u = make_update(0, qx, qy, 0, 8400, 16383);
+
+          t = quad_triangle(qx, qy, 24'h800000, 24'h800000, 24'h800000, make_state(func, 1, 1, 0, 0));
+          wait_packet_held(t);
+          accept = edge_count + 12;
+          queue_update(u, accept);
+          coef_ready_at = accept + d - 5;
+          wait_done(t);
+          coef_ready_at = -1;
+          transfer = t.packet_cycle;
+          if (last_update_cycle != accept) fail($sformatf("update sent at %0d, planned %0d", last_update_cycle, accept));
+          seen_d = int'(transfer + 5 - last_update_cycle);
+          culled = !t.beats[t.beats.size() - 1][34];
+          if (culled) saw_new[seen_d] = 1;
+          else saw_old[seen_d] = 1;
+          cycles(4);
+        end
+      end
+    end
+    coef_ready_percent = 100;
+    figure = 0;
+    foreach (saw_old[d]) begin
+      if (d + 1 > figure) figure = d + 1;
+    end
+    foreach (saw_new[d]) $display("visibility: lookup at acceptance + %0d saw the update", d);
+    foreach (saw_old[d]) $display("visibility: lookup at acceptance + %0d saw the word before it", d);
+    $display("FIGURE update_visibility_cycles %0d", figure);
+    if (figure > 6) fail($sformatf("update visibility %0d cycles exceeds 6", figure));
+  endtask
+
+  // --------------------------------------------------------------------
+  // R2, R10: update bursts, stalls under updates, the whole cache once
+
+  task automatic probe_depths(int qx, int qy);
+    int codes[6] = '{300, 5500, 6500, 7500, 8500, 12500};
+    triangle t;
+    foreach (codes[i]) begin
+      t = quad_triangle(qx, qy, codes[i] * 1024 + 512, codes[i] * 1024 + 512, codes[i] * 1024 + 512,
+                        make_state(LESS, 1, 1, 0, 0));
+    end
+    t = quad_triangle(qx, qy, 600 * 1024, 600 * 1024, 600 * 1024, make_state(GREATER, 1, 1, 0, 0));
+  endtask
+
+  task automatic walk_row_triangle(int rows, output triangle t);
+    t = send_triangle(0, 0, 24'h400000, 16 * 1024, 0, 24'h400000, 0, 16 * 16 * rows * 2, 24'h400000,
+                      make_state(LESS, 1, 1, 0, 0));
+  endtask
+
+  task automatic test_updates();
+    triangle t;
+    int quads;
+
+    // back-to-back updates to one word, in eight banks and then in one bank
+    upd_spacing = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int b = 0; b < 8; b++) begin
+        int qx;
+        int qy;
+        qx = (pass == 0) ? 4 * b : 32 * b;
+        qy = 8 + 2 * pass;
+        qx = owned_qx(qx, qy, 0);
+        for (int i = 0; i < 8; i++) begin
+          queue_update(make_update(0, qx, qy, i % 4, 100 * i, 12000 - 1000 * i, $urandom_range(16383)));
+        end
+      end
+      wait_drained();
+      for (int b = 0; b < 8; b++) begin
+        int qx;
+        int qy;
+        qx = (pass == 0) ? 4 * b : 32 * b;
+        qy = 8 + 2 * pass;
+        probe_depths(owned_qx(qx, qy, 0), qy);
+      end
+      wait_drained();
+    end
+
+    // write, invalidate and write again, back to back
+    for (int b = 0; b < 8; b++) begin
+      int qx;
+      qx = owned_qx(4 * b, 12, 0);
+      queue_update(make_update(0, qx, 12, 0, 0, 4000));
+      queue_update(make_update(0, qx, 12, 1, 0, 3000));
+      queue_update(make_update(1, qx, 12, b % 4, 0, 0));
+      queue_update(make_update(0, qx, 12, 2, 0, 6000));
+      queue_update(make_update(0, qx, 12, 3, 0, 5000));
+      wait_drained();
+      probe_depths(qx, 12);
+    end
+    wait_drained();
+
+    // bursts aimed at the quads the walker is about to look up (R2)
+    bounds_reset();
+    for (int burst = 0; burst < 6; burst++) begin
+      walk_row_triangle(2, t);
+      while (t.packet_cycle == NEVER) @(posedge clk);
+      quads = t.quads.size();
+      for (int i = 0; i < 24; i++) begin
+        int k;
+        quad_t q;
+        k = (4 + 3 * burst + i / 3) % quads;
+        q = t.quads[k];
+        if (i % 3 == 2) queue_update(monotone_update(q.qx, q.qy, i % 4), t.packet_cycle + 2 + k - 1 + i / 8);
+        else queue_update(monotone_update(owned_qx(q.qx + 4 * (i % 5) + 32, q.qy, 0), q.qy, i % 4),
+                          t.packet_cycle + 2 + k - 2 + i / 8);
+      end
+      tile_ready_percent = (burst % 2) ? 60 : 100;
+      wait_done(t);
+      wait_drained();
+    end
+    tile_ready_percent = 100;
+
+    // tile_ready low for 20 cycles under steady updates
+    for (int pass = 0; pass < 3; pass++) begin
+      walk_row_triangle(4, t);
+      while (t.packet_cycle == NEVER) @(posedge clk);
+      for (int i = 0; i < 48; i++) begin
+        quad_t q;
+        q = t.quads[(6 + i) % t.quads.size()];
+        queue_update(monotone_update(q.qx, q.qy, i % 4), t.packet_cycle + 4 + 2 * pass);
+      end
+      wait_cycle(t.packet_cycle + 10 + 3 * pass);
+      tile_ready_percent = 0;
+      cycles(20);
+      tile_ready_percent = 100;
+      wait_done(t);
+      wait_drained();
+    end
+
+    // a second walk of the same rows sees every final value
+    walk_row_triangle(4, t);
+    wait_done(t);
+    wait_drained();
+
+    // R10: every owned quad of 2048 x 2048 once, then one walk over all of them
+    set_scissor(0, 2047, 0, 2047);
+    clear_cache();
+    for (int qy = 0; qy < 128; qy++) begin
+      for (int qx = 0; qx < 128; qx++) begin
+        if (owned(qx, qy, 0)) queue_update(make_update(0, qx, qy, 0, 16000, 16383));
+      end
+    end
+    wait_drained();
+    hit_beats = 0;
+    t = send_triangle(0, 0, 24'h100000, 16 * 4200, 0, 24'h100000, 0, 16 * 4200, 24'h100000,
+                      make_state(LESS, 1, 1, 0, 0));
+    wait_done(t, 40000);
+    begin
+      int near_hits;
+      near_hits = 0;
+      foreach (t.beats[i]) begin
+        if (t.beats[i][42]) near_hits++;
+      end
+      if (t.quads.size() != 2048 || near_hits != 2048) begin
+        fail($sformatf("2048 x 2048 walk: %0d quads, %0d beats with the near hint of a hit, expected 2048 each",
+                       t.quads.size(), near_hits));
+      end
+      $display("updates: 2048 x 2048 walk gave %0d hits in %0d quads", near_hits, t.quads.size());
+    end
+    set_scissor(0, 8191, 0, 8191);
+  endtask
+
+  // --------------------------------------------------------------------
+  // R6: extreme depths under every depth function
+
+  task automatic test_depth();
+    int depths[5] = '{0, 24'h3ff, 24'hfffc00, 24'hfffc01, 24'hffffff};
+    int mins[9] = '{0, 0, 1, 0, 0, 1, 16382, 16383, 16382};
+    int maxs[9] = '{0, 1, 1, 16382, 16383, 16383, 16383, 16383, 16382};
+    triangle t;
+
+    // variant v lives in quad (4 v, 16); quad (40, 16) stays fresh
+    for (int v = 0; v < 9; v++) begin
+      for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 4 * v, 16, tile, mins[v], maxs[v]));
+    end
+    wait_drained();
+
+    for (int d = 0; d < 5; d++) begin
+      for (int func = 0; func < 8; func++) begin
+        for (int v = 0; v <= 10; v++) begin
+          int z;
+          bit depth_test;
+          bit hiz_test;
+          z = depths[d];
+          depth_test = (v != 10) || (func % 2 == 0);
+          hiz_test = (v != 10) || (func % 2 == 1);
+          t = quad_triangle((v == 9) ? 40 : (v == 10) ? 0 : 4 * v, 16, z, z, z,
+                            make_state(func, depth_test, hiz_test, 0, 0));
+        end
+      end
+    end
+    wait_drained();
+
+    // sloped planes clamped to the vertex range
+    for (int i = 0; i < 60; i++) begin
+      int v;
+      v = i % 10;
+      t = quad_triangle((v >= 9) ? 40 : 4 * v, 16, depths[i % 5], depths[(i / 5) % 5], depths[(i + 2) % 5],
+                        make_state(1 + (i % 6), 1, 1, 0, 0));
+    end
+    wait_drained();
+
+    // the same with culling switched off
+    write_ok(REG_CONTROL, 0);
+    for (int v = 0; v < 10; v++) begin
+      t = quad_triangle((v >= 9) ? 40 : 4 * v, 16, 24'hffffff, 24'hffffff, 24'hffffff, make_state(LESS, 1, 1, 0, 0));
+      t = quad_triangle((v >= 9) ? 40 : 4 * v, 16, 0, 0, 0, make_state(GREATER, 1, 1, 0, 0));
+    end
+    wait_drained();
+    write_ok(REG_CONTROL, 1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Setup corners: top-left ties, drops, guard band, gradients, scissor,
+  // every cluster
+
+  function automatic int lattice(int tile);
+    return 128 * tile + ($urandom_range(1) ? 8 : 120);
+  endfunction
+
+  task automatic test_edges();
+    triangle t;
+    logic [11:0] state;
+
+    // top-left ties: vertices on tile sample corners, both windings
+    for (int i = 0; i < 120; i++) begin
+      int ox;
+      int oy;
+      ox = 8 * $urandom_range(60);
+      oy = 8 * $urandom_range(60);
+      t = send_triangle(lattice(ox + $urandom_range(4)), lattice(oy + $urandom_range(4)), random_z(),
+                        lattice(ox + $urandom_range(4)), lattice(oy + $urandom_range(4)), random_z(),
+                        lattice(ox + $urandom_range(4)), lattice(oy + $urandom_range(4)), random_z(),
+                        make_state($urandom_range(7), 1, 1, 0, 0, $urandom_range(15)));
+    end
+
+    // axis-aligned right triangles in every orientation, legs on sample lines
+    for (int corner = 0; corner < 4; corner++) begin
+      for (int winding = 0; winding < 2; winding++) begin
+        for (int size = 1; size <= 3; size++) begin
+          int cx;
+          int cy;
+          int sx;
+          int sy;
+          cx = 128 * (20 + 8 * corner) + 8;
+          cy = 128 * (10 + 8 * size) + 120;
+          sx = (corner & 1) ? -128 * 2 * size : 128 * 2 * size;
+          sy = (corner & 2) ? -128 * 2 * size : 128 * 2 * size;
+          if (winding) t = send_triangle(cx, cy, 1000, cx + sx, cy, 2000, cx, cy + sy, 3000, 12'h000);
+          else t = send_triangle(cx, cy, 1000, cx, cy + sy, 3000, cx + sx, cy, 2000, 12'h000);
+        end
+      end
+    end
+
+    // 45-degree edges through sample corners
+    for (int i = 0; i < 16; i++) begin
+      int b;
+      b = 128 * (4 * i) + 8;
+      t = send_triangle(b, 2048 + 8, 500, b + 112 * 3, 2048 + 8 + 112 * 3, 600, b - 112 * 2, 2048 + 8 + 112 * 2, 700,
+                        make_state(LEQUAL, 1, 1, 0, i % 2));
+    end
+
+    // degenerate
+    t = send_triangle(100, 100, 0, 100, 100, 0, 100, 100, 0, 12'h000);
+    t = send_triangle(100, 100, 0, 900, 100, 0, 500, 100, 0, 12'h000);
+    t = send_triangle(100, 100, 0, 900, 900, 7, 500, 500, 9, 12'h000);
+    t = send_triangle(100, 100, 0, 100, 100, 0, 900, 900, 0, 12'h000);
+    t = send_triangle(-131072, -131072, 0, 131071, 131071, 0, 0, -1, 0, 12'h000);
+
+    // face culling, every mode and winding
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int negative = 0; negative < 2; negative++) begin
+        t = send_triangle(3000, 3000, 4000, 5000, 3100, 5000, 3500, 5200, 6000, make_state(LESS, 1, 1, mode, negative));
+        t = send_triangle(3000, 3000, 4000, 3500, 5200, 6000, 5000, 3100, 5000, make_state(LESS, 1, 1, mode, negative));
+      end
+    end
+
+    // tiny triangles, with and without a sample inside
+    for (int i = 0; i < 40; i++) begin
+      int x;
+      int y;
+      x = 16 * $urandom_range(64, 900) + $urandom_range(15);
+      y = 16 * $urandom_range(64, 900) + $urandom_range(15);
+      t = send_triangle(x, y, random_z(), x + $urandom_range(12), y + $urandom_range(3), random_z(),
+                        x + $urandom_range(3), y + $urandom_range(12), random_z(), random_state());
+    end
+
+    // saturating gradients
+    for (int i = 0; i < 8; i++) begin
+      int x;
+      int y;
+      int high;
+      x = 16 * 64 * (i + 1) + 8;
+      y = 16 * 32;
+      high = (i % 2) ? 0 : 24'hffffff;
+      if (i < 4) t = send_triangle(x, y, 24'hffffff - high, x + 1 + i, y + 16 * 50, high, x, y + 16 * 100, 24'hffffff - high, 12'h009);
+      else t = send_triangle(y, x, 24'hffffff - high, y + 16 * 50, x + 1 + i, high, y + 16 * 100, x, 24'hffffff - high, 12'h009);
+    end
+    wait_drained();
+
+    // power-of-two areas
+    for (int i = 4; i <= 9; i++) begin
+      for (int j = 4; j <= 9; j += 5) begin
+        t = send_triangle(4096, 4096, 100, 4096 + (1 << i), 4096, 70000, 4096, 4096 + (1 << j), 3000000, 12'h019);
+        t = send_triangle(8192, 4096, 1 << 20, 8192 + (1 << j), 4096 + (1 << i), 0, 8192 - (1 << i), 4096 + (1 << j),
+                          24'hfff000, 12'h01b);
+      end
+    end
+
+    // huge guard-band triangles inside a small scissor
+    set_scissor(512, 767, 256, 511);
+    t = send_triangle(-131072, -131072, 0, 131071, -131072, 24'hffffff, -131072, 131071, 24'h800000, 12'h019);
+    t = send_triangle(131071, 131071, 12, -131072, 131071, 24'hfffff0, 131071, -131072, 24'h7fffff, 12'h01c);
+    t = send_triangle(-131072, 8000, 1 << 23, 131071, 8100, 1 << 22, 12000, 131071, 1 << 21, 12'h019);
+    t = send_triangle(-100000, -131072, 500, 130000, 120000, 600, -131072, 131071, 24'hffffff, 12'h01e);
+    t = send_triangle(9000, 5000, 0, 9001, 131071, 24'hffffff, 8999, -131072, 0, 12'h019);
+    wait_drained();
+
+    // scissor windows, empty ones too
+    for (int w = 0; w < 6; w++) begin
+      int x0;
+      int y0;
+      x0 = $urandom_range(700);
+      y0 = $urandom_range(700);
+      if (w == 5) set_scissor(400, 300, 0, 8191);
+      else set_scissor(x0, x0 + $urandom_range(200), y0, y0 + $urandom_range(200));
+      for (int i = 0; i < 10; i++) begin
+        int bw;
+        int bh;
+        bw = $urandom_range(1, 200);
+        bh = $urandom_range(1, 200);
+        t = box_triangle($urandom_range(900), $urandom_range(900), bw, bh, random_state());
+      end
+      wait_drained();
+    end
+    set_scissor(0, 8191, 0, 8191);
+
+    // every cluster ID, with owned, foreign and reserved updates
+    for (int cid = 1; cid <= 8; cid++) begin
+      set_cluster(cid % 8);
+      for (int i = 0; i < 24; i++) begin
+        int qx;
+        int qy;
+        qx = $urandom_range(40);
+        qy = $urandom_range(20);
+        if (i % 4 == 3) queue_update(make_update(2 + (i % 2), qx, qy, 0, 0, 0));
+        else queue_update(make_update(0, qx, qy, i % 4, 0, 3000 + $urandom_range(1000)));
+      end
+      wait_drained();
+      for (int i = 0; i < 16; i++) begin
+        int bw;
+        int bh;
+        bw = $urandom_range(8, 200);
+        bh = $urandom_range(8, 200);
+        t = box_triangle($urandom_range(500), $urandom_range(250), bw, bh, make_state(LESS, 1, 1, 0, 0, i));
+      end
+      wait_drained();
+      check_counters();
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Registers, counters, PSLVERR, cluster ID while busy (R7), clear
+  // against updates (R5)
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    triangle t;
+    triangle first;
+    logic [11:0] unmapped[12] = '{12'h01c, 12'h024, 12'h028, 12'h02c, 12'h030, 12'h03c, 12'h060, 12'h07c,
+                                  12'h080, 12'h400, 12'h800, 12'hffc};
+
+    // reset values
+    check_config();
+    expect_read(REG_CLEAR, 0, "CLEAR");
+    expect_read(REG_STATUS, 32'h2, "STATUS");
+    expect_read(REG_COUNTER_CLEAR, 0, "COUNTER_CLEAR");
+    check_counters();
+
+    // masks, byte-lane bits of the address ignored
+    write_ok(REG_CONTROL, 32'hffff_fffe);
+    check_config();
+    write_ok(REG_CONTROL, 32'hffff_ffff);
+    expect_read(REG_CONTROL | 12'h003, 32'h1, "CONTROL at offset 3");
+    write_ok(REG_SCISSOR_X, 32'hffff_ffff);
+    write_ok(REG_SCISSOR_Y | 12'h002, 32'ha5a5_a5a5);
+    check_config();
+    set_scissor(0, 8191, 0, 8191);
+    write_ok(REG_CLEAR, 32'hffff_fffe);
+    read_status(status);
+    if (status[0]) fail("a CLEAR write of 0 to bit 0 started a clear");
+    set_cluster(32'hffff_fffd & 7);
+    check_config();
+    write_ok(REG_CLUSTER_ID, 32'hffff_fffd);
+    read_status(status);
+    wait_clear_done();
+    check_config();
+    set_cluster(0);
+
+    // unmapped addresses read 0 with PSLVERR, writes change nothing
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 0);
+      expect_error(1, unmapped[i], 32'hffff_ffff);
+    end
+    check_config();
+
+    // read-only registers ignore writes
+    write_ok(REG_ID, 0);
+    write_ok(REG_STATUS, 32'hffff_ffff);
+    write_ok(REG_TRI_IN, 32'h1234);
+    write_ok(REG_UPD_DROPPED, 32'h1234);
+    check_config();
+    check_counters();
+
+    // traffic for the counters: drops, culling, foreign and reserved updates
+    for (int i = 0; i < 40; i++) begin
+      int qy;
+      qy = 2 * $urandom_range(30);
+      queue_update(monotone_update(owned_qx($urandom_range(60), qy, 0), qy, $urandom_range(3)));
+    end
+    for (int i = 0; i < 8; i++) queue_update(make_update(0, 1 + 4 * i, 0, 0, 0, 0));
+    for (int i = 0; i < 4; i++) queue_update(make_update(2 + (i % 2), 0, 0, 0, 0, 0));
+    for (int i = 0; i < 60; i++) begin
+      int w;
+      int h;
+      w = $urandom_range(1, 120);
+      h = $urandom_range(1, 120);
+      t = box_triangle($urandom_range(900), $urandom_range(900), w, h, random_state());
+    end
+    wait_drained();
+    check_counters();
+    write_ok(REG_COUNTER_CLEAR, 0);
+    check_counters();
+    write_ok(REG_COUNTER_CLEAR, 1);
+    check_counters(1);
+
+    // hiz_enable, with triangles queued across the writes
+    for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 8, 20, tile, 0, 50));
+    wait_drained();
+    for (int i = 0; i < 3; i++) t = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+    write_ok(REG_CONTROL, 0);
+    for (int i = 0; i < 3; i++) t = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+    write_ok(REG_CONTROL, 1);
+    for (int i = 0; i < 3; i++) t = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+    wait_drained();
+
+    // R7: CLUSTER_ID refused while busy, taken when idle, then a clear
+    coef_ready_percent = 0;
+    first = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+    t = quad_triangle(12, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+    wait_packet_held(first);
+    while (tri_queue.size() > 0 || tri_holding) @(posedge clk);
+    read_status(status);
+    if (status[1]) fail("STATUS idle with a packet waiting at the coefficient port");
+    apb_write(REG_CLUSTER_ID, 3, error);
+    if (!error) fail("CLUSTER_ID write accepted while the block was busy");
+    expect_read(REG_CLUSTER_ID, 0, "CLUSTER_ID after a refused write");
+    coef_ready_percent = 100;
+    wait_idle();
+    apb_write(REG_CLUSTER_ID, 3, error);
+    if (error) fail("CLUSTER_ID write refused while idle");
+    read_status(status);
+    wait_clear_done();
+    expect_read(REG_CLUSTER_ID, 3, "CLUSTER_ID");
+    for (int i = 0; i < 12; i++) begin
+      t = box_triangle($urandom_range(400), $urandom_range(400), $urandom_range(16, 120), $urandom_range(16, 120),
+                       make_state(LESS, 1, 1, 0, 0));
+      queue_update(make_update(0, $urandom_range(30), $urandom_range(30), $urandom_range(3), 0, 2000));
+    end
+    wait_drained();
+    set_cluster(0);
+    t = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+    wait_drained();
+
+    // a CLEAR write while a clear runs
+    write_ok(REG_CLEAR, 1);
+    write_ok(REG_CLEAR, 1);
+    expect_read(REG_CLEAR, 1, "CLEAR while a clear runs");
+    wait_clear_done();
+
+    // R5: the clear request moved across an update's read and write. Each
+    // bank gets an update at its own offset from the start of the CLEAR
+    // access, and a triangle then probes every word.
+    bounds_reset();
+    for (int base_offset = -28; base_offset <= 28; base_offset += 8) begin
+      stamp_t start;
+      stamp_t accepted[8];
+      for (int b = 0; b < 8; b++) queue_update(make_update(0, 4 * b, 24, 0, 0, 100));
+      wait_drained();
+      @(negedge apb_pclk);
+      start = cycle + 40;
+      for (int b = 0; b < 8; b++) queue_update(make_update(0, 4 * b, 24, 1, 0, 200), start + base_offset + b);
+      while (cycle + 6 < start) @(negedge apb_pclk);
+      write_ok(REG_CLEAR, 1);
+      wait_clear_done();
+      wait_drained();
+      t = send_triangle(0, 16 * 24 * 16, 300 * 1024, 16 * 1024, 16 * 24 * 16, 300 * 1024, 0, 16 * 24 * 16 + 16 * 32,
+                        300 * 1024, make_state(LESS, 1, 1, 0, 0));
+      wait_done(t);
+      $display("apb: clear access started at %0d, updates at %0d..%0d", apb_start_cycle, start + base_offset,
+               start + base_offset + 7);
+      clear_cache();
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Resets alone and together, at their minimum lengths, across APB
+  // transfers
+
+  task automatic start_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      int w;
+      int h;
+      w = $urandom_range(1, 100);
+      h = $urandom_range(1, 100);
+      void'(box_triangle($urandom_range(600), $urandom_range(600), w, h, random_state()));
+    end
+    for (int i = 0; i < count; i++) begin
+      int qy;
+      qy = 2 * $urandom_range(30);
+      queue_update(monotone_update(owned_qx($urandom_range(40), qy, 0), qy, $urandom_range(3)));
+    end
+  endtask
+
+  task automatic random_ports();
+    tri_valid_percent = $urandom_range(30, 100);
+    coef_ready_percent = $urandom_range(30, 100);
+    tile_ready_percent = $urandom_range(30, 100);
+    upd_percent = $urandom_range(20, 100);
+  endtask
+
+  task automatic ports_ready();
+    tri_valid_percent = 100;
+    coef_ready_percent = 100;
+    tile_ready_percent = 100;
+    upd_percent = 100;
+  endtask
+
+  task automatic after_core_reset();
+    logic [31:0] data;
+    bit error;
+    // an access in the first cycle after the reset ends
+    apb_read(REG_ID, data, error);
+    if (!error && data != ID_VALUE) fail($sformatf("ID read just after reset gave %h", data));
+    wait_core_ready();
+    bounds_reset();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    triangle t;
+
+    // core reset alone in mid-traffic, configuration back to reset values
+    write_ok(REG_CONTROL, 0);
+    set_scissor(10, 3000, 20, 3000);
+    random_ports();
+    start_traffic(80);
+    cycles(300);
+    core_reset(40);
+    after_core_reset();
+    check_config();
+    check_counters();
+    ports_ready();
+    start_traffic(30);
+    wait_drained();
+    check_counters();
+
+    // APB reset alone in mid-traffic leaves configuration and traffic alone
+    write_ok(REG_CONTROL, 0);
+    random_ports();
+    start_traffic(80);
+    cycles(150);
+    fork
+      apb_reset(6);
+      begin
+        pclk_cycles(2);
+        apb_read(REG_TRI_IN, data, error);
+      end
+    join
+    expect_read(REG_ID, ID_VALUE, "ID in the first cycle after the APB reset");
+    check_config();
+    wait_drained();
+    check_counters();
+    write_ok(REG_CONTROL, 1);
+
+    // minimum lengths, alone and together, from traffic
+    for (int pass = 0; pass < 3; pass++) begin
+      random_ports();
+      start_traffic(40);
+      cycles($urandom_range(50, 250));
+      if (pass == 0) core_reset(32, 0.11 * $urandom_range(8));
+      else if (pass == 1) begin
+        apb_reset(4, 0.3 * $urandom_range(15));
+        expect_read(REG_ID, ID_VALUE, "ID after a 4-cycle APB reset");
+        wait_drained();
+        check_counters();
+        continue;
+      end else begin
+        fork
+          core_reset(32, 0.13 * $urandom_range(7));
+          begin
+            cycles($urandom_range(10));
+            apb_reset(4, 0.4 * $urandom_range(12));
+          end
+        join
+      end
+      after_core_reset();
+      check_config();
+      check_counters();
+      ports_ready();
+      start_traffic(10);
+      wait_drained();
+    end
+    ports_ready();
+
+    // a core reset at each core cycle of an APB write
+    for (int offset = 0; offset < 26; offset++) begin
+      stamp_t start;
+      fork
+        write_ok_or_reset(REG_SCISSOR_X, 32'h0123_0045);
+        begin
+          @(negedge apb_pclk);
+          start = cycle;
+          wait_cycle(start + offset);
+          #(0.2);
+          rst_n = 1'b0;
+          repeat (32) @(posedge clk);
+          #(0.27);
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready();
+      resync_config(32'h0123_0045, 1);
+      t = quad_triangle(4 * (offset % 16), 2, 1000, 2000, 3000, make_state(LESS, 1, 1, 0, 0));
+      wait_done(t);
+    end
+    set_scissor(0, 8191, 0, 8191);
+
+    // an APB reset at each APB cycle of a write
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        write_ok_or_reset(REG_SCISSOR_X, 32'h0200_0003);
+        begin
+          @(negedge apb_pclk);
+          repeat (offset / 2) @(posedge apb_pclk);
+          #(0.6 + 2.5 * (offset % 2));
+          apb_presetn = 1'b0;
+          repeat (4) @(posedge apb_pclk);
+          #(1.1);
+          apb_presetn = 1'b1;
+        end
+      join
+      resync_config(32'h0200_0003, 1);
+      expect_read(REG_ID, ID_VALUE, "ID after an APB reset in a write");
+      t = quad_triangle(4 * offset, 4, 1000, 2000, 3000, make_state(LESS, 1, 1, 0, 0));
+      wait_done(t);
+    end
+    set_scissor(0, 8191, 0, 8191);
+    wait_drained();
+  endtask
+
+  // A write that a reset may cut off or refuse
+  task automatic write_ok_or_reset(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    tri_pause = 1;
+    apb_access(1, address, data, unused, error, completed);
+    tri_pause = 0;
+  endtask
+
+  // R11: a core reset at each cycle of a triangle's life
+  task automatic test_reset_triangle();
+    triangle t;
+    stamp_t span;
+    logic [11:0] state;
+    state = make_state(LESS, 1, 1, 0, 0);
+    t = send_triangle(16 * 40, 16 * 40, 1000, 16 * 140, 16 * 44, 5000, 16 * 42, 16 * 100, 9000, state);
+    wait_done(t);
+    span = last_beat_cycle - t.accept_cycle + 2;
+    $display("reset_triangle: %0d quads, %0d beats, %0d cycles from acceptance to the last beat", t.quads.size(),
+             t.beats.size(), span);
+    for (int offset = 0; offset <= span; offset++) begin
+      triangle probe;
+      t = send_triangle(16 * 40, 16 * 40, 1000, 16 * 140, 16 * 44, 5000, 16 * 42, 16 * 100, 9000, state);
+      for (int i = 0; i < 4; i++) queue_update(make_update(0, 40 + 4 * i, 2 + 2 * (i % 2), i, 0, 100 + i));
+      while (!t.evaluated) @(posedge clk);
+      wait_cycle(t.accept_cycle + offset);
+      #(0.23);
+      rst_n = 1'b0;
+      repeat (32) @(posedge clk);
+      #(0.31);
+      rst_n = 1'b1;
+      wait_core_ready();
+      probe = send_triangle(16 * 40, 16 * 40, 1000, 16 * 140, 16 * 44, 5000, 16 * 42, 16 * 100, 9000, state);
+      wait_done(probe);
+    end
+    wait_drained();
+  endtask
+
+  // --------------------------------------------------------------------
+  // R16: stalls against the two-cycle setup rhythm; R4: coef_ready held low
+
+  task automatic test_stalls();
+    logic [31:0] stalls;
+    bit error;
+    triangle t;
+
+    // Every walked quad sits in bank 0, and the updates go to other words of
+    // bank 0 every second cycle, on either phase of the setup rhythm.
+    for (int phase = 0; phase < 3; phase++) begin
+      triangle first;
+      write_ok(REG_COUNTER_CLEAR, 1);
+      upd_spacing = (phase == 2) ? 1 : 2;
+      for (int i = 0; i < 160; i++) begin
+        t = quad_triangle(32 * (i % 4), 4 * ((i / 4) % 8), 1000 * i, 2000, 3000, make_state(LESS, 1, 1, 0, 0));
+        if (i == 0) first = t;
+      end
+      while (!first.evaluated) @(posedge clk);
+      for (int i = 0; i < 200; i++) begin
+        queue_update(monotone_update(32 * (i % 4), 4 * ((i / 4) % 8) + 32, i % 4),
+                     first.accept_cycle + phase % 2 + upd_spacing * i);
+      end
+      wait_drained();
+      apb_read(REG_STALL_CYCLES, stalls, error);
+      $display("stalls: pass %0d, %0d stall cycles", phase, stalls);
+      if (stalls < 20) fail($sformatf("only %0d stall cycles while updates met every lookup's bank", stalls));
+      check_counters();
+    end
+
+    // updates every cycle into the banks being walked, with random output readiness
+    upd_spacing = 1;
+    for (int i = 0; i < 300; i++) begin
+      int qy;
+      qy = 2 * ((i / 16) % 4);
+      t = quad_triangle(owned_qx(4 * (i % 16), qy, 0), qy, $urandom_range(24'hffffff), 2000, 3000,
+                        make_state(LESS, 1, 1, 0, 0));
+      queue_update(monotone_update(owned_qx(4 * ((i + 2) % 16), qy, 0), qy, i % 4));
+    end
+    tile_ready_percent = 70;
+    wait_drained();
+    tile_ready_percent = 100;
+
+    // coef_ready low for 30 cycles with tile_ready high
+    for (int pass = 0; pass < 4; pass++) begin
+      triangle first;
+      coef_ready_percent = 0;
+      for (int i = 0; i <= pass; i++) begin
+        t = box_triangle($urandom_range(600), $urandom_range(600), $urandom_range(16, 80), $urandom_range(16, 80),
+                         make_state(LESS, 1, 1, 0, 0));
+        if (i == 0) first = t;
+      end
+      wait_packet_held(first);
+      cycles(30);
+      coef_ready_percent = 100;
+      wait_drained();
+    end
+
+    // the output FIFO full for long stretches
+    for (int i = 0; i < 20; i++) t = box_triangle($urandom_range(600), $urandom_range(600), 64, 64, 12'h000);
+    tile_ready_percent = 10;
+    cycles(400);
+    tile_ready_percent = 100;
+    wait_drained();
+  endtask
+
+  // --------------------------------------------------------------------
+  // R1: random valid and ready on every port, random updates and APB
+
+  bit random_apb_running = 0;
+  bit apb_quiet = 0;
+
+  function automatic bit certainly_busy(stamp_t start);
+    foreach (expect_packets[i]) begin
+      if (expect_packets[i].accept_cycle < start) return 1;
+    end
+    foreach (raster_store[i]) begin
+      if (raster_store[i].accept_cycle < start) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_counter(logic [11:0] address, logic [31:0] value, counts_t earlier, counts_t later,
+                                        stamp_t start);
+    logic [31:0] low;
+    logic [31:0] high;
+    case (address)
+      REG_TRI_IN: begin low = earlier.tri_in; high = later.tri_in; end
+      REG_TRI_DROPPED: begin low = earlier.dropped_settled; high = later.tri_dropped; end
+      REG_QUADS_WALKED: begin low = earlier.quads_resolved; high = later.quads_walked; end
+      REG_BEATS_OUT: begin low = earlier.beats_out; high = later.beats_out; end
+      REG_TILES_CULLED: begin low = earlier.culled; high = later.culled + later.culled_open; end
+      REG_UPD_ACCEPTED: begin low = earlier.upd_accepted; high = later.upd_accepted; end
+      REG_UPD_DROPPED: begin low = earlier.upd_dropped; high = later.upd_dropped; end
+      default: begin low = 0; high = cycle - later.since; end
+    endcase
+    if (value < low || value > high) fail($sformatf("counter %h reads %0d, outside %0d..%0d", address, value, low, high));
+  endfunction
+
+  task automatic random_apb();
+    logic [11:0] counters[8] = '{REG_TRI_IN, REG_TRI_DROPPED, REG_QUADS_WALKED, REG_BEATS_OUT, REG_TILES_CULLED,
+                                 REG_UPD_ACCEPTED, REG_UPD_DROPPED, REG_STALL_CYCLES};
+    while (random_apb_running) begin
+      logic [31:0] data;
+      bit error;
+      stamp_t start;
+      counts_t earlier;
+      int choice;
+      pclk_cycles($urandom_range(1, 20));
+      if (apb_quiet || !rst_n || !apb_presetn) continue;
+      choice = $urandom_range(99);
+      start = cycle;
+      earlier = count_history[(cycle - 16) & 63];
+      if (choice < 40) begin
+        logic [11:0] address;
+        address = counters[$urandom_range(7)];
+        apb_read(address, data, error);
+        if (core_reset_near(start, cycle)) continue;
+        if (error) fail($sformatf("counter read at %h ended with PSLVERR", address));
+        else if (start - 16 >= counts.since) check_counter(address, data, earlier, counts, start);
+      end else if (choice < 55) begin
+        apb_read(REG_STATUS, data, error);
+        if (core_reset_near(start, cycle)) continue;
+        if (error) fail("STATUS read ended with PSLVERR");
+        else if (data[1] && certainly_busy(start)) fail("STATUS idle while a triangle was inside");
+        else if (cycle <= clear_written_cycle + 255 && !data[0]) fail("STATUS shows no clear just after one was written");
+      end else if (choice < 65) begin
+        check_config();
+      end else if (choice < 70) begin
+        expect_error($urandom_range(1), 12'h060 + 4 * $urandom_range(900), $urandom());
+      end else if (choice < 78) begin
+        write_ok(REG_CONTROL, $urandom_range(99) < 80);
+      end else if (choice < 86) begin
+        int x0;
+        int y0;
+        x0 = $urandom_range(200);
+        y0 = $urandom_range(200);
+        set_scissor(x0, x0 + $urandom_range(300, 1200), y0, y0 + $urandom_range(300, 1200));
+      end else if (choice < 92) begin
+        write_ok(REG_CLEAR, 1);
+      end else if (coef_held && coef_ready_at < 0) begin
+        // hold the packet at the port so that the block is busy throughout
+        coef_ready_at = 0;
+        apb_write(REG_CLUSTER_ID, 5, error);
+        if (!error) fail("CLUSTER_ID write accepted with a packet waiting at the coefficient port");
+        coef_ready_at = -1;
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    triangle t;
+    int phases;
+    phases = 12;
+    random_apb_running = 1;
+    fork
+      random_apb();
+    join_none
+    for (int phase = 0; phase < phases; phase++) begin
+      random_ports();
+      if (phase % 4 == 3) tile_ready_percent = 5;
+      upd_spacing = $urandom_range(1, 4);
+      for (int i = 0; i < 60; i++) begin
+        int w;
+        int h;
+        int kind;
+        kind = $urandom_range(99);
+        w = (kind < 70) ? $urandom_range(1, 90) : $urandom_range(1, 300);
+        h = (kind < 70) ? $urandom_range(1, 90) : $urandom_range(1, 300);
+        if (kind < 4) t = send_triangle(16 * 100, 16 * 100, 0, 16 * 200, 16 * 200, 0, 16 * 300, 16 * 300, 0,
+                                        random_state());
+        else t = box_triangle($urandom_range(1024 - w), $urandom_range(1024 - h), w, h, random_state());
+      end
+      for (int i = 0; i < 160; i++) begin
+        int qx;
+        int qy;
+        int kind;
+        kind = $urandom_range(99);
+        qx = $urandom_range(64);
+        qy = $urandom_range(64);
+        if (kind < 5) queue_update(make_update(2 + $urandom_range(1), qx, qy, 0, 0, 0, $urandom()));
+        else if (kind < 10) queue_update(make_update(1, owned_qx(qx, qy & ~1, 0), qy & ~1, $urandom_range(3), 0, 0));
+        else if (kind < 15) queue_update(monotone_update(qx, qy, $urandom_range(3)));
+        else queue_update(monotone_update(owned_qx(qx, qy & ~1, 0), qy & ~1, $urandom_range(3)));
+      end
+      if (phase == phases / 2 || phase == phases / 3) begin
+        cycles($urandom_range(200, 600));
+        apb_quiet = 1;
+        while (apb_busy) @(posedge clk);
+        if (phase == phases / 2) begin
+          core_reset(32 + $urandom_range(20), 0.1 * $urandom_range(8));
+          after_core_reset();
+        end else begin
+          apb_reset(4 + $urandom_range(4), 0.3 * $urandom_range(15));
+        end
+        apb_quiet = 0;
+      end
+      t = tri_queue.size() > 0 ? tri_queue[tri_queue.size() - 1] : t;
+      wait_done(t, 30000);
+    end
+    random_apb_running = 0;
+    while (apb_busy) @(posedge clk);
+    ports_ready();
+    wait_drained();
+    set_scissor(0, 8191, 0, 8191);
+  endtask
