@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something, with its record. WNS, TNS and hold are at SS
+with 5% OCV, the clock uncertainty and ideal clocks, after detailed placement.
+Overflow and DRC count wait for routing. Area is the standard cells' placed
+area; the eight SRAMs add 11,236 um2. Runs before ``place_first_full`` had a
+placeholder for the HiZ control and RTL that was still being written, so only
+their flow findings carry over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth_abc_library
+     - synthesis (failed in ABC)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pdn_m8_channels
+     - power grid (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place_td_buffers, changes kept
+     - detailed placement
+     - -197.4
+     - -65.3
+     - 13.3
+     - 
+     - 
+     - 10,053
+   * - place_td_buffers, virtual only
+     - detailed placement
+     - -268.2
+     - -181.0
+     - 13.2
+     - 
+     - 
+     - 9,522
+   * - place_first_full
+     - detailed placement
+     - -342.1
+     - -215.1
+     - 13.1
+     - 
+     - 
+     - 13,663
