@@ -1,11 +1,10 @@
-// Four-entry buffer between setup and the walker, and the coefficient port.
-// Entries are written in order and carry three pointers: loaded into the port
-// register, sent on the port, and taken by the walker. The walker may take an
-// entry only once its packet has been sent, and taking frees the entry. The
-// entries themselves serve as the skid in front of the port register, so only
-// the port register's load and its valid bit see the raw coef_ready pin. The
-// walker's record is stored with its edge and depth values already moved to
-// tile 0's test corners, and with its row plan worked out.
+// Four-entry buffer between setup and the walker, with the coefficient port.
+// Entries are written in order and tracked by three more pointers: loaded into
+// the port register, sent on the port and taken by the walker, which may take
+// an entry only once its packet has been sent. The entries serve as the skid in
+// front of the port register, so only its load and valid bit see the raw
+// coef_ready pin. The walker's record is stored with its edge and depth values
+// moved to tile 0's test corners and its row plan worked out.
 module macoma_coef_buffer (
   input  wire         clk,
   input  wire         reset_n,
