@@ -155,9 +155,9 @@ foreach pin $sram_pins {
   set inst [$pin getInst]
   set leaves {}
   foreach endpoint [get_fanout -from [get_pins [$inst getName]/rd_out*] -flat -endpoints_only] {
-    set clock_pin [get_pins -quiet [get_full_name [$endpoint instance]]/CLK]
-    if {[llength $clock_pin]} {
-      dict incr leaves [get_full_name [get_nets -of_objects $clock_pin]]
+    set clock_pin [[sta::sta_to_db_inst [$endpoint instance]] findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict incr leaves [[$clock_pin getNet] getName]
     }
   }
   if {![dict size $leaves]} {
@@ -268,12 +268,17 @@ foreach net $trunk_names {
 }
 
 # Repair with the tree's arrivals
-read_constraints func 1
+# The constraints go in after the parasitics, because the SDC picks its
+# reference register for the port budgets from the arrivals it sees then.
 estimate_parasitics -placement
+read_constraints func 1
 report_stage_timing cts_before_repair
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,7 +4,6 @@ source flow/backend_setup.tcl
 read_db [stage_database ECO_INPUT $build_dir/route.odb]
 read_corners {SS FF}
 set_backend_rc
-read_constraints func 1
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -14,6 +13,7 @@ write_spef $build_dir/eco_before.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
+read_constraints func 1
 report_stage_timing eco_before
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -36,7 +36,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold repair that runs out of buffers (RSZ-0060) keeps what it has done.
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  puts "hold repair stopped: $message"
+}
 
 # Only new and resized cells move in legalisation
 set changed {}

@@ -4,7 +4,6 @@ source flow/backend_setup.tcl
 read_db [stage_database FINISH_INPUT $build_dir/eco.odb]
 read_corners {SS FF}
 set_backend_rc
-read_constraints func 1
 
 # Fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
@@ -31,6 +30,7 @@ write_spef $build_dir/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/final.spef
 }
+read_constraints func 1
 report_stage_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -clocks clk

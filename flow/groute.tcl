@@ -4,6 +4,7 @@ source flow/backend_setup.tcl
 read_db [stage_database GROUTE_INPUT $build_dir/cts.odb]
 read_corners {SS FF}
 set_backend_rc
+estimate_parasitics -placement
 read_constraints func 1
 set_dont_use $dont_use
 
@@ -29,7 +30,10 @@ global_route -end_incremental -congestion_report_file $build_dir/groute_congesti
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_timing.rpt
