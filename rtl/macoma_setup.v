@@ -99,27 +99,19 @@ module macoma_setup (
     end
   endfunction
 
-  // Rows left after `level` levels of 3:2 compression
-  function integer tree_count;
-    input integer rows;
-    input integer level;
-    integer i;
-    begin
-      tree_count = rows;
-      for (i = 0; i < level; i = i + 1) begin
-        tree_count = 2 * (tree_count / 3) + tree_count % 3;
-      end
-    end
-  endfunction
-
+  // Three-way minimum and maximum with the three compares side by side
   function [17:0] min3;
     input [17:0] a;
     input [17:0] b;
     input [17:0] c;
-    reg   [17:0] ab;
+    reg          ab;
+    reg          ac;
+    reg          bc;
     begin
-      ab = ($signed(a) < $signed(b)) ? a : b;
-      min3 = ($signed(ab) < $signed(c)) ? ab : c;
+      ab = $signed(a) < $signed(b);
+      ac = $signed(a) < $signed(c);
+      bc = $signed(b) < $signed(c);
+      min3 = (ab & ac) ? a : ((~ab & bc) ? b : c);
     end
   endfunction
 
@@ -127,10 +119,14 @@ module macoma_setup (
     input [17:0] a;
     input [17:0] b;
     input [17:0] c;
-    reg   [17:0] ab;
+    reg          ab;
+    reg          ac;
+    reg          bc;
     begin
-      ab = ($signed(a) > $signed(b)) ? a : b;
-      max3 = ($signed(ab) > $signed(c)) ? ab : c;
+      ab = $signed(a) > $signed(b);
+      ac = $signed(a) > $signed(c);
+      bc = $signed(b) > $signed(c);
+      max3 = (ab & ac) ? a : ((~ab & bc) ? b : c);
     end
   endfunction
 
@@ -358,53 +354,253 @@ module macoma_setup (
   // times the reciprocal and unit 4 the plane depth at the first quad.
   localparam TREE_WIDTH = 72;
   localparam TREE_ROWS = 22;
-  localparam TREE_LEVELS = 7;
   localparam TREE_BUS = TREE_WIDTH * TREE_ROWS;
 
   wire [TREE_BUS*5-1:0]   tree_rows;
   wire [TREE_WIDTH*5-1:0] tree_sum;
   wire [TREE_WIDTH*5-1:0] tree_carry;
 
+  // Dadda reduction of unit `unit`. Row r of a unit may be nonzero only in bits
+  // tree_low(unit, r) to tree_high(unit, r). Columns are compressed to the Dadda heights
+  // 19, 13, 9, 6, 4, 3, 2, using full adders first and at most one half adder a column.
+  localparam TREE_COLUMNS = 72;
+  localparam TREE_DEPTH = 24;
+  localparam TREE_STEPS = 7;
+
+  function integer tree_rows_of;
+    input integer unit;
+    begin
+      tree_rows_of = (unit == 3) ? 15 : ((unit == 4) ? 14 : 22);
+    end
+  endfunction
+
+  function integer tree_width_of;
+    input integer unit;
+    begin
+      case (unit)
+        0, 1: tree_width_of = 40;
+        2: tree_width_of = 44;
+        3: tree_width_of = 68;
+        default: tree_width_of = 56;
+      endcase
+    end
+  endfunction
+
+  // Nonzero span of row r: Booth rows, then the tail, the correction and any addends
+  function integer tree_low;
+    input integer unit;
+    input integer r;
+    integer digits;
+    integer products;
+    integer d;
+    begin
+      digits = (unit == 3) ? 13 : 10;
+      products = (unit >= 3) ? 1 : 2;
+      if (r < digits * products) begin
+        d = r % digits;
+        tree_low = (d == 0) ? 0 : 2 * d - 2;
+      end else if (r == digits * products) begin
+        tree_low = 2 * (digits - 1);
+      end else begin
+        tree_low = 0;
+      end
+    end
+  endfunction
+
+  function integer tree_high;
+    input integer unit;
+    input integer r;
+    integer digits;
+    integer products;
+    integer width;
+    integer high;
+    begin
+      digits = (unit == 3) ? 13 : 10;
+      products = (unit >= 3) ? 1 : 2;
+      case (unit)
+        0, 1: width = 19;
+        2: width = 25;
+        3: width = 44;
+        default: width = 32;
+      endcase
+      if (r < digits * products) begin
+        high = 2 * (r % digits) + width;
+      end else if (r == digits * products) begin
+        high = 2 * (digits - 1) + 1;
+      end else begin
+        high = tree_width_of(unit) - 1;
+      end
+      tree_high = (high > tree_width_of(unit) - 1) ? tree_width_of(unit) - 1 : high;
+    end
+  endfunction
+
+  function integer tree_target;
+    input integer step;
+    begin
+      case (step)
+        0: tree_target = 19;
+        1: tree_target = 13;
+        2: tree_target = 9;
+        3: tree_target = 6;
+        4: tree_target = 4;
+        5: tree_target = 3;
+        default: tree_target = 2;
+      endcase
+    end
+  endfunction
+
+  // Column heights before step `step`, five bits a column; what = 0 gives heights,
+  // 1 the full adders and 2 the half adders of that step
+  function [5*TREE_COLUMNS-1:0] tree_plan;
+    input integer unit;
+    input integer step;
+    input integer what;
+    integer height [0:TREE_COLUMNS-1];
+    integer full [0:TREE_COLUMNS-1];
+    integer half [0:TREE_COLUMNS-1];
+    integer s;
+    integer c;
+    integer r;
+    integer incoming;
+    integer excess;
+    integer value;
+    reg [5*TREE_COLUMNS-1:0] plan;
+    begin
+      for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
+        height[c] = 0;
+        for (r = 0; r < tree_rows_of(unit); r = r + 1) begin
+          if (c >= tree_low(unit, r) && c <= tree_high(unit, r)) height[c] = height[c] + 1;
+        end
+      end
+      for (s = 0; s <= step; s = s + 1) begin
+        incoming = 0;
+        for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
+          excess = height[c] + incoming - tree_target(s);
+          if (excess > 0) begin
+            full[c] = excess / 2;
+            half[c] = excess % 2;
+          end else begin
+            full[c] = 0;
+            half[c] = 0;
+          end
+          if (c >= tree_width_of(unit)) begin
+            full[c] = 0;
+            half[c] = 0;
+          end
+          incoming = full[c] + half[c];
+        end
+        if (s < step) begin
+          incoming = 0;
+          for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
+            excess = height[c] - 2 * full[c] - half[c] + incoming;
+            incoming = full[c] + half[c];
+            height[c] = excess;
+          end
+        end
+      end
+      for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
+        value = (what == 0) ? height[c] : ((what == 1) ? full[c] : half[c]);
+        plan[5*c +: 5] = value[4:0];
+      end
+      tree_plan = plan;
+    end
+  endfunction
+
+  // Row that supplies bit `index` of column c before the first step
+  function integer tree_source;
+    input integer unit;
+    input integer c;
+    input integer index;
+    integer r;
+    integer count;
+    begin
+      tree_source = 0;
+      count = 0;
+      for (r = 0; r < tree_rows_of(unit); r = r + 1) begin
+        if (c >= tree_low(unit, r) && c <= tree_high(unit, r)) begin
+          if (count == index) tree_source = r;
+          count = count + 1;
+        end
+      end
+    end
+  endfunction
+
   genvar unit;
   genvar level;
-  genvar row;
+  genvar column;
+  genvar index;
   genvar digit;
 
   generate
     for (unit = 0; unit < 5; unit = unit + 1) begin : g_tree
-      localparam ROWS = (unit == 3) ? 15 : ((unit == 4) ? 14 : 22);
+      localparam WIDTH = tree_width_of(unit);
+      localparam [5*TREE_COLUMNS-1:0] START = tree_plan(unit, 0, 0);
 
-      wire [TREE_BUS*(TREE_LEVELS+1)-1:0] node;
+      wire [(TREE_STEPS+1)*TREE_COLUMNS*TREE_DEPTH-1:0] node;
 
-      assign node[TREE_BUS-1:0] = tree_rows[unit*TREE_BUS +: TREE_BUS];
+      for (column = 0; column < WIDTH; column = column + 1) begin : g_input
+        for (index = 0; index < START[5*column +: 5]; index = index + 1) begin : g_bit
+          assign node[column*TREE_DEPTH + index] = tree_rows[unit*TREE_BUS + tree_source(unit, column, index)*TREE_WIDTH + column];
+        end
+      end
 
-      for (level = 0; level < TREE_LEVELS; level = level + 1) begin : g_level
-        localparam COUNT = tree_count(ROWS, level);
-        localparam GROUPS = COUNT / 3;
-        localparam NEXT = tree_count(ROWS, level + 1);
-        localparam IN = level * TREE_BUS;
-        localparam OUT = (level + 1) * TREE_BUS;
+      for (level = 0; level < TREE_STEPS; level = level + 1) begin : g_level
+        localparam [5*TREE_COLUMNS-1:0] HEIGHT = tree_plan(unit, level, 0);
+        localparam [5*TREE_COLUMNS-1:0] FULL = tree_plan(unit, level, 1);
+        localparam [5*TREE_COLUMNS-1:0] HALF = tree_plan(unit, level, 2);
+        localparam IN = level * TREE_COLUMNS * TREE_DEPTH;
+        localparam OUT = (level + 1) * TREE_COLUMNS * TREE_DEPTH;
 
-        for (row = 0; row < TREE_ROWS; row = row + 1) begin : g_row
-          if (row < 2 * GROUPS) begin : g_compress
-            wire [TREE_WIDTH-1:0] a = node[IN + (3 * (row / 2)) * TREE_WIDTH +: TREE_WIDTH];
-            wire [TREE_WIDTH-1:0] b = node[IN + (3 * (row / 2) + 1) * TREE_WIDTH +: TREE_WIDTH];
-            wire [TREE_WIDTH-1:0] c = node[IN + (3 * (row / 2) + 2) * TREE_WIDTH +: TREE_WIDTH];
-            if (row % 2 == 0) begin : g_sum
-              assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = a ^ b ^ c;
-            end else begin : g_carry
-              assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = {(a[TREE_WIDTH-2:0] & b[TREE_WIDTH-2:0]) | (a[TREE_WIDTH-2:0] & c[TREE_WIDTH-2:0]) | (b[TREE_WIDTH-2:0] & c[TREE_WIDTH-2:0]), 1'b0};
+        for (column = 0; column < WIDTH; column = column + 1) begin : g_column
+          localparam integer H = HEIGHT[5*column +: 5];
+          localparam integer F = FULL[5*column +: 5];
+          localparam integer A = HALF[5*column +: 5];
+          localparam integer NEXT_BASE = (column + 1 < WIDTH) ? HEIGHT[5*(column+1) +: 5] - 2 * FULL[5*(column+1) +: 5] - HALF[5*(column+1) +: 5] : 0;
+          localparam HERE = IN + column * TREE_DEPTH;
+          localparam THERE = OUT + column * TREE_DEPTH;
+          localparam CARRY = OUT + (column + 1) * TREE_DEPTH + NEXT_BASE;
+
+          for (index = 0; index < F; index = index + 1) begin : g_full
+            wire a = node[HERE + 3*index];
+            wire b = node[HERE + 3*index + 1];
+            wire c = node[HERE + 3*index + 2];
+            assign node[THERE + index] = a ^ b ^ c;
+            if (column + 1 < WIDTH) begin : g_carry
+              assign node[CARRY + index] = (a & b) | (a & c) | (b & c);
             end
-          end else if (row < NEXT) begin : g_pass
-            assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = node[IN + (row + GROUPS) * TREE_WIDTH +: TREE_WIDTH];
-          end else begin : g_empty
-            assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = {TREE_WIDTH{1'b0}};
+          end
+
+          for (index = 0; index < A; index = index + 1) begin : g_half
+            wire a = node[HERE + 3*F + 2*index];
+            wire b = node[HERE + 3*F + 2*index + 1];
+            assign node[THERE + F + index] = a ^ b;
+            if (column + 1 < WIDTH) begin : g_carry
+              assign node[CARRY + F + index] = a & b;
+            end
+          end
+
+          for (index = 3*F + 2*A; index < H; index = index + 1) begin : g_pass
+            assign node[THERE + index - 2*F - A] = node[HERE + index];
           end
         end
       end
 
-      assign tree_sum[unit*TREE_WIDTH +: TREE_WIDTH] = node[TREE_LEVELS * TREE_BUS +: TREE_WIDTH];
-      assign tree_carry[unit*TREE_WIDTH +: TREE_WIDTH] = node[TREE_LEVELS * TREE_BUS + TREE_WIDTH +: TREE_WIDTH];
+      localparam [5*TREE_COLUMNS-1:0] FINAL = tree_plan(unit, TREE_STEPS, 0);
+
+      for (column = 0; column < TREE_WIDTH; column = column + 1) begin : g_output
+        localparam integer H = (column < WIDTH) ? FINAL[5*column +: 5] : 0;
+        localparam LAST = TREE_STEPS * TREE_COLUMNS * TREE_DEPTH + column * TREE_DEPTH;
+        if (H >= 1) begin : g_sum
+          assign tree_sum[unit*TREE_WIDTH + column] = node[LAST];
+        end else begin : g_no_sum
+          assign tree_sum[unit*TREE_WIDTH + column] = 1'b0;
+        end
+        if (H >= 2) begin : g_carry
+          assign tree_carry[unit*TREE_WIDTH + column] = node[LAST + 1];
+        end else begin : g_no_carry
+          assign tree_carry[unit*TREE_WIDTH + column] = 1'b0;
+        end
+      end
     end
   endgenerate
 
@@ -424,6 +620,7 @@ module macoma_setup (
   reg  [19:0]  se_dy;
   reg  [19:0]  se_dx1;
   reg  [19:0]  se_dy1;
+  reg  [5:0]   se_shift;
 
   // Unit 0 operands: area = dx1 dy2 - dx2 dy1, or edge 1 = A1 (X - x1) + B1 (Y - y1)
   wire [18:0]  area_multiplicand_p = phase_west ? se_edge_a1 : s1_dx1;
@@ -482,18 +679,14 @@ module macoma_setup (
     area_carry <= tree_carry[0*TREE_WIDTH +: 40];
   end
 
+  // The zero test needs no carry: s + c = 0 exactly when s ^ c = (s | c) << 1.
   wire [39:0]  area_total = area_sum + area_carry;
   wire [39:0]  area_less = ~(area_sum ^ area_carry) + {(area_sum[38:0] | area_carry[38:0]), 1'b0};
   wire         area_negative = area_total[39];
-  wire         area_zero = area_total == 40'd0;
-  wire [36:0]  area_magnitude = area_negative ? ~area_less[36:0] : area_total[36:0];
+  wire         area_zero = (area_sum ^ area_carry) == {(area_sum[38:0] | area_carry[38:0]), 1'b0};
 
-  // Face and HiZ culling state
-  wire         front_negative = s1_state[7];
-  wire [1:0]   cull_mode = s1_state[6:5];
+  // HiZ culling state
   wire [2:0]   depth_function = s1_state[2:0];
-  wire         front = (~area_negative & ~area_zero) ^ front_negative;
-  wire         face_culled = (cull_mode[0] & ~front) | (cull_mode[1] & front);
   wire         hiz_culling = s1_state[3] & s1_state[4] & s1_hiz;
   wire         cull_less = hiz_culling & ((depth_function == 3'd1) | (depth_function == 3'd3));
   wire         cull_greater = hiz_culling & ((depth_function == 3'd4) | (depth_function == 3'd6));
@@ -503,10 +696,11 @@ module macoma_setup (
   reg  [15:0]  s2_id;
   reg  [11:0]  s2_state;
   reg  [2:0]   s2_cluster;
-  reg  [36:0]  s2_area;
+  reg  [36:0]  s2_area_positive;
+  reg  [36:0]  s2_area_negated;
   reg          s2_negative;
-  reg          s2_drop;
-  reg          s2_front;
+  reg          s2_zero;
+  reg          s2_unowned;
   reg  [1:0]   s2_cull_class;
   reg  [39:0]  s2_tile_box;
   reg  [8:0]   s2_first_qx;
@@ -525,15 +719,23 @@ module macoma_setup (
     s2_id <= s1_id;
     s2_state <= s1_state;
     s2_cluster <= s1_cluster;
-    s2_area <= area_magnitude;
+    s2_area_positive <= area_total[36:0];
+    s2_area_negated <= ~area_less[36:0];
     s2_negative <= area_negative;
-    s2_drop <= area_zero | face_culled | box_unowned;
-    s2_front <= front;
+    s2_zero <= area_zero;
+    s2_unowned <= box_unowned;
     s2_cull_class <= {cull_greater, cull_less};
     s2_tile_box <= tile_box;
     s2_first_qx <= first_qx;
     s2_first_qy <= first_qy;
   end
+
+  // Face culling and the drop decision, phase 1 of slot 2
+  wire         front_negative = s2_state[7];
+  wire [1:0]   cull_mode = s2_state[6:5];
+  wire         s2_front = (~s2_negative & ~s2_zero) ^ front_negative;
+  wire         face_culled = (cull_mode[0] & ~s2_front) | (cull_mode[1] & s2_front);
+  wire         s2_drop = s2_zero | face_culled | s2_unowned;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -560,7 +762,7 @@ module macoma_setup (
     .advance    (advance_west),
     .phase      (phase_west),
     .area_valid (s2_valid),
-    .area       (s2_area),
+    .area       (s2_negative ? s2_area_negated : s2_area_positive),
     .reciprocal (reciprocal),
     .shift      (reciprocal_shift)
   );
@@ -794,7 +996,7 @@ module macoma_setup (
 
   reg  [67:0]  gradient_sum;
   reg  [67:0]  gradient_carry;
-  reg  [67:0]  gradient_product;
+  reg  [56:0]  gradient_product;
   wire         gradient_clk;
   wire         product_clk;
 
@@ -817,8 +1019,15 @@ module macoma_setup (
     gradient_carry <= tree_carry[3*TREE_WIDTH +: 68];
   end
 
+  // The product is shifted right by 11 and by the multiple-of-8 part of n - 1 here, and
+  // by the rest in the rounding cycle. The Nx product is added in phase 1, while the
+  // reciprocal's own shift register still holds this triangle's n - 1.
+  wire [67:0]  gradient_total = gradient_sum + gradient_carry;
+  wire [5:0]   coarse_shift = phase_east ? reciprocal_shift : se_shift;
+  wire [56:0]  coarse_product = $signed(gradient_total[67:11]) >>> {coarse_shift[5:3], 3'b000};
+
   always @(posedge product_clk) begin
-    gradient_product <= gradient_sum + gradient_carry;
+    gradient_product <= coarse_product;
   end
 
   // Edge coefficients and offsets of the first quad's origin, for the edge slot
@@ -838,7 +1047,6 @@ module macoma_setup (
   wire [18:0]  edge_b2 = {sg_x0[17], sg_x0} - {sg_x2[17], sg_x2};
 
   reg  [CARRY_WIDTH-1:0] se_entry;
-  reg  [5:0]   se_shift;
   reg  [2:0]   se_top_left;
   reg  [31:0]  se_dzdx;
   wire         se_clk;
@@ -877,9 +1085,8 @@ module macoma_setup (
   end
 
   // Gradient rounding: dz = sat32((N R + 2^(n+10)) >>> (n+11)), taken as
-  // ((P >>> (n+10)) + 1) >>> 1 with the shift split into a fixed 11 and n - 1
-  wire [56:0]  scaled_product = gradient_product[67:11];
-  wire [56:0]  shifted_product = $signed(scaled_product) >>> se_shift;
+  // ((P >>> (n+10)) + 1) >>> 1 with the shift split into 11, 8 floor((n-1)/8) and the rest
+  wire [56:0]  shifted_product = $signed(gradient_product) >>> se_shift[2:0];
   wire         gradient_high = $signed(shifted_product) >= $signed(57'h0_0000_FFFF_FFFF);
   wire         gradient_low = $signed(shifted_product) <= -$signed(57'h0_0001_0000_0002);
   wire [33:0]  shifted_up = shifted_product[33:0] + 34'd1;
