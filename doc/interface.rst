@@ -785,8 +785,9 @@ Resets
    * - ``rst_n`` alone
      - 32 ``clk`` cycles
      - Everything in flight is dropped. ``tri_ready``, ``coef_valid``,
-       ``tile_valid`` and ``upd_credit`` are low from the third ``clk`` edge
-       after ``rst_n`` falls until after it rises. Registers return to their
+       ``tile_valid`` and ``upd_credit`` are low from the sixth ``clk`` edge
+       after ``rst_n`` falls (two synchronizer stages, a local reset register in
+       each unit and the port register) until after it rises. Registers return to their
        reset values and counters to 0. An APB access while the core is in
        reset completes with PSLVERR and has no effect. After reset the clear
        runs, and then eight credits are returned.
