@@ -40,6 +40,13 @@ module macoma_hiz_bank #(
   output reg  [3:0]  result_less
 );
 
+  // Local reset, one cycle after the core reset
+  (* keep *) reg reset_local_n;
+
+  always @(posedge clk) begin
+    reset_local_n <= reset_n;
+  end
+
   // Access selection
   wire update_read_select = broadcast_valid & (broadcast_bank == BANK);
   wire merge_select = merge_valid & (merge_bank == BANK);
@@ -54,7 +61,7 @@ module macoma_hiz_bank #(
   wire [127:0] merged_word;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       access_enable <= 1'b0;
       access_write <= 1'b0;
     end else begin
@@ -92,7 +99,7 @@ module macoma_hiz_bank #(
 
   // Lookups never share a bank edge with an update access
   always @(posedge clk) begin
-    if (reset_n & lookup_select) begin
+    if (reset_local_n & lookup_select) begin
       assert (!(update_read_select | merge_select | sweep_valid));
     end
   end

@@ -3,12 +3,17 @@
 // compare result is collected two cycles after the read into the tile output.
 // Updates come from the update queue and have priority at a bank. The stall
 // is computed for the quad that will sit in transport next cycle against the
-// queue's registered schedule, the output space and the clear engine, which
-// sweeps every bank after a core reset and on request.
+// queue's schedule, the output space and the clear engine, which sweeps
+// every bank after a core reset and on request. The queue checks the walker's
+// issued quad a cycle ahead, so the stall ORs registered terms with the lanes
+// valid bits only.
 module macoma_hiz_control (
   input  wire        clk,
   input  wire        reset_n,
   input  wire        scan_en,
+
+  input  wire [8:0]  issue_qx,
+  input  wire [8:0]  issue_qy,
 
   input  wire        lane_valid,
   input  wire        lane_last,
@@ -51,10 +56,17 @@ module macoma_hiz_control (
   // A quad is {max codes, min codes, full, cover, class, id, qy, qx, last}
   localparam QUAD = 157;
 
+  // Local reset, one cycle after the core reset
+  (* keep *) reg reset_local_n;
+
+  always @(posedge clk) begin
+    reset_local_n <= reset_n;
+  end
+
   (* keep *) reg stall;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       stall <= 1'b0;
     end else begin
       stall <= stall_next;
@@ -75,7 +87,7 @@ module macoma_hiz_control (
   wire            issue = transport_valid & ~stall;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       transport_valid <= 1'b0;
     end else if (!stall) begin
       transport_valid <= lanes_valid;
@@ -98,8 +110,34 @@ module macoma_hiz_control (
 
   // Bank, index and tag of a quad: bank qx[4:2], index {qy[6:1], qx[6:5]},
   // tag {qy[8:7], qx[8:7]}; a word is {index, bank}
+  wire [10:0] issue_word = {issue_qy[6:1], issue_qx[6:2]};
   wire [10:0] lanes_word = {lane_qy[6:1], lane_qx[6:2]};
   wire [10:0] transport_word = {transport_qy[6:1], transport_qx[6:2]};
+
+  // Copy of the lanes word, loaded from the issued quad like the walker's
+  // lanes register, so the checks for next cycle read no lanes wire
+  reg  [10:0] lanes_word_copy;
+  wire        lanes_copy_clk;
+
+  macoma_clock_gate u_lanes_copy_gate (
+    .clk       (clk),
+    .enable    (~stall),
+    .scan_en   (scan_en),
+    .gated_clk (lanes_copy_clk)
+  );
+
+  always @(posedge lanes_copy_clk) begin
+    lanes_word_copy <= issue_word;
+  end
+
+  always @(posedge clk) begin
+    if (reset_local_n & lane_valid) begin
+      assert (lanes_word_copy == lanes_word);
+    end
+  end
+
+  wire [10:0] lanes_next_word = stall ? lanes_word_copy : issue_word;
+  wire [10:0] transport_next_word = stall ? transport_word : lanes_word_copy;
 
   // Stages 3 to 5 always flow
   reg             access_valid;
@@ -113,7 +151,7 @@ module macoma_hiz_control (
   wire            collect_clk;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       access_valid <= 1'b0;
       compare_valid <= 1'b0;
       collect_valid <= 1'b0;
@@ -158,12 +196,8 @@ module macoma_hiz_control (
   end
 
   // Update queue
-  wire        lanes_hazard;
-  wire        transport_hazard;
-  wire        schedule_valid;
-  wire [2:0]  schedule_bank;
-  wire        read_valid;
-  wire [2:0]  read_bank;
+  wire        lanes_block;
+  wire        transport_block;
   wire        broadcast_valid;
   wire [2:0]  broadcast_bank;
   wire [7:0]  broadcast_index;
@@ -190,14 +224,10 @@ module macoma_hiz_control (
     .cluster_id         (cluster_id),
     .clear_request      (clear_request),
     .clear_active       (clear_active),
-    .lanes_word         (lanes_word),
-    .transport_word     (transport_word),
-    .lanes_hazard       (lanes_hazard),
-    .transport_hazard   (transport_hazard),
-    .schedule_valid     (schedule_valid),
-    .schedule_bank      (schedule_bank),
-    .read_valid         (read_valid),
-    .read_bank          (read_bank),
+    .lanes_next_word     (lanes_next_word),
+    .transport_next_word (transport_next_word),
+    .lanes_block         (lanes_block),
+    .transport_block     (transport_block),
     .broadcast_valid    (broadcast_valid),
     .broadcast_bank     (broadcast_bank),
     .broadcast_index    (broadcast_index),
@@ -215,30 +245,26 @@ module macoma_hiz_control (
     .count_upd_dropped  (count_upd_dropped)
   );
 
-  // Stall causes. The schedule register reads, and the read stage writes,
-  // two cycles from now, when a quad entering transport next cycle would
-  // reach its bank.
+  // Stall causes: a bank conflict (the schedule register reads, or the read
+  // stage writes, two cycles from now, when a quad entering transport next
+  // cycle would reach its bank), a hazard, the output space and a clear. The
+  // output counts every beat from transport on, plus the lanes quad when
+  // transport advances.
   wire [3:0] occupancy;
-  wire       lanes_conflict = (schedule_valid & (schedule_bank == lane_qx[4:2]))
-                            | (read_valid & (read_bank == lane_qx[4:2]));
-  wire       transport_conflict = (schedule_valid & (schedule_bank == transport_qx[4:2]))
-                                | (read_valid & (read_bank == transport_qx[4:2]));
-  wire       lanes_cause = lanes_valid & (lanes_conflict | lanes_hazard);
-  wire       transport_cause = transport_valid & (transport_conflict | transport_hazard);
-  wire       next_valid = stall ? transport_valid : lanes_valid;
   wire [3:0] beats_ahead = {3'd0, access_valid} + {3'd0, compare_valid}
                          + {3'd0, collect_valid} + {3'd0, transport_valid};
-  wire [4:0] beats_total = {1'b0, occupancy} + {1'b0, beats_ahead} + {4'd0, ~stall & lanes_valid};
-  wire       output_full = next_valid & (beats_total > CAPACITY);
+  wire [4:0] beats_total = {1'b0, occupancy} + {1'b0, beats_ahead};
+  wire       transport_cause = transport_valid & (transport_block | (beats_total > CAPACITY));
+  wire       lanes_cause = lanes_block | (beats_total >= CAPACITY);
 
-  assign stall_next = clear_active | (stall ? transport_cause : lanes_cause) | output_full;
+  assign stall_next = clear_active | (stall ? transport_cause : lanes_valid & lanes_cause);
 
   // Clear engine
   reg  [7:0] sweep_index;
   wire       sweep_valid = clear_state == CLEAR_SWEEP;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       clear_state <= CLEAR_DRAIN;
       sweep_index <= 8'd0;
     end else begin
@@ -269,8 +295,6 @@ module macoma_hiz_control (
   wire [7:0]  result_hit;
   wire [31:0] result_greater;
   wire [31:0] result_less;
-  wire [8:0]  access_qx = access_quad[9:1];
-  wire [8:0]  access_qy = access_quad[18:10];
   wire [8:0]  compare_qx = compare_quad[9:1];
   wire [8:0]  compare_qy = compare_quad[18:10];
 
@@ -330,7 +354,7 @@ module macoma_hiz_control (
   wire [3:0]  culled_tiles = edge_cover & culled;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       count_tiles_culled <= 3'd0;
     end else if (collect_valid) begin
       count_tiles_culled <= {2'd0, culled_tiles[0]} + {2'd0, culled_tiles[1]}

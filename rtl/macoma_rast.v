@@ -210,6 +210,7 @@ module macoma_rast #(
   wire [39:0]  coef_tile_box;
   wire [23:0]  coef_depth_lo;
   wire [23:0]  coef_depth_hi;
+  wire [119:0] coef_spread;
   wire         lane_valid;
   wire         lane_last;
   wire [8:0]   lane_qx;
@@ -239,6 +240,7 @@ module macoma_rast #(
     .coef_tile_box     (coef_tile_box),
     .coef_depth_lo     (coef_depth_lo),
     .coef_depth_hi     (coef_depth_hi),
+    .coef_spread       (coef_spread),
     .lane_valid        (lane_valid),
     .lane_last         (lane_last),
     .lane_qx           (lane_qx),
@@ -277,6 +279,7 @@ module macoma_rast #(
         .coef_tile_box (coef_tile_box),
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
+        .coef_spread   (coef_spread),
         .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),
         .min_code      (lane_min_code[14*tile +: 14]),
@@ -290,6 +293,8 @@ module macoma_rast #(
     .clk                (clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
+    .issue_qx           (issue_qx),
+    .issue_qy           (issue_qy),
     .lane_valid         (lane_valid),
     .lane_last          (lane_last),
     .lane_qx            (lane_qx),

@@ -20,6 +20,13 @@ module macoma_tile_output (
   output reg         count_beat_out
 );
 
+  // Local reset, one cycle after the core reset
+  (* keep *) reg reset_local_n;
+
+  always @(posedge clk) begin
+    reset_local_n <= reset_n;
+  end
+
   reg  [46:0] port_data;
   wire [375:0] fifo_bus;
   reg  [2:0]  write_pointer;
@@ -46,7 +53,7 @@ module macoma_tile_output (
   end
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       tile_valid <= 1'b0;
       count_beat_out <= 1'b0;
     end else begin
@@ -61,7 +68,7 @@ module macoma_tile_output (
 
   // FIFO
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       fifo_count <= 4'd0;
@@ -82,7 +89,7 @@ module macoma_tile_output (
 
   // The stall keeps the FIFO from filling, counting every beat in flight
   always @(posedge clk) begin
-    if (reset_n & fifo_push) begin
+    if (reset_local_n & fifo_push) begin
       assert (fifo_count != 4'd8);
     end
   end

@@ -4,7 +4,9 @@
 // register, then the broadcast to the slices, the bank read and the merge,
 // and a credit goes back for every entry that leaves. The head is held back
 // while a clear is requested or runs, and while the broadcast holds an update
-// to its bank, whose write would meet the head's read.
+// to its bank, whose write would meet the head's read. The hazard and bank
+// conflict of the quads that sit in lanes and transport next cycle are
+// computed here against the queue's next state and registered.
 module macoma_update_queue (
   input  wire        clk,
   input  wire        reset_n,
@@ -18,17 +20,11 @@ module macoma_update_queue (
   input  wire        clear_request,
   input  wire        clear_active,
 
-  // lookups checked for hazards
-  input  wire [10:0] lanes_word,
-  input  wire [10:0] transport_word,
-  output wire        lanes_hazard,
-  output wire        transport_hazard,
-
-  // registered schedule
-  output reg         schedule_valid,
-  output wire [2:0]  schedule_bank,
-  output reg         read_valid,
-  output wire [2:0]  read_bank,
+  // words in lanes and transport next cycle
+  input  wire [10:0] lanes_next_word,
+  input  wire [10:0] transport_next_word,
+  output reg         lanes_block,
+  output reg         transport_block,
 
   output reg         broadcast_valid,
   output wire [2:0]  broadcast_bank,
@@ -52,13 +48,20 @@ module macoma_update_queue (
   // An entry is {invalidate, max, min, tile, tag, index, bank}, 46 bits
   localparam WIDTH = 46;
 
+  // Local reset, one cycle after the core reset
+  (* keep *) reg reset_local_n;
+
+  always @(posedge clk) begin
+    reset_local_n <= reset_n;
+  end
+
   // Pin register
   reg         pin_valid;
   reg  [49:0] pin_data;
   wire        pin_clk;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       pin_valid <= 1'b0;
     end else begin
       pin_valid <= upd_valid;
@@ -87,7 +90,7 @@ module macoma_update_queue (
                                 qy[8:7], qx[8:7], qy[6:1], qx[6:5], qx[4:2]};
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       count_upd_accepted <= 1'b0;
       count_upd_dropped <= 1'b0;
     end else begin
@@ -109,11 +112,12 @@ module macoma_update_queue (
   wire             hold = clear_request | clear_active;
   wire             bank_busy = broadcast_valid & (broadcast_bank == head[2:0]);
   wire             pop = head_valid & ~hold & (~head_live | ~bank_busy);
+  wire             schedule_load = pop & head_live;
 
   integer e;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       entry_valid <= 8'd0;
       entry_live <= 8'd0;
       write_pointer <= 3'd0;
@@ -139,7 +143,7 @@ module macoma_update_queue (
 
   // A full queue never takes an update, since the sender holds no credit then
   always @(posedge clk) begin
-    if (reset_n & pin_valid) begin
+    if (reset_local_n & pin_valid) begin
       assert (!entry_valid[write_pointer]);
     end
   end
@@ -170,6 +174,8 @@ module macoma_update_queue (
   reg  [WIDTH-1:0] broadcast_entry;
   reg  [WIDTH-1:0] read_entry;
   reg  [WIDTH-1:0] merge_entry;
+  reg              schedule_valid;
+  reg              read_valid;
   reg              write_valid;
   wire             schedule_clk;
   wire             broadcast_clk;
@@ -177,14 +183,14 @@ module macoma_update_queue (
   wire             merge_clk;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       schedule_valid <= 1'b0;
       broadcast_valid <= 1'b0;
       read_valid <= 1'b0;
       merge_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      schedule_valid <= pop & head_live;
+      schedule_valid <= schedule_load;
       broadcast_valid <= schedule_valid;
       read_valid <= broadcast_valid;
       merge_valid <= read_valid;
@@ -194,7 +200,7 @@ module macoma_update_queue (
 
   macoma_clock_gate u_schedule_gate (
     .clk       (clk),
-    .enable    (pop & head_live),
+    .enable    (schedule_load),
     .scan_en   (scan_en),
     .gated_clk (schedule_clk)
   );
@@ -236,8 +242,6 @@ module macoma_update_queue (
     merge_entry <= read_entry;
   end
 
-  assign schedule_bank = schedule_entry[2:0];
-  assign read_bank = read_entry[2:0];
   assign broadcast_bank = broadcast_entry[2:0];
   assign broadcast_index = broadcast_entry[10:3];
   assign merge_bank = merge_entry[2:0];
@@ -248,26 +252,63 @@ module macoma_update_queue (
   assign merge_max = merge_entry[44:31];
   assign merge_invalidate = merge_entry[45];
 
-  // Hazards: a lookup's word against every update accepted into the queue
-  // and not past its read
-  reg [7:0] lanes_match;
-  reg [7:0] transport_match;
+  // Queue next state
+  reg  [7:0] written;
+  reg  [7:0] live_next;
 
   always @(*) begin
     for (e = 0; e < 8; e = e + 1) begin
-      lanes_match[e] = entry_live[e] & (entry_bus[WIDTH*e +: 11] == lanes_word);
-      transport_match[e] = entry_live[e] & (entry_bus[WIDTH*e +: 11] == transport_word);
+      written[e] = pin_valid & (write_pointer == e[2:0]);
+      if (written[e]) begin
+        live_next[e] = pin_live;
+      end else if (pop & (read_pointer == e[2:0])) begin
+        live_next[e] = 1'b0;
+      end else begin
+        live_next[e] = entry_live[e];
+      end
     end
   end
 
-  assign lanes_hazard = (|lanes_match)
-                      | (schedule_valid & (schedule_entry[10:0] == lanes_word))
-                      | (broadcast_valid & (broadcast_entry[10:0] == lanes_word))
-                      | (read_valid & (read_entry[10:0] == lanes_word));
-  assign transport_hazard = (|transport_match)
-                          | (schedule_valid & (schedule_entry[10:0] == transport_word))
-                          | (broadcast_valid & (broadcast_entry[10:0] == transport_word))
-                          | (read_valid & (read_entry[10:0] == transport_word));
+  // Blocks one cycle ahead. A quad's word next cycle is checked against the
+  // entries, schedule, broadcast and read stages as they will be then, for
+  // a hazard, and its bank against the next schedule and read stages, for a
+  // conflict; the stall then only ORs registered terms.
+  reg  [7:0] lanes_entry_equal;
+  reg  [7:0] transport_entry_equal;
+  reg  [7:0] lanes_match;
+  reg  [7:0] transport_match;
+  wire [2:0] head_bank = head[2:0];
+  wire [10:0] pin_word = pin_entry[10:0];
+  wire [2:0] lanes_next_bank = lanes_next_word[2:0];
+  wire [2:0] transport_next_bank = transport_next_word[2:0];
+
+  always @(*) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      lanes_entry_equal[e] = entry_bus[WIDTH*e +: 11] == lanes_next_word;
+      transport_entry_equal[e] = entry_bus[WIDTH*e +: 11] == transport_next_word;
+      lanes_match[e] = live_next[e] & (written[e] ? (pin_word == lanes_next_word) : lanes_entry_equal[e]);
+      transport_match[e] = live_next[e] & (written[e] ? (pin_word == transport_next_word)
+                                                      : transport_entry_equal[e]);
+    end
+  end
+
+  wire lanes_hazard_next = (|lanes_match)
+                         | (schedule_load & lanes_entry_equal[read_pointer])
+                         | (schedule_valid & (schedule_entry[10:0] == lanes_next_word))
+                         | (broadcast_valid & (broadcast_entry[10:0] == lanes_next_word));
+  wire transport_hazard_next = (|transport_match)
+                             | (schedule_load & transport_entry_equal[read_pointer])
+                             | (schedule_valid & (schedule_entry[10:0] == transport_next_word))
+                             | (broadcast_valid & (broadcast_entry[10:0] == transport_next_word));
+  wire lanes_conflict_next = (schedule_load & (head_bank == lanes_next_bank))
+                           | (broadcast_valid & (broadcast_bank == lanes_next_bank));
+  wire transport_conflict_next = (schedule_load & (head_bank == transport_next_bank))
+                               | (broadcast_valid & (broadcast_bank == transport_next_bank));
+
+  always @(posedge clk) begin
+    lanes_block <= lanes_hazard_next | lanes_conflict_next;
+    transport_block <= transport_hazard_next | transport_conflict_next;
+  end
 
   // Credits: eight after reset once the clear has run, then one for each
   // entry that leaves
@@ -275,7 +316,7 @@ module macoma_update_queue (
   wire       send = (pop | (credits_owed != 4'd0)) & ~clear_active;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       credits_owed <= 4'd8;
       upd_credit <= 1'b0;
     end else begin

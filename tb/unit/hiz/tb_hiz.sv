@@ -26,6 +26,8 @@ module tb_hiz;
   reg  [55:0] lane_max_code = 56'd0;
   wire        stall_next;
   reg         stall = 1'b0;
+  wire [8:0]  issue_qx;
+  wire [8:0]  issue_qy;
 
   reg         upd_valid = 1'b0;
   reg  [63:0] upd_data = 64'd0;
@@ -46,6 +48,8 @@ module tb_hiz;
     .clk                (clk),
     .reset_n            (reset_n),
     .scan_en            (1'b0),
+    .issue_qx           (issue_qx),
+    .issue_qy           (issue_qy),
     .lane_valid         (lane_valid),
     .lane_last          (lane_last),
     .lane_qx            (lane_qx),
@@ -255,9 +259,12 @@ module tb_hiz;
     end
   end
 
-  // Stall copy
+  // Stall copy, behind a local reset like the block's own
+  logic reset_local_n = 1'b0;
+  always @(posedge clk) reset_local_n <= reset_n;
+
   always @(posedge clk) begin
-    if (!reset_n) stall <= 1'b0;
+    if (!reset_local_n) stall <= 1'b0;
     else stall <= stall_next;
   end
 
@@ -498,8 +505,19 @@ module tb_hiz;
     lane_max_code <= q.max_code;
   endtask
 
+  // The issued quad is the one that the lanes register loads next, so the
+  // random quad is drawn a cycle ahead
+  quad_t      random_next;
+  logic       random_drawn = 1'b0;
+
+  assign issue_qx = directed_pending ? directed_q.qx : random_next.qx;
+  assign issue_qy = directed_pending ? directed_q.qy : random_next.qy;
+
   always @(posedge clk) begin
-    quad_t q;
+    if (!random_drawn) begin
+      random_quad(random_next);
+      random_drawn = 1'b1;
+    end
     if (!reset_n) begin
       lane_valid <= 1'b0;
       directed_pending = 1'b0;
@@ -508,8 +526,8 @@ module tb_hiz;
         load_lanes(directed_q, 1'b1);
         directed_pending = 1'b0;
       end else if (random_lanes) begin
-        random_quad(q);
-        load_lanes(q, $urandom_range(1, 100) <= lookup_rate);
+        load_lanes(random_next, $urandom_range(1, 100) <= lookup_rate);
+        random_quad(random_next);
       end else begin
         lane_valid <= 1'b0;
       end
