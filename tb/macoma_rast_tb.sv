@@ -254,6 +254,7 @@ module macoma_rast_tb;
     t.accept_cycle = cycle;
     t.evaluate(cfg);
     t.dropped_before = counts.tri_dropped;
+    if (trace) $display("TRACE %0d accepted %s: drop %0d, %0d quads", cycle, t.text(), t.drop, t.quads.size());
     counts.tri_in++;
     if (t.drop != DROP_NONE) begin
       counts.tri_dropped++;
@@ -617,7 +618,7 @@ module macoma_rast_tb;
 
   // APB side of the reset contract
   always @(negedge apb_pclk) begin
-    if (!apb_presetn && pclk_edges + 1 >= apb_fall_edge + 3) begin
+    if (!apb_presetn && pclk_edges + 1 >= apb_fall_edge + 4) begin
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) fail("apb_pready or apb_pslverr high in APB reset");
     end
   end

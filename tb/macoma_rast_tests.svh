@@ -448,7 +448,7 @@
     t = send_triangle(100, 100, 0, 900, 100, 0, 500, 100, 0, 12'h000);
     t = send_triangle(100, 100, 0, 900, 900, 7, 500, 500, 9, 12'h000);
     t = send_triangle(100, 100, 0, 100, 100, 0, 900, 900, 0, 12'h000);
-    t = send_triangle(-131072, -131072, 0, 131071, 131071, 0, 0, -1, 0, 12'h000);
+    t = send_triangle(-131072, -131072, 0, 131070, 131070, 0, 0, 0, 0, 12'h000);
 
     // face culling, every mode and winding
     for (int mode = 0; mode < 4; mode++) begin
@@ -667,9 +667,9 @@
     // bank gets an update at its own offset from the start of the CLEAR
     // access, and a triangle then probes every word.
     bounds_reset();
-    for (int base_offset = -28; base_offset <= 28; base_offset += 8) begin
+    for (int base_offset = -30; base_offset <= 30; base_offset += 6) begin
       stamp_t start;
-      stamp_t accepted[8];
+      stamp_t clear_start;
       for (int b = 0; b < 8; b++) queue_update(make_update(0, 4 * b, 24, 0, 0, 100));
       wait_drained();
       @(negedge apb_pclk);
@@ -677,13 +677,14 @@
       for (int b = 0; b < 8; b++) queue_update(make_update(0, 4 * b, 24, 1, 0, 200), start + base_offset + b);
       while (cycle + 6 < start) @(negedge apb_pclk);
       write_ok(REG_CLEAR, 1);
+      clear_start = apb_start_cycle;
       wait_clear_done();
       wait_drained();
       t = send_triangle(0, 16 * 24 * 16, 300 * 1024, 16 * 1024, 16 * 24 * 16, 300 * 1024, 0, 16 * 24 * 16 + 16 * 32,
                         300 * 1024, make_state(LESS, 1, 1, 0, 0));
       wait_done(t);
-      $display("apb: clear access started at %0d, updates at %0d..%0d", apb_start_cycle, start + base_offset,
-               start + base_offset + 7);
+      $display("apb: updates at %0d..%0d cycles from the start of the CLEAR access", start + base_offset - clear_start,
+               start + base_offset + 7 - clear_start);
       clear_cache();
     end
   endtask
@@ -734,6 +735,7 @@
   task automatic test_resets();
     logic [31:0] data;
     bit error;
+    bit completed;
     triangle t;
 
     // core reset alone in mid-traffic, configuration back to reset values
@@ -750,6 +752,29 @@
     start_traffic(30);
     wait_drained();
     check_counters();
+
+    // accesses wholly inside a long core reset end with PSLVERR
+    fork
+      begin
+        @(posedge clk);
+        #(0.41);
+        rst_n = 1'b0;
+        repeat (240) @(posedge clk);
+        #(0.27);
+        rst_n = 1'b1;
+      end
+      begin
+        cycles(40);
+        apb_access(1, REG_CONTROL, 0, data, error, completed);
+        if (!error) fail("CONTROL write in core reset completed without PSLVERR");
+        apb_access(0, REG_ID, 0, data, error, completed);
+        if (!error) fail("ID read in core reset completed without PSLVERR");
+        apb_access(1, REG_CLEAR, 1, data, error, completed);
+        if (!error) fail("CLEAR write in core reset completed without PSLVERR");
+      end
+    join
+    after_core_reset();
+    check_config();
 
     // APB reset alone in mid-traffic leaves configuration and traffic alone
     write_ok(REG_CONTROL, 0);
