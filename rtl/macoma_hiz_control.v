@@ -63,13 +63,18 @@ module macoma_hiz_control (
     reset_local_n <= reset_n;
   end
 
+  // The stall's own select reads a second copy, which keeps the select off
+  // the fanout of the enables
   (* keep *) reg stall;
+  (* keep *) reg stall_select;
 
   always @(posedge clk) begin
     if (!reset_local_n) begin
       stall <= 1'b0;
+      stall_select <= 1'b0;
     end else begin
       stall <= stall_next;
+      stall_select <= stall_next;
     end
   end
 
@@ -251,13 +256,34 @@ module macoma_hiz_control (
   // output counts every beat from transport on, plus the lanes quad when
   // transport advances.
   wire [3:0] occupancy;
+  wire       beat_valid;
+  wire       beat_taken = tile_valid & tile_ready;
+  wire       beat_vanished = collect_valid & ~beat_valid;
   wire [3:0] beats_ahead = {3'd0, access_valid} + {3'd0, compare_valid}
                          + {3'd0, collect_valid} + {3'd0, transport_valid};
-  wire [4:0] beats_total = {1'b0, occupancy} + {1'b0, beats_ahead};
+
+  // The count of beats from transport to the tile port is kept in a
+  // register, so the stall compares it without an adder
+  reg  [3:0] beats_total;
+
+  always @(posedge clk) begin
+    if (!reset_local_n) begin
+      beats_total <= 4'd0;
+    end else begin
+      beats_total <= beats_total + {3'd0, ~stall & lanes_valid} - {3'd0, beat_vanished} - {3'd0, beat_taken};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_local_n) begin
+      assert (beats_total == occupancy + beats_ahead);
+    end
+  end
+
   wire       transport_cause = transport_valid & (transport_block | (beats_total > CAPACITY));
   wire       lanes_cause = lanes_block | (beats_total >= CAPACITY);
 
-  assign stall_next = clear_active | (stall ? transport_cause : lanes_valid & lanes_cause);
+  assign stall_next = clear_active | (stall_select ? transport_cause : lanes_valid & lanes_cause);
 
   // Clear engine
   reg  [7:0] sweep_index;
@@ -349,7 +375,7 @@ module macoma_hiz_control (
   wire [3:0]  beat_cover = edge_cover & ~culled;
   wire [3:0]  beat_full = edge_full & beat_cover;
   wire [3:0]  beat_near = beat_cover & near;
-  wire        beat_valid = collect_valid & ((|beat_cover) | collect_last);
+  assign beat_valid = collect_valid & ((|beat_cover) | collect_last);
   wire [46:0] beat_data = {collect_last, beat_near, beat_full, beat_cover, collect_quad[34:1]};
   wire [3:0]  culled_tiles = edge_cover & culled;
 
