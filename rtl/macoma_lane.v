@@ -1,9 +1,9 @@
 // One tile of the issued quad: three edge tests at the reject and accept
 // corners, the box test and the depth bounds, registered one cycle after
 // issue. The walker hands over each edge value already moved to tile 0's
-// reject corner with the top-left bias added, and the depth at tile 0's
-// nearest sample corner, so a lane only adds its tile offset and the spread
-// between opposite corners before it takes a sign or a clamp.
+// reject corner with the top-left bias added, the depth at tile 0's nearest
+// sample corner and the spreads between opposite corners, so a lane only adds
+// its tile offset and a spread before it takes a sign or a clamp.
 module macoma_lane #(
   parameter TILE = 0
 ) (
@@ -23,6 +23,7 @@ module macoma_lane #(
   input  wire [39:0]  coef_tile_box,
   input  wire [23:0]  coef_depth_lo,
   input  wire [23:0]  coef_depth_hi,
+  input  wire [119:0] coef_spread,
   output reg          covered,
   output reg          full,
   output reg  [13:0]  min_code,
@@ -61,8 +62,6 @@ module macoma_lane #(
       wire [39:0] value = issue_edge[40*i +: 40];
       wire [39:0] a = {{20{coef_edge_a[20*i+19]}}, coef_edge_a[20*i +: 20]};
       wire [39:0] b = {{20{coef_edge_b[20*i+19]}}, coef_edge_b[20*i +: 20]};
-      wire        a_negative = a[39];
-      wire        b_negative = b[39];
 
       // Reject corner of this tile
       wire [39:0] a_tile = TILE_X ? {a[32:0], 7'd0} : 40'd0;
@@ -70,23 +69,12 @@ module macoma_lane #(
       wire [79:0] reject_pair = compress_edge(value, a_tile, b_tile);
       wire [39:0] reject = reject_pair[79:40] + reject_pair[39:0];
 
-      // The accept corner lies 112 * (|A| + |B|) below the reject corner.
-      // Together with the tile offset each coefficient needs two terms and a
-      // carry: -112|A| for column 0, 128A - 112|A| (240A or 16A) for column 1.
-      wire [39:0] a_high = TILE_X ? ({a[31:0], 8'd0} & {40{a_negative}})
-                                  : ({a[32:0], 7'd0} ^ {40{~a_negative}});
-      wire [39:0] a_low  = {a[35:0], 4'd0} ^ {40{a_negative}};
-      wire        a_carry = TILE_X ? a_negative : 1'b1;
-      wire [39:0] b_high = TILE_Y ? ({b[31:0], 8'd0} & {40{b_negative}})
-                                  : ({b[32:0], 7'd0} ^ {40{~b_negative}});
-      wire [39:0] b_low  = {b[35:0], 4'd0} ^ {40{b_negative}};
-      wire        b_carry = TILE_Y ? b_negative : 1'b1;
-      wire [39:0] accept_constant = {38'd0, a_carry & b_carry, a_carry ^ b_carry};
-      wire [79:0] accept_first = compress_edge(value, a_high, a_low);
-      wire [79:0] accept_second = compress_edge(b_high, b_low, accept_constant);
-      wire [79:0] accept_third = compress_edge(accept_first[79:40], accept_first[39:0], accept_second[79:40]);
-      wire [79:0] accept_pair = compress_edge(accept_third[79:40], accept_third[39:0], accept_second[39:0]);
-      wire [39:0] accept = accept_pair[79:40] + accept_pair[39:0];
+      // The accept corner lies 112 (|A| + |B|) below the reject corner. The
+      // walker registers that spread, so we subtract it from the reject pair
+      // and take the +1 of the negation in the free carry bit.
+      wire [39:0] spread = {13'd0, coef_spread[27*i +: 27]};
+      wire [79:0] accept_pair = compress_edge(reject_pair[79:40], reject_pair[39:0], ~spread);
+      wire [39:0] accept = accept_pair[79:40] + {accept_pair[39:1], 1'b1};
 
       assign passes[i] = ~reject[39];
       assign interior[i] = ~accept[39];
@@ -107,8 +95,6 @@ module macoma_lane #(
   // Depth at the nearest and farthest sample corners
   wire [55:0] dx = {{24{coef_dzdx[31]}}, coef_dzdx};
   wire [55:0] dy = {{24{coef_dzdy[31]}}, coef_dzdy};
-  wire        dx_negative = dx[55];
-  wire        dy_negative = dy[55];
 
   // Carry-save adder, carries already moved up one bit
   function [111:0] compress;
@@ -126,21 +112,8 @@ module macoma_lane #(
   wire [55:0] dy_tile = TILE_Y ? {dy[48:0], 7'd0} : 56'd0;
   wire [111:0] near_pair = compress(issue_depth, dx_tile, dy_tile);
 
-  // The far corner is 112 * (|dzdx| + |dzdy|) above the near one, split as
-  // for the accept corner: 112|d| for column 0, 128d + 112|d| for column 1.
-  wire [55:0] dx_high = TILE_X ? ({dx[47:0], 8'd0} & {56{~dx_negative}})
-                               : ({dx[48:0], 7'd0} ^ {56{dx_negative}});
-  wire [55:0] dx_low  = {dx[51:0], 4'd0} ^ {56{~dx_negative}};
-  wire        dx_carry = TILE_X ? ~dx_negative : 1'b1;
-  wire [55:0] dy_high = TILE_Y ? ({dy[47:0], 8'd0} & {56{~dy_negative}})
-                               : ({dy[48:0], 7'd0} ^ {56{dy_negative}});
-  wire [55:0] dy_low  = {dy[51:0], 4'd0} ^ {56{~dy_negative}};
-  wire        dy_carry = TILE_Y ? ~dy_negative : 1'b1;
-  wire [55:0] far_constant = {54'd0, dx_carry & dy_carry, dx_carry ^ dy_carry};
-  wire [111:0] far_first = compress(issue_depth, dx_high, dx_low);
-  wire [111:0] far_second = compress(dy_high, dy_low, far_constant);
-  wire [111:0] far_third = compress(far_first[111:56], far_first[55:0], far_second[111:56]);
-  wire [111:0] far_pair = compress(far_third[111:56], far_third[55:0], far_second[55:0]);
+  // The far corner is 112 (|dzdx| + |dzdy|) above the near one
+  wire [111:0] far_pair = compress(near_pair[111:56], near_pair[55:0], {17'd0, coef_spread[119:81]});
 
   // Clamp and code
   // Clamping commutes with dropping the low 22 bits, so we clamp the code

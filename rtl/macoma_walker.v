@@ -29,6 +29,7 @@ module macoma_walker (
   output reg  [39:0]  coef_tile_box,
   output reg  [23:0]  coef_depth_lo,
   output reg  [23:0]  coef_depth_hi,
+  output reg  [119:0] coef_spread,
 
   output reg          lane_valid,
   output reg          lane_last,
@@ -41,11 +42,16 @@ module macoma_walker (
   output wire         idle
 );
 
-  // Stall copy
+  // Local reset and stall copy
+  (* keep *) reg reset_local_n;
   (* keep *) reg stall;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    reset_local_n <= reset_n;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_local_n) begin
       stall <= 1'b0;
     end else begin
       stall <= stall_next;
@@ -96,7 +102,7 @@ module macoma_walker (
   assign idle = ~issue_valid & ~lane_valid;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       issue_valid <= 1'b0;
     end else if (!stall) begin
       issue_valid <= step | take;
@@ -111,6 +117,65 @@ module macoma_walker (
   wire        start_row_after = entry_walk[433];
   wire [8:0]  start_x1 = start_direction ? record_first_qx + 9'd2 : record_first_qx - 9'd2;
   wire        start_single0 = record_first_qx == start_last0;
+
+  // Corner spreads
+  // 112 |a| as 128 (a ^ n) + 112 n - 16 (a ^ n), with n the sign of a. The two
+  // +1 of the negated terms go into the free carry bits of the two
+  // carry-save levels, so each spread is one adder after the entry select.
+  function [26:0] edge_spread;
+    input [19:0] a;
+    input [19:0] b;
+    reg   [19:0] a_flip;
+    reg   [19:0] b_flip;
+    reg   [26:0] first;
+    reg   [26:0] second;
+    reg   [26:0] third;
+    reg   [26:0] fourth;
+    reg   [26:0] sum;
+    reg   [26:0] carries;
+    begin
+      a_flip = a ^ {20{a[19]}};
+      b_flip = b ^ {20{b[19]}};
+      first = {a_flip, {3{a[19]}}, 4'd0};
+      second = {b_flip, {3{b[19]}}, 4'd0};
+      third = ~{3'd0, a_flip, 4'd0};
+      fourth = ~{3'd0, b_flip, 4'd0};
+      sum = first ^ second ^ third;
+      carries = {(first[25:0] & second[25:0]) | (first[25:0] & third[25:0]) | (second[25:0] & third[25:0]), 1'b1};
+      edge_spread = {(sum[25:0] & carries[25:0]) | (sum[25:0] & fourth[25:0]) | (carries[25:0] & fourth[25:0]), 1'b1}
+                  + (sum ^ carries ^ fourth);
+    end
+  endfunction
+
+  function [38:0] depth_spread;
+    input [31:0] a;
+    input [31:0] b;
+    reg   [31:0] a_flip;
+    reg   [31:0] b_flip;
+    reg   [38:0] first;
+    reg   [38:0] second;
+    reg   [38:0] third;
+    reg   [38:0] fourth;
+    reg   [38:0] sum;
+    reg   [38:0] carries;
+    begin
+      a_flip = a ^ {32{a[31]}};
+      b_flip = b ^ {32{b[31]}};
+      first = {a_flip, {3{a[31]}}, 4'd0};
+      second = {b_flip, {3{b[31]}}, 4'd0};
+      third = ~{3'd0, a_flip, 4'd0};
+      fourth = ~{3'd0, b_flip, 4'd0};
+      sum = first ^ second ^ third;
+      carries = {(first[37:0] & second[37:0]) | (first[37:0] & third[37:0]) | (second[37:0] & third[37:0]), 1'b1};
+      depth_spread = {(sum[37:0] & carries[37:0]) | (sum[37:0] & fourth[37:0]) | (carries[37:0] & fourth[37:0]), 1'b1}
+                   + (sum ^ carries ^ fourth);
+    end
+  endfunction
+
+  wire [119:0] start_spread = {depth_spread(record_dzdx, record_dzdy),
+                               edge_spread(record_a[59:40], record_b[59:40]),
+                               edge_spread(record_a[39:20], record_b[39:20]),
+                               edge_spread(record_a[19:0], record_b[19:0])};
 
   // Coefficient register
   wire coef_clk;
@@ -131,6 +196,7 @@ module macoma_walker (
     coef_tile_box <= record_tile_box;
     coef_depth_lo <= record_depth_lo;
     coef_depth_hi <= record_depth_hi;
+    coef_spread <= start_spread;
     triangle_id <= record_id;
     triangle_cull_class <= record_cull_class;
     first_x0 <= record_first_qx;
@@ -231,7 +297,7 @@ module macoma_walker (
 
   // Lanes stage metadata
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       lane_valid <= 1'b0;
     end else if (!stall) begin
       lane_valid <= issue_valid;

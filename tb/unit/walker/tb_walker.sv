@@ -73,6 +73,7 @@ module tb_walker;
   wire [39:0]  coef_tile_box;
   wire [23:0]  coef_depth_lo;
   wire [23:0]  coef_depth_hi;
+  wire [119:0] coef_spread;
   wire         lane_valid;
   wire         lane_last;
   wire [8:0]   lane_qx;
@@ -104,6 +105,7 @@ module tb_walker;
     .coef_tile_box     (coef_tile_box),
     .coef_depth_lo     (coef_depth_lo),
     .coef_depth_hi     (coef_depth_hi),
+    .coef_spread       (coef_spread),
     .lane_valid        (lane_valid),
     .lane_last         (lane_last),
     .lane_qx           (lane_qx),
@@ -142,6 +144,7 @@ module tb_walker;
         .coef_tile_box (coef_tile_box),
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
+        .coef_spread   (coef_spread),
         .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),
         .min_code      (lane_min_code[14*tile +: 14]),
