@@ -4,7 +4,8 @@
 // an entry only once its packet has been sent. The entries serve as the skid in
 // front of the port register, so only its load and valid bit see the raw
 // coef_ready pin. The walker's record is stored with its edge and depth values
-// moved to tile 0's test corners and its row plan worked out.
+// moved to tile 0's test corners and its row plan worked out, a cycle after
+// its packet.
 module macoma_coef_buffer (
   input  wire         clk,
   input  wire         reset_n,
@@ -28,11 +29,16 @@ module macoma_coef_buffer (
   output wire         idle
 );
 
-  // Stall copy
+  // Local reset and stall copy
+  (* keep *) reg reset_local_n;
   (* keep *) reg stall;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    reset_local_n <= reset_n;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_local_n) begin
       stall <= 1'b0;
     end else begin
       stall <= stall_next;
@@ -55,12 +61,16 @@ module macoma_coef_buffer (
   wire [2:0] sent_count = sent_pointer + {2'd0, valid_copy & ready_copy};
   wire       candidate_valid = load_count != write_pointer;
 
-  wire [2:0] write_next = write_pointer + {2'd0, write};
-  wire [2:0] take_next = take_pointer + {2'd0, entry_take};
-  wire [2:0] occupancy_next = write_next - take_next;
+  // Hold when the next occupancy is four. It is at most three after a write,
+  // so the late write term only meets a three here.
+  wire [2:0] occupancy = write_pointer - take_pointer;
+  wire       hold_next = ~entry_take & (occupancy[2] | ((occupancy == 3'd3) & write));
+
+  reg       fold_write;
+  reg [1:0] fold_index;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       write_pointer <= 3'd0;
       load_pointer <= 3'd0;
       sent_pointer <= 3'd0;
@@ -69,16 +79,44 @@ module macoma_coef_buffer (
       ready_copy <= 1'b0;
       valid_copy <= 1'b0;
       load_offered <= 1'b0;
+      fold_write <= 1'b0;
     end else begin
-      write_pointer <= write_next;
+      write_pointer <= write_pointer + {2'd0, write};
       load_pointer <= load_count;
       sent_pointer <= sent_count;
-      take_pointer <= take_next;
-      buffer_hold <= occupancy_next[2];
+      take_pointer <= take_pointer + {2'd0, entry_take};
+      buffer_hold <= hold_next;
       ready_copy <= coef_ready;
       valid_copy <= coef_valid;
       load_offered <= candidate_valid;
+      fold_write <= write;
     end
+  end
+
+  // Fold register
+  // The fold runs a cycle after the write, from a copy of the record taken
+  // next to the setup side. The walker takes an entry three cycles after its
+  // write at the earliest, since its packet must be sent first, so the late
+  // walk fields are always in place.
+  wire         fold_clk;
+  reg  [340:0] fold_walk;
+  reg  [31:0]  fold_dzdx;
+  reg  [31:0]  fold_dzdy;
+  reg  [2:0]   fold_top_left;
+
+  macoma_clock_gate u_fold_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (fold_clk)
+  );
+
+  always @(posedge fold_clk) begin
+    fold_index <= write_pointer[1:0];
+    fold_walk <= record_walk[340:0];
+    fold_dzdx <= record_packet[191:160];
+    fold_dzdy <= record_packet[223:192];
+    fold_top_left <= record_packet[255:253];
   end
 
   // Corner fold
@@ -86,13 +124,13 @@ module macoma_coef_buffer (
   // reject corner, top-left bias included, and its depth moved to tile 0's
   // nearest sample corner. Doing it on the way in keeps the sums off the
   // walker's take path.
-  wire [119:0] record_edge = record_walk[119:0];
-  wire [59:0]  record_a = record_walk[179:120];
-  wire [59:0]  record_b = record_walk[239:180];
-  wire [55:0]  record_depth = record_walk[295:240];
-  wire [31:0]  record_dzdx = record_packet[191:160];
-  wire [31:0]  record_dzdy = record_packet[223:192];
-  wire [2:0]   record_top_left = record_packet[255:253];
+  wire [119:0] record_edge = fold_walk[119:0];
+  wire [59:0]  record_a = fold_walk[179:120];
+  wire [59:0]  record_b = fold_walk[239:180];
+  wire [55:0]  record_depth = fold_walk[295:240];
+  wire [31:0]  record_dzdx = fold_dzdx;
+  wire [31:0]  record_dzdy = fold_dzdy;
+  wire [2:0]   record_top_left = fold_top_left;
   wire [119:0] corner_edge;
 
   // Carry-save adders, carries already moved up one bit
@@ -163,11 +201,11 @@ module macoma_coef_buffer (
   // Owned rows alternate between two phases whose first owned columns are two
   // quads apart. The alternate phase can be empty in a narrow range, and then
   // the walk steps four rows at a time and stays in the first phase.
-  wire [8:0]  record_first_qx = record_walk[304:296];
-  wire [8:0]  record_first_qy = record_walk[313:305];
-  wire [8:0]  record_qx_lo = record_walk[322:314];
-  wire [8:0]  record_qx_hi = record_walk[331:323];
-  wire [8:0]  record_qy_hi = record_walk[340:332];
+  wire [8:0]  record_first_qx = fold_walk[304:296];
+  wire [8:0]  record_first_qy = fold_walk[313:305];
+  wire [8:0]  record_qx_lo = fold_walk[322:314];
+  wire [8:0]  record_qx_hi = fold_walk[331:323];
+  wire [8:0]  record_qy_hi = fold_walk[340:332];
   wire [1:0]  start_offset = record_first_qx[1:0] - record_qx_lo[1:0];
   wire        direction = ~start_offset[1];
   wire [9:0]  alternate_x = direction ? {1'b0, record_first_qx} + 10'd2 : {1'b0, record_first_qx} - 10'd2;
@@ -182,16 +220,20 @@ module macoma_coef_buffer (
   // The walker needs neither qx_lo, qx_hi nor the cluster ID, so their
   // fields carry the row plan: the last owned column of each phase, and the
   // row-after, alternate and direction flags.
-  wire [433:0] corner_walk = {row_after, alternate, direction, record_walk[430:332], last_x1, last_x0,
-                              record_walk[313:296], corner_depth, record_walk[239:120], corner_edge};
+  wire [343:0] corner_walk = {row_after, alternate, direction, record_qy_hi, last_x1, last_x0,
+                              fold_walk[313:296], corner_depth, fold_walk[239:120], corner_edge};
 
   // Entries
   genvar e;
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_entry
       reg [255:0] packet;
-      reg [385:0] walk;
+      reg [1:0]   cull_class;
+      reg [39:0]  tile_box;
+      reg [343:0] corner;
       wire        entry_clk;
+      wire        corner_clk;
+      wire [385:0] walk = {corner[343:341], cull_class, tile_box, corner[340:0]};
 
       macoma_clock_gate u_entry_gate (
         .clk       (clk),
@@ -202,7 +244,19 @@ module macoma_coef_buffer (
 
       always @(posedge entry_clk) begin
         packet <= record_packet;
-        walk <= {corner_walk[433:429], corner_walk[380:0]};
+        cull_class <= record_walk[430:429];
+        tile_box <= record_walk[380:341];
+      end
+
+      macoma_clock_gate u_corner_gate (
+        .clk       (clk),
+        .enable    (fold_write & (fold_index == e)),
+        .scan_en   (scan_en),
+        .gated_clk (corner_clk)
+      );
+
+      always @(posedge corner_clk) begin
+        corner <= corner_walk;
       end
     end
   endgenerate
@@ -254,7 +308,7 @@ module macoma_coef_buffer (
   );
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_local_n) begin
       coef_valid <= 1'b0;
     end else if (port_load) begin
       coef_valid <= candidate_valid;
