@@ -197,6 +197,65 @@ module macoma_coef_buffer (
   wire [111:0] depth_fourth = compress_depth(depth_third[111:56], depth_third[55:0], depth_second[55:0]);
   wire [55:0]  corner_depth = depth_fourth[111:56] + depth_fourth[55:0];
 
+  // Corner spreads
+  // 112 |a| as 128 (a ^ n) + 112 n - 16 (a ^ n), with n the sign of a. The two
+  // +1 of the negated terms go into the free carry bits of the two
+  // carry-save levels, so each spread is two carry-save levels and one adder.
+  function [26:0] edge_spread;
+    input [19:0] a;
+    input [19:0] b;
+    reg   [19:0] a_flip;
+    reg   [19:0] b_flip;
+    reg   [26:0] first;
+    reg   [26:0] second;
+    reg   [26:0] third;
+    reg   [26:0] fourth;
+    reg   [26:0] sum;
+    reg   [26:0] carries;
+    begin
+      a_flip = a ^ {20{a[19]}};
+      b_flip = b ^ {20{b[19]}};
+      first = {a_flip, {3{a[19]}}, 4'd0};
+      second = {b_flip, {3{b[19]}}, 4'd0};
+      third = ~{3'd0, a_flip, 4'd0};
+      fourth = ~{3'd0, b_flip, 4'd0};
+      sum = first ^ second ^ third;
+      carries = {(first[25:0] & second[25:0]) | (first[25:0] & third[25:0]) | (second[25:0] & third[25:0]), 1'b1};
+      edge_spread = {(sum[25:0] & carries[25:0]) | (sum[25:0] & fourth[25:0]) | (carries[25:0] & fourth[25:0]), 1'b1}
+                  + (sum ^ carries ^ fourth);
+    end
+  endfunction
+
+  function [38:0] depth_spread;
+    input [31:0] a;
+    input [31:0] b;
+    reg   [31:0] a_flip;
+    reg   [31:0] b_flip;
+    reg   [38:0] first;
+    reg   [38:0] second;
+    reg   [38:0] third;
+    reg   [38:0] fourth;
+    reg   [38:0] sum;
+    reg   [38:0] carries;
+    begin
+      a_flip = a ^ {32{a[31]}};
+      b_flip = b ^ {32{b[31]}};
+      first = {a_flip, {3{a[31]}}, 4'd0};
+      second = {b_flip, {3{b[31]}}, 4'd0};
+      third = ~{3'd0, a_flip, 4'd0};
+      fourth = ~{3'd0, b_flip, 4'd0};
+      sum = first ^ second ^ third;
+      carries = {(first[37:0] & second[37:0]) | (first[37:0] & third[37:0]) | (second[37:0] & third[37:0]), 1'b1};
+      depth_spread = {(sum[37:0] & carries[37:0]) | (sum[37:0] & fourth[37:0]) | (carries[37:0] & fourth[37:0]), 1'b1}
+                   + (sum ^ carries ^ fourth);
+    end
+  endfunction
+
+  wire [119:0] corner_spread = {depth_spread(record_dzdx, record_dzdy),
+                                edge_spread(record_a[59:40], record_b[59:40]),
+                                edge_spread(record_a[39:20], record_b[39:20]),
+                                edge_spread(record_a[19:0], record_b[19:0])};
+
   // Row plan
   // Owned rows alternate between two phases whose first owned columns are two
   // quads apart. The alternate phase can be empty in a narrow range, and then
@@ -231,6 +290,7 @@ module macoma_coef_buffer (
       reg [1:0]   cull_class;
       reg [39:0]  tile_box;
       reg [343:0] corner;
+      reg [119:0] spread;
       wire        entry_clk;
       wire        corner_clk;
       wire [385:0] walk = {corner[343:341], cull_class, tile_box, corner[340:0]};
@@ -257,6 +317,7 @@ module macoma_coef_buffer (
 
       always @(posedge corner_clk) begin
         corner <= corner_walk;
+        spread <= corner_spread;
       end
     end
   endgenerate
@@ -287,12 +348,27 @@ module macoma_coef_buffer (
     end
   endfunction
 
+  function [119:0] spread_at;
+    input [1:0] index;
+    begin
+      case (index)
+        2'd0: spread_at = g_entry[0].spread;
+        2'd1: spread_at = g_entry[1].spread;
+        2'd2: spread_at = g_entry[2].spread;
+        default: spread_at = g_entry[3].spread;
+      endcase
+    end
+  endfunction
+
   // Walker side
+  // The walker reads neither the vertices nor z0 of the packet, so bits
+  // 159:40 of its copy carry the corner spreads.
   assign entry_valid = take_pointer != sent_count;
-  assign entry_packet = packet_at(take_pointer[1:0]);
+  wire [255:0] packet_taken = packet_at(take_pointer[1:0]);
   wire [385:0] walk_taken = walk_at(take_pointer[1:0]);
 
-  assign entry_walk = {walk_taken[385:381], entry_packet[251:238], 10'd0, entry_packet[237:224], 10'd0, walk_taken[380:0]};
+  assign entry_packet = {packet_taken[255:160], spread_at(take_pointer[1:0]), packet_taken[39:0]};
+  assign entry_walk = {walk_taken[385:381], packet_taken[251:238], 10'd0, packet_taken[237:224], 10'd0, walk_taken[380:0]};
 
   // Port register
   // It loads when empty or when the raw pin is high, which is one gate after

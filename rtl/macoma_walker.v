@@ -75,6 +75,10 @@ module macoma_walker (
   wire [31:0]  record_dzdy = entry_packet[223:192];
   wire [2:0]   record_top_left = entry_packet[255:253];
 
+  // The buffer hands over the corner spreads in packet fields that the walker
+  // does not read.
+  wire [119:0] record_spread = entry_packet[159:40];
+
   // Walk registers, declared ahead of the control
   reg         phase;
   reg         row_end;
@@ -118,65 +122,6 @@ module macoma_walker (
   wire [8:0]  start_x1 = start_direction ? record_first_qx + 9'd2 : record_first_qx - 9'd2;
   wire        start_single0 = record_first_qx == start_last0;
 
-  // Corner spreads
-  // 112 |a| as 128 (a ^ n) + 112 n - 16 (a ^ n), with n the sign of a. The two
-  // +1 of the negated terms go into the free carry bits of the two
-  // carry-save levels, so each spread is one adder after the entry select.
-  function [26:0] edge_spread;
-    input [19:0] a;
-    input [19:0] b;
-    reg   [19:0] a_flip;
-    reg   [19:0] b_flip;
-    reg   [26:0] first;
-    reg   [26:0] second;
-    reg   [26:0] third;
-    reg   [26:0] fourth;
-    reg   [26:0] sum;
-    reg   [26:0] carries;
-    begin
-      a_flip = a ^ {20{a[19]}};
-      b_flip = b ^ {20{b[19]}};
-      first = {a_flip, {3{a[19]}}, 4'd0};
-      second = {b_flip, {3{b[19]}}, 4'd0};
-      third = ~{3'd0, a_flip, 4'd0};
-      fourth = ~{3'd0, b_flip, 4'd0};
-      sum = first ^ second ^ third;
-      carries = {(first[25:0] & second[25:0]) | (first[25:0] & third[25:0]) | (second[25:0] & third[25:0]), 1'b1};
-      edge_spread = {(sum[25:0] & carries[25:0]) | (sum[25:0] & fourth[25:0]) | (carries[25:0] & fourth[25:0]), 1'b1}
-                  + (sum ^ carries ^ fourth);
-    end
-  endfunction
-
-  function [38:0] depth_spread;
-    input [31:0] a;
-    input [31:0] b;
-    reg   [31:0] a_flip;
-    reg   [31:0] b_flip;
-    reg   [38:0] first;
-    reg   [38:0] second;
-    reg   [38:0] third;
-    reg   [38:0] fourth;
-    reg   [38:0] sum;
-    reg   [38:0] carries;
-    begin
-      a_flip = a ^ {32{a[31]}};
-      b_flip = b ^ {32{b[31]}};
-      first = {a_flip, {3{a[31]}}, 4'd0};
-      second = {b_flip, {3{b[31]}}, 4'd0};
-      third = ~{3'd0, a_flip, 4'd0};
-      fourth = ~{3'd0, b_flip, 4'd0};
-      sum = first ^ second ^ third;
-      carries = {(first[37:0] & second[37:0]) | (first[37:0] & third[37:0]) | (second[37:0] & third[37:0]), 1'b1};
-      depth_spread = {(sum[37:0] & carries[37:0]) | (sum[37:0] & fourth[37:0]) | (carries[37:0] & fourth[37:0]), 1'b1}
-                   + (sum ^ carries ^ fourth);
-    end
-  endfunction
-
-  wire [119:0] start_spread = {depth_spread(record_dzdx, record_dzdy),
-                               edge_spread(record_a[59:40], record_b[59:40]),
-                               edge_spread(record_a[39:20], record_b[39:20]),
-                               edge_spread(record_a[19:0], record_b[19:0])};
-
   // Coefficient register
   wire coef_clk;
 
@@ -196,7 +141,7 @@ module macoma_walker (
     coef_tile_box <= record_tile_box;
     coef_depth_lo <= record_depth_lo;
     coef_depth_hi <= record_depth_hi;
-    coef_spread <= start_spread;
+    coef_spread <= record_spread;
     triangle_id <= record_id;
     triangle_cull_class <= record_cull_class;
     first_x0 <= record_first_qx;

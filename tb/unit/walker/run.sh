@@ -46,7 +46,7 @@ mutants=(
   "top_left@rtl/macoma_coef_buffer.v@record_top_left[i] ? {38'd0, carries}@1'b0 ? {38'd0, carries}@+seed=21 +triangles=3000 +stall=0 +ready=100 +offer=100 +size=1"
   "ready_raw@rtl/macoma_coef_buffer.v@wire port_load = ~coef_valid | coef_ready;@wire port_load = ~coef_valid | ready_copy;@+seed=22 +triangles=300 +stall=10 +ready=50 +offer=100 +size=3"
   "no_sent_bit@rtl/macoma_coef_buffer.v@assign entry_valid = take_pointer != sent_count;@assign entry_valid = take_pointer != load_count;@+seed=23 +triangles=300 +stall=0 +ready=30 +offer=100 +size=3"
-  "far_corner@rtl/macoma_walker.v@second = {b_flip, {3{b[31]}}, 4'd0};@second = {b_flip, 3'd0, 4'd0};@+seed=24 +triangles=1000 +stall=0 +ready=100 +offer=100 +size=0"
+  "far_corner@rtl/macoma_coef_buffer.v@second = {b_flip, {3{b[31]}}, 4'd0};@second = {b_flip, 3'd0, 4'd0};@+seed=24 +triangles=1000 +stall=0 +ready=100 +offer=100 +size=0"
   "row_skip@rtl/macoma_walker.v@wire [10:0] row_step = alternate ? 11'd2 : 11'd4;@wire [10:0] row_step = 11'd2;@+seed=25 +triangles=500 +stall=0 +ready=100 +offer=100 +size=0"
 )
 for mutant in "${mutants[@]}"; do
