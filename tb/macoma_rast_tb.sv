@@ -485,12 +485,13 @@ module macoma_rast_tb;
         core_resets++;
         flush_core();
       end
-      // the third edge resets the port registers, so they are low from the fourth
-      if (cycle >= core_fall_edge + 4) begin
-        if (tri_ready === 1'b1) fail("tri_ready high in core reset");
-        if (coef_valid === 1'b1) fail("coef_valid high in core reset");
-        if (tile_valid === 1'b1) fail("tile_valid high in core reset");
-        if (upd_credit === 1'b1) fail("upd_credit high in core reset");
+      // two synchronizer stages, the units' local reset registers and the port
+      // registers: the ports are low from the sixth edge
+      if (cycle >= core_fall_edge + 6) begin
+        if (tri_ready === 1'b1) fail($sformatf("tri_ready high at edge %0d after rst_n fell", cycle - core_fall_edge));
+        if (coef_valid === 1'b1) fail($sformatf("coef_valid high at edge %0d after rst_n fell", cycle - core_fall_edge));
+        if (tile_valid === 1'b1) fail($sformatf("tile_valid high at edge %0d after rst_n fell", cycle - core_fall_edge));
+        if (upd_credit === 1'b1) fail($sformatf("upd_credit high at edge %0d after rst_n fell", cycle - core_fall_edge));
       end
       upd_valid = 1'b0;
       source_free = !tri_holding && !tri_pause && (tri_queue.size() > 0);
@@ -911,7 +912,16 @@ module macoma_rast_tb;
     expect_read(REG_TILES_CULLED, counts.culled, "TILES_CULLED");
     expect_read(REG_UPD_ACCEPTED, counts.upd_accepted, "UPD_ACCEPTED");
     expect_read(REG_UPD_DROPPED, counts.upd_dropped, "UPD_DROPPED");
-    if (stalls_zero) expect_read(REG_STALL_CYCLES, 32'd0, "STALL_CYCLES");
+    if (stalls_zero) begin
+      expect_read(REG_STALL_CYCLES, 32'd0, "STALL_CYCLES");
+    end else begin
+      logic [31:0] stalls;
+      bit error;
+      apb_read(REG_STALL_CYCLES, stalls, error);
+      if (error || stalls > cycle - counts.since) begin
+        fail($sformatf("STALL_CYCLES reads %0d after %0d cycles", stalls, cycle - counts.since));
+      end
+    end
   endtask
 
   task automatic check_config();
@@ -934,8 +944,9 @@ module macoma_rast_tb;
   endtask
 
   task automatic end_of_test();
-    wait_drained();
+    wait_idle();
     check_counters();
+    check_config();
     if (tri_queue.size() != 0 || raster_store.size() != 0) fail("traffic left at the end");
     finish_run();
   endtask
