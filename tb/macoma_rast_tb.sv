@@ -558,6 +558,7 @@ module macoma_rast_tb;
     credit_now = (upd_credit === 1'b1);
 
     if ($isunknown({tri_ready, coef_valid, tile_valid, upd_credit})) fail("control output unknown after reset");
+    if (tile_data[63:47] !== 17'd0) fail($sformatf("tile_data reserved bits %h, always 0", tile_data[63:47]));
 
     // Sending ports hold valid and data until the transfer
     if (coef_held && (coef_valid !== 1'b1 || coef_data !== coef_held_data)) begin
