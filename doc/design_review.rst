@@ -29,7 +29,7 @@ specification or the reason for none, and the test or run that covers it.
      - ``test=random,seed=1`` and ``test=random,seed=2``, with both ready
        inputs random each cycle and exactly-once, in-order scoreboards on both
        ports
-     - planned
+     - bench runs pass at 3f39d8b
    * - R2
      - The stall cause looked only at the lanes register. Updates U1 and U2
        read bank 3 at edges 10 and 11, quad Q of bank 3 is held in transport
@@ -43,7 +43,7 @@ specification or the reason for none, and the test or run that covers it.
        for 20 cycles under steady updates), the bank slice's assertion that no
        bank edge carries a lookup and an update, the bank-pipeline model
        (``make model``), and gate-level bench runs at sign-off (gatesim)
-     - planned
+     - bench run and bank-pipeline model pass; gate-level runs not yet made
    * - R3
      - Twelve owned quads, of which only quad 2 survives. Its beat is ready at
        cycle 8 but is known to be the last survivor only when quad 11 is
@@ -53,7 +53,7 @@ specification or the reason for none, and the test or run that covers it.
        output, as an empty beat when nothing in it survives.
      - ``test=latency``, with a sliver triangle, each beat's latency and one
        ``last`` per packet checked
-     - planned
+     - bench run passes at 3f39d8b
    * - R4
      - ``coef_ready`` is low for 30 cycles. The walker issues the triangle's
        first quad at cycle 1 and its beat leaves at 8, before the packet at
@@ -64,7 +64,7 @@ specification or the reason for none, and the test or run that covers it.
      - ``test=stalls``, with ``coef_ready`` low for 30 cycles and
        ``tile_ready`` high, each beat's triangle ID checked against the
        packets received
-     - planned
+     - bench run passes at 3f39d8b
    * - R5
      - An update reads a valid word at c-1, the clear writes it invalid at c,
        and the update writes back its stale merge at c+1, so three old tiles
@@ -77,7 +77,7 @@ specification or the reason for none, and the test or run that covers it.
      - ``test=apb``, with the clear request moved across each cycle of an
        update's read and write and the words probed by triangles, the
        bank-pipeline model (``make model``), and gatesim at sign-off
-     - planned
+     - bench run and bank-pipeline model pass; gate-level runs not yet made
    * - R6
      - A vertex at z = 0xFFFFFF, a common clear value, gives a rounded-up
        maximum of ceil(16777215 / 1024) = 16384, which overflows 14 bits.
@@ -88,7 +88,7 @@ specification or the reason for none, and the test or run that covers it.
        c x 1024 + 1023, and culling uses strict compares of codes.
      - ``test=depth``, with depths 0, 0x3FF, 0xFFFC00, 0xFFFC01 and 0xFFFFFF
        under every depth function against fresh and updated words
-     - planned
+     - bench run passes at 3f39d8b
    * - R7
      - Cluster 0 has cached quad (0, 0). After a write of cluster ID 1, quad
        (1, 0) maps to the same word and tag, hits, and is culled where nothing
@@ -97,7 +97,7 @@ specification or the reason for none, and the test or run that covers it.
      - ``CLUSTER_ID`` can be written only while the block is idle (PSLVERR
        otherwise), and an accepted write starts a clear.
      - ``test=apb``, with the ID written in mid-traffic and when idle
-     - planned
+     - bench run passes at 3f39d8b
    * - R8
      - With SRAM hold buffers and tree growth counted, two lanes can come
        nearer 50,000 placed cells than four. A quad then takes two cycles,
@@ -110,7 +110,7 @@ specification or the reason for none, and the test or run that covers it.
      - the placement report (cell counts and the LANES decision, recorded in
        runs/), and ``quads_per_cycle`` from ``test=workload`` at the chosen
        LANES
-     - planned
+     - synthesized counts recorded (runs, lanes_decision); placed count after hold repair not yet made
    * - R9
      - The plan had power straps on M5, where the requirements allow power
        only on M8 and M9.
@@ -120,7 +120,7 @@ specification or the reason for none, and the test or run that covers it.
        about 40 uA and drops a few millivolts against 21 mV.
      - the supply-layer check of the floorplan script (flow/pdn.tcl), and
        IR drop at sign-off (``signoff run``, group layout)
-     - planned
+     - layer check passes in the power-grid stage; IR drop not yet run
    * - R10
      - The cache index used lqx[6:5], which left three quarters of the cache
        unused for targets up to 2048 pixels wide.
@@ -128,7 +128,7 @@ specification or the reason for none, and the test or run that covers it.
      - The index is {lqy[5:0], lqx[4:3]} and the tag {lqy[7:6], lqx[6:5]}.
      - ``test=updates``, which writes every owned quad of a 2048 x 2048
        target once and then walks it, expecting a hit on every quad
-     - planned
+     - bench run passes at 3f39d8b
    * - R11
      - A core reset in the middle of a triangle breaks the pairing of one
        ``last`` beat per packet unless the fine rasterizer resets too.
@@ -138,7 +138,7 @@ specification or the reason for none, and the test or run that covers it.
        same reset.
      - ``test=resets``, with a fine-rasterizer model checking the pairing and
        a core reset in each cycle of a triangle
-     - planned
+     - bench run passes at 3f39d8b
    * - R12
      - The kit's behavioural SRAM model ORs each write into the old word and
        reads X after an idle cycle, so the clear after reset leaves the banks
@@ -149,7 +149,7 @@ specification or the reason for none, and the test or run that covers it.
      - every simulation, through the project's SRAM model, and the four-state
        run (a short Icarus simulation, scripts/four_state.sh) with a triangle
        after the clear
-     - model written, four-state run planned
+     - model used in every simulation; the four-state run fails (signoff/pending)
    * - R13
      - The lane cluster was about 70% full before scan and repair, and the
        coefficient pins needed 50 um of edge under a 35 um region.
@@ -158,7 +158,7 @@ specification or the reason for none, and the test or run that covers it.
        walker and lanes take about 50 um.
      - per-region density in the placement report, and scripts/check_floorplan
        (per-region density, pin sides)
-     - planned
+     - density reported after placement (run place_first_full)
    * - R14
      - The plan gave a visibility of 3 cycles, but a lookup that reaches its
        bank 3 cycles after acceptance is checked before the update is in the
@@ -168,7 +168,7 @@ specification or the reason for none, and the test or run that covers it.
      - None needed in the design. The documents give 4 cycles.
      - ``test=visibility``, with update then lookup on one word at acceptance
        plus 3, 4 and 6 cycles
-     - planned
+     - bench run passes at 3f39d8b, figure 4
    * - R15
      - Under GREATER a word holds minimum 1000. An update lowering it to 200
        is accepted at cycle 0, a lookup reads the old 1000 at cycle 2, and a
@@ -182,7 +182,7 @@ specification or the reason for none, and the test or run that covers it.
        the test under each function and triangles 0 to 6 cycles later,
        checked against a depth buffer in the bench. The rule is stated in
        Macoma-RAST interface, section Visibility.
-     - planned
+     - bench run passes at 3f39d8b
    * - R16
      - The stall is loaded at edge n and ``tri_ready`` rises at the same edge
        from setup's local hold alone. A triangle transfers in cycle n, setup
@@ -194,7 +194,7 @@ specification or the reason for none, and the test or run that covers it.
      - ``test=stalls``, with ``tri_valid`` held high and conflicts forced in
        both phases of setup's two-cycle rhythm, packets counted against
        triangles
-     - planned
+     - bench run passes at 3f39d8b
    * - R17
      - The SRAM's Liberty view already charges about 2.9 mW per macro at the
        workload's clock, and the limit adds 3 mW to each, so IR drop is
