@@ -99,6 +99,19 @@ module macoma_setup (
     end
   endfunction
 
+  // Rows left after `level` levels of 3:2 compression
+  function integer tree_count;
+    input integer rows;
+    input integer level;
+    integer i;
+    begin
+      tree_count = rows;
+      for (i = 0; i < level; i = i + 1) begin
+        tree_count = 2 * (tree_count / 3) + tree_count % 3;
+      end
+    end
+  endfunction
+
   // Three-way minimum and maximum with the three compares side by side
   function [17:0] min3;
     input [17:0] a;
@@ -354,253 +367,53 @@ module macoma_setup (
   // times the reciprocal and unit 4 the plane depth at the first quad.
   localparam TREE_WIDTH = 72;
   localparam TREE_ROWS = 22;
+  localparam TREE_LEVELS = 7;
   localparam TREE_BUS = TREE_WIDTH * TREE_ROWS;
 
   wire [TREE_BUS*5-1:0]   tree_rows;
   wire [TREE_WIDTH*5-1:0] tree_sum;
   wire [TREE_WIDTH*5-1:0] tree_carry;
 
-  // Dadda reduction of unit `unit`. Row r of a unit may be nonzero only in bits
-  // tree_low(unit, r) to tree_high(unit, r). Columns are compressed to the Dadda heights
-  // 19, 13, 9, 6, 4, 3, 2, using full adders first and at most one half adder a column.
-  localparam TREE_COLUMNS = 72;
-  localparam TREE_DEPTH = 24;
-  localparam TREE_STEPS = 7;
-
-  function integer tree_rows_of;
-    input integer unit;
-    begin
-      tree_rows_of = (unit == 3) ? 15 : ((unit == 4) ? 14 : 22);
-    end
-  endfunction
-
-  function integer tree_width_of;
-    input integer unit;
-    begin
-      case (unit)
-        0, 1: tree_width_of = 40;
-        2: tree_width_of = 44;
-        3: tree_width_of = 68;
-        default: tree_width_of = 56;
-      endcase
-    end
-  endfunction
-
-  // Nonzero span of row r: Booth rows, then the tail, the correction and any addends
-  function integer tree_low;
-    input integer unit;
-    input integer r;
-    integer digits;
-    integer products;
-    integer d;
-    begin
-      digits = (unit == 3) ? 13 : 10;
-      products = (unit >= 3) ? 1 : 2;
-      if (r < digits * products) begin
-        d = r % digits;
-        tree_low = (d == 0) ? 0 : 2 * d - 2;
-      end else if (r == digits * products) begin
-        tree_low = 2 * (digits - 1);
-      end else begin
-        tree_low = 0;
-      end
-    end
-  endfunction
-
-  function integer tree_high;
-    input integer unit;
-    input integer r;
-    integer digits;
-    integer products;
-    integer width;
-    integer high;
-    begin
-      digits = (unit == 3) ? 13 : 10;
-      products = (unit >= 3) ? 1 : 2;
-      case (unit)
-        0, 1: width = 19;
-        2: width = 25;
-        3: width = 44;
-        default: width = 32;
-      endcase
-      if (r < digits * products) begin
-        high = 2 * (r % digits) + width;
-      end else if (r == digits * products) begin
-        high = 2 * (digits - 1) + 1;
-      end else begin
-        high = tree_width_of(unit) - 1;
-      end
-      tree_high = (high > tree_width_of(unit) - 1) ? tree_width_of(unit) - 1 : high;
-    end
-  endfunction
-
-  function integer tree_target;
-    input integer step;
-    begin
-      case (step)
-        0: tree_target = 19;
-        1: tree_target = 13;
-        2: tree_target = 9;
-        3: tree_target = 6;
-        4: tree_target = 4;
-        5: tree_target = 3;
-        default: tree_target = 2;
-      endcase
-    end
-  endfunction
-
-  // Column heights before step `step`, five bits a column; what = 0 gives heights,
-  // 1 the full adders and 2 the half adders of that step
-  function [5*TREE_COLUMNS-1:0] tree_plan;
-    input integer unit;
-    input integer step;
-    input integer what;
-    integer height [0:TREE_COLUMNS-1];
-    integer full [0:TREE_COLUMNS-1];
-    integer half [0:TREE_COLUMNS-1];
-    integer s;
-    integer c;
-    integer r;
-    integer incoming;
-    integer excess;
-    integer value;
-    reg [5*TREE_COLUMNS-1:0] plan;
-    begin
-      for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
-        height[c] = 0;
-        for (r = 0; r < tree_rows_of(unit); r = r + 1) begin
-          if (c >= tree_low(unit, r) && c <= tree_high(unit, r)) height[c] = height[c] + 1;
-        end
-      end
-      for (s = 0; s <= step; s = s + 1) begin
-        incoming = 0;
-        for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
-          excess = height[c] + incoming - tree_target(s);
-          if (excess > 0) begin
-            full[c] = excess / 2;
-            half[c] = excess % 2;
-          end else begin
-            full[c] = 0;
-            half[c] = 0;
-          end
-          if (c >= tree_width_of(unit)) begin
-            full[c] = 0;
-            half[c] = 0;
-          end
-          incoming = full[c] + half[c];
-        end
-        if (s < step) begin
-          incoming = 0;
-          for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
-            excess = height[c] - 2 * full[c] - half[c] + incoming;
-            incoming = full[c] + half[c];
-            height[c] = excess;
-          end
-        end
-      end
-      for (c = 0; c < TREE_COLUMNS; c = c + 1) begin
-        value = (what == 0) ? height[c] : ((what == 1) ? full[c] : half[c]);
-        plan[5*c +: 5] = value[4:0];
-      end
-      tree_plan = plan;
-    end
-  endfunction
-
-  // Row that supplies bit `index` of column c before the first step
-  function integer tree_source;
-    input integer unit;
-    input integer c;
-    input integer index;
-    integer r;
-    integer count;
-    begin
-      tree_source = 0;
-      count = 0;
-      for (r = 0; r < tree_rows_of(unit); r = r + 1) begin
-        if (c >= tree_low(unit, r) && c <= tree_high(unit, r)) begin
-          if (count == index) tree_source = r;
-          count = count + 1;
-        end
-      end
-    end
-  endfunction
-
   genvar unit;
   genvar level;
-  genvar column;
-  genvar index;
+  genvar row;
   genvar digit;
 
   generate
     for (unit = 0; unit < 5; unit = unit + 1) begin : g_tree
-      localparam WIDTH = tree_width_of(unit);
-      localparam [5*TREE_COLUMNS-1:0] START = tree_plan(unit, 0, 0);
+      localparam ROWS = (unit == 3) ? 15 : ((unit == 4) ? 14 : 22);
 
-      wire [(TREE_STEPS+1)*TREE_COLUMNS*TREE_DEPTH-1:0] node;
+      wire [TREE_BUS*(TREE_LEVELS+1)-1:0] node;
 
-      for (column = 0; column < WIDTH; column = column + 1) begin : g_input
-        for (index = 0; index < START[5*column +: 5]; index = index + 1) begin : g_bit
-          assign node[column*TREE_DEPTH + index] = tree_rows[unit*TREE_BUS + tree_source(unit, column, index)*TREE_WIDTH + column];
-        end
-      end
+      assign node[TREE_BUS-1:0] = tree_rows[unit*TREE_BUS +: TREE_BUS];
 
-      for (level = 0; level < TREE_STEPS; level = level + 1) begin : g_level
-        localparam [5*TREE_COLUMNS-1:0] HEIGHT = tree_plan(unit, level, 0);
-        localparam [5*TREE_COLUMNS-1:0] FULL = tree_plan(unit, level, 1);
-        localparam [5*TREE_COLUMNS-1:0] HALF = tree_plan(unit, level, 2);
-        localparam IN = level * TREE_COLUMNS * TREE_DEPTH;
-        localparam OUT = (level + 1) * TREE_COLUMNS * TREE_DEPTH;
+      for (level = 0; level < TREE_LEVELS; level = level + 1) begin : g_level
+        localparam COUNT = tree_count(ROWS, level);
+        localparam GROUPS = COUNT / 3;
+        localparam NEXT = tree_count(ROWS, level + 1);
+        localparam IN = level * TREE_BUS;
+        localparam OUT = (level + 1) * TREE_BUS;
 
-        for (column = 0; column < WIDTH; column = column + 1) begin : g_column
-          localparam integer H = HEIGHT[5*column +: 5];
-          localparam integer F = FULL[5*column +: 5];
-          localparam integer A = HALF[5*column +: 5];
-          localparam integer NEXT_BASE = (column + 1 < WIDTH) ? HEIGHT[5*(column+1) +: 5] - 2 * FULL[5*(column+1) +: 5] - HALF[5*(column+1) +: 5] : 0;
-          localparam HERE = IN + column * TREE_DEPTH;
-          localparam THERE = OUT + column * TREE_DEPTH;
-          localparam CARRY = OUT + (column + 1) * TREE_DEPTH + NEXT_BASE;
-
-          for (index = 0; index < F; index = index + 1) begin : g_full
-            wire a = node[HERE + 3*index];
-            wire b = node[HERE + 3*index + 1];
-            wire c = node[HERE + 3*index + 2];
-            assign node[THERE + index] = a ^ b ^ c;
-            if (column + 1 < WIDTH) begin : g_carry
-              assign node[CARRY + index] = (a & b) | (a & c) | (b & c);
+        for (row = 0; row < TREE_ROWS; row = row + 1) begin : g_row
+          if (row < 2 * GROUPS) begin : g_compress
+            wire [TREE_WIDTH-1:0] a = node[IN + (3 * (row / 2)) * TREE_WIDTH +: TREE_WIDTH];
+            wire [TREE_WIDTH-1:0] b = node[IN + (3 * (row / 2) + 1) * TREE_WIDTH +: TREE_WIDTH];
+            wire [TREE_WIDTH-1:0] c = node[IN + (3 * (row / 2) + 2) * TREE_WIDTH +: TREE_WIDTH];
+            if (row % 2 == 0) begin : g_sum
+              assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = a ^ b ^ c;
+            end else begin : g_carry
+              assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = {(a[TREE_WIDTH-2:0] & b[TREE_WIDTH-2:0]) | (a[TREE_WIDTH-2:0] & c[TREE_WIDTH-2:0]) | (b[TREE_WIDTH-2:0] & c[TREE_WIDTH-2:0]), 1'b0};
             end
-          end
-
-          for (index = 0; index < A; index = index + 1) begin : g_half
-            wire a = node[HERE + 3*F + 2*index];
-            wire b = node[HERE + 3*F + 2*index + 1];
-            assign node[THERE + F + index] = a ^ b;
-            if (column + 1 < WIDTH) begin : g_carry
-              assign node[CARRY + F + index] = a & b;
-            end
-          end
-
-          for (index = 3*F + 2*A; index < H; index = index + 1) begin : g_pass
-            assign node[THERE + index - 2*F - A] = node[HERE + index];
+          end else if (row < NEXT) begin : g_pass
+            assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = node[IN + (row + GROUPS) * TREE_WIDTH +: TREE_WIDTH];
+          end else begin : g_empty
+            assign node[OUT + row * TREE_WIDTH +: TREE_WIDTH] = {TREE_WIDTH{1'b0}};
           end
         end
       end
 
-      localparam [5*TREE_COLUMNS-1:0] FINAL = tree_plan(unit, TREE_STEPS, 0);
-
-      for (column = 0; column < TREE_WIDTH; column = column + 1) begin : g_output
-        localparam integer H = (column < WIDTH) ? FINAL[5*column +: 5] : 0;
-        localparam LAST = TREE_STEPS * TREE_COLUMNS * TREE_DEPTH + column * TREE_DEPTH;
-        if (H >= 1) begin : g_sum
-          assign tree_sum[unit*TREE_WIDTH + column] = node[LAST];
-        end else begin : g_no_sum
-          assign tree_sum[unit*TREE_WIDTH + column] = 1'b0;
-        end
-        if (H >= 2) begin : g_carry
-          assign tree_carry[unit*TREE_WIDTH + column] = node[LAST + 1];
-        end else begin : g_no_carry
-          assign tree_carry[unit*TREE_WIDTH + column] = 1'b0;
-        end
-      end
+      assign tree_sum[unit*TREE_WIDTH +: TREE_WIDTH] = node[TREE_LEVELS * TREE_BUS +: TREE_WIDTH];
+      assign tree_carry[unit*TREE_WIDTH +: TREE_WIDTH] = node[TREE_LEVELS * TREE_BUS + TREE_WIDTH +: TREE_WIDTH];
     end
   endgenerate
 
