@@ -159,20 +159,21 @@ foreach sram $srams {
 
 # Placement guides
 # Only where the data flow needs a place that connectivity alone would not give:
-# each bank slice in the channel beside its SRAM, the HiZ control in the control
-# channel, and the update input registers in a column at the east edge, in
-# front of their pins. The rest follows from the pins and the SRAMs. The
-# regions are exclusive, since the lanes' cells otherwise spill into the first
-# channel and take the room of its slices and hold buffers.
+# both bank slices of a pair in the channel between their SRAMs, the HiZ control
+# in the control channel, and the update input registers in a column at the
+# east edge, in front of their pins. The rest follows from the pins and the
+# SRAMs. global_place.tcl gathers the members into their regions after global
+# placement. The regions are inclusive, so that repair and hold buffers can
+# still go into the channels next to the SRAM pins.
 proc guide {name box insts} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   foreach inst $insts {
     $region addInst $inst
   }
-  puts [format "floorplan: guide %-28s %6d cells  x %7.2f .. %7.2f" $name [llength $insts] $x0 $x1]
+  puts [format "floorplan: guide %-10s %6d cells  x %7.2f .. %7.2f" $name [llength $insts] $x0 $x1]
 }
 
 # The update input registers are the first flops behind the update pins.
@@ -200,8 +201,7 @@ set update_nets {}
 foreach port [get_ports {upd_valid upd_data[*]}] {
   lappend update_nets [[$block findBTerm [get_full_name $port]] getNet]
 }
-set update_registers [first_flops $update_nets 3]
-set update_registers [lsort -unique $update_registers]
+set update_registers [lsort -unique [first_flops $update_nets 3]]
 
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -211,15 +211,13 @@ foreach inst [$block getInsts] {
   set owner control
   foreach slice $slices {
     if {[string first $slice/ $path] == 0} {
-      set owner $slice
+      set owner channel[expr {[lsearch -exact $slices $slice] / 2}]
     }
   }
   dict lappend members $owner $inst
 }
-foreach slice $slices {
-  if {[dict exists $members $slice]} {
-    guide [string map {/ . [ {} ] {}} $slice] [dict get $plan $slice] [dict get $members $slice]
-  }
+for {set pair 0} {$pair < 4} {incr pair} {
+  guide channel$pair [dict get $plan [lindex $slices [expr {2 * $pair}]]] [dict get $members channel$pair]
 }
 guide control [dict get $plan control] [dict get $members control]
 guide update [dict get $plan update] $update_registers

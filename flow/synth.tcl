@@ -22,11 +22,10 @@ foreach lib [concat $libs [list $sram_lib]] {
   read_liberty -lib $lib
 }
 
-# Elaborate
-foreach file $rtl_files {
-  read_verilog -defer $file
-}
-hierarchy -check -top $design -chparam LANES $lanes
+# Elaborate with slang, which keeps each instance a module of its own and
+# evaluates the RTL's constant functions; assertions leave no logic.
+yosys read_slang --top $design -G LANES=$lanes --keep-hierarchy --ignore-assertions {*}$rtl_files
+hierarchy -check -top $design
 yosys proc
 
 # The stall copies and synchronizer stages are marked keep in the RTL. Their

@@ -99,7 +99,17 @@ foreach sram $srams {
 }
 pass "SRAMs checked: [llength $srams], orientations [lsort -unique [lmap sram $srams {$sram getOrient}]]"
 
-# Keep-outs: a hard blockage covers each SRAM and its halo, and no cell enters the halo
+# Keep-outs: a hard blockage covers each SRAM and its halo. No cell overlaps an
+# SRAM, and once the cells are legalized (every one on the site grid of a row)
+# none lies in a keep-out either.
+set legal 1
+foreach inst $cells {
+  lassign [$inst getLocation] x y
+  if {($x - [dbu $core_x0]) % [dbu $site_width] || ($y - [dbu $core_y0]) % [dbu $row_height]} {
+    set legal 0
+    break
+  }
+}
 foreach {name box} $sram_boxes {
   lassign $box x0 y0 x1 y1
   set want [list [expr {max($core_x0, $x0 - $sram_halo)}] [expr {max($core_y0, $y0 - $sram_halo)}] \
@@ -116,16 +126,16 @@ foreach {name box} $sram_boxes {
   if {!$covered} {
     fail "SRAM $name has no keep-out of $sram_halo um"
   }
-  lassign $want hx0 hy0 hx1 hy1
+  lassign [expr {$legal ? $want : $box}] hx0 hy0 hx1 hy1
   foreach inst $cells {
     lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
     if {$cx0 < $hx1 - 0.001 && $hx0 < $cx1 - 0.001 && $cy0 < $hy1 - 0.001 && $hy0 < $cy1 - 0.001} {
-      fail "cell [inst_path $inst] lies in the keep-out of SRAM $name"
+      fail "cell [inst_path $inst] lies in [expr {$legal ? "the keep-out of" : ""}] SRAM $name"
       break
     }
   }
 }
-pass "keep-outs of $sram_halo um around the SRAMs"
+pass "keep-outs of $sram_halo um around the SRAMs[expr {$legal ? {, no cell inside} : {, no cell on an SRAM (not yet legalized)}}]"
 
 # Pins: every port of a group on its side and layer, clk at the middle of the west edge
 proc side_of {box} {

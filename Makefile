@@ -1,0 +1,84 @@
+# Macoma-RAST build: synthesis through placement, checks, and sign-off entry points
+
+FLOW     := build/flow
+STAGE    := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads 8
+RTL      := $(sort $(wildcard rtl/*.v))
+SDC      := constraints/macoma_rast.sdc constraints/macoma_rast.func.sdc constraints/macoma_rast.shift.sdc
+SESSION  := flow/settings.tcl flow/common.tcl $(SDC)
+
+.PHONY: all synth floorplan scan pdn global-place place picture early check-floorplan check-floorplan-cases vt-share ci-flow clean-flow
+
+all: place picture
+
+synth:
+	$(STAGE) synth $(FLOW)/synth.v $(RTL) flow/synth.tcl flow/unit_cells.tcl flow/settings.tcl -- \
+	  yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl
+
+floorplan: synth
+	$(STAGE) floorplan $(FLOW)/floorplan.odb $(FLOW)/synth.v flow/floorplan.tcl $(SESSION) -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	$(STAGE) scan $(FLOW)/scan.odb $(FLOW)/floorplan.odb flow/scan.tcl $(SESSION) -- \
+	  $(OPENROAD) flow/scan.tcl
+
+pdn: scan
+	$(STAGE) pdn $(FLOW)/pdn.odb $(FLOW)/scan.odb flow/pdn.tcl $(SESSION) -- \
+	  $(OPENROAD) flow/pdn.tcl
+
+global-place: pdn
+	$(STAGE) global_place $(FLOW)/global_place.odb $(FLOW)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl $(SESSION) -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+place: global-place
+	$(STAGE) place $(FLOW)/place.odb $(FLOW)/global_place.odb flow/place.tcl flow/reports.tcl $(SESSION) -- \
+	  $(OPENROAD) flow/place.tcl
+
+picture: place
+	$(STAGE) picture $(FLOW)/placed.png $(FLOW)/place.odb flow/picture.tcl flow/settings.tcl flow/common.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl
+
+# Sign-off's early checks (constraints, exceptions, taps) on the placed database
+early: place
+	signoff run signoff/macoma_rast.toml --early $(FLOW)/place.odb --out build/signoff_early
+
+check-floorplan: place
+	FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check seen failing on its bad inputs: a settings file with a
+# wrong pin side, and the placed design with an R90 SRAM
+check-floorplan-cases: place
+	@if FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=tests/cases/floorplan_pin_side/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/case_pin_side.log 2>&1; then \
+	  echo "floorplan_pin_side: the check passed a wrong pin side"; exit 1; fi
+	grep "FAIL pin group update" $(FLOW)/logs/case_pin_side.log
+	$(OPENROAD) tests/cases/floorplan_r90_sram/turn_sram.tcl > $(FLOW)/logs/case_r90_sram.log 2>&1
+	@if FLOOR_DB=$(FLOW)/cases/floorplan_r90_sram.def FLOOR_SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW)/logs/case_r90_sram.log 2>&1; then \
+	  echo "floorplan_r90_sram: the check passed an R90 SRAM"; exit 1; fi
+	grep "has orientation R90" $(FLOW)/logs/case_r90_sram.log
+
+vt-share: synth
+	tclsh scripts/vt_share.tcl $(FLOW)/synth.v
+
+# CI: synthesis through detailed placement, so that the floorplan check sees
+# legal cells. Fails on an unconstrained endpoint or
+# any other check_setup finding, on a constraint that matches nothing, and
+# through the floorplan check on an illegal macro placement; the pdn and
+# global placement stages stop on an unconnected supply.
+ci-flow: place vt-share
+	FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	test -f $(FLOW)/reports/global_place_check_setup.txt
+	@if [ -s $(FLOW)/reports/global_place_check_setup.txt ]; then cat $(FLOW)/reports/global_place_check_setup.txt; \
+	  echo "ci-flow: check_setup is not clean"; exit 1; fi
+	@if grep -h -E "not found\.|no valid objects" $(FLOW)/logs/floorplan.log $(FLOW)/logs/scan.log $(FLOW)/logs/pdn.log \
+	  $(FLOW)/logs/global_place.log; then echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: PASS"
+
+clean-flow:
+	rm -rf $(FLOW)
+
+-include model/model.mk
+-include flow/backend.mk
+include ci.mk

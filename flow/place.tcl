@@ -1,0 +1,27 @@
+# Macoma-RAST placement: port buffers, electrical repair, detailed placement and reports
+source flow/common.tcl
+source flow/reports.tcl
+open_stage global_place
+set block [ord::get_db_block]
+
+# Ports and electrical repair
+# Every switching port gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach name {VDD VSS} {
+  check_power_grid -net $name
+}
+
+# Reports
+estimate_parasitics -placement
+report_place $out_dir/reports
+save_stage place
