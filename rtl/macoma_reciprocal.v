@@ -153,15 +153,19 @@ module macoma_reciprocal #(
       reg               block_down;
       reg               block_valid;
 
+      // A copy of the slot phase for the block's own input multiplexers, which would
+      // otherwise hang some hundred loads on one flop. It toggles with `phase`.
+      (* keep *) reg    block_phase;
+
       // Phase 1 starts a triangle from the previous block, phase 0 continues it
-      wire [39:0]       in_sum = phase ? chain_sum[block-1] : block_sum;
-      wire [39:0]       in_carry = phase ? chain_carry[block-1] : block_carry;
-      wire [36:0]       in_divisor = phase ? chain_divisor[block-1] : block_divisor;
-      wire [5:0]        in_shift = phase ? chain_shift[block-1] : block_shift;
-      wire              in_up = phase ? chain_up[block-1] : block_up;
-      wire              in_down = phase ? chain_down[block-1] : block_down;
-      wire [DIGITS-STEPS-1:0] in_plus = phase ? chain_plus[block-1][DIGITS-STEPS-1:0] : block_plus[DIGITS-STEPS-1:0];
-      wire [DIGITS-STEPS-1:0] in_minus = phase ? chain_minus[block-1][DIGITS-STEPS-1:0] : block_minus[DIGITS-STEPS-1:0];
+      wire [39:0]       in_sum = block_phase ? chain_sum[block-1] : block_sum;
+      wire [39:0]       in_carry = block_phase ? chain_carry[block-1] : block_carry;
+      wire [36:0]       in_divisor = block_phase ? chain_divisor[block-1] : block_divisor;
+      wire [5:0]        in_shift = block_phase ? chain_shift[block-1] : block_shift;
+      wire              in_up = block_phase ? chain_up[block-1] : block_up;
+      wire              in_down = block_phase ? chain_down[block-1] : block_down;
+      wire [DIGITS-STEPS-1:0] in_plus = block_phase ? chain_plus[block-1][DIGITS-STEPS-1:0] : block_plus[DIGITS-STEPS-1:0];
+      wire [DIGITS-STEPS-1:0] in_minus = block_phase ? chain_minus[block-1][DIGITS-STEPS-1:0] : block_minus[DIGITS-STEPS-1:0];
 
       wire [81:0]      step [0:STEPS];
       wire [STEPS-1:0] step_up;
@@ -194,6 +198,14 @@ module macoma_reciprocal #(
         block_shift <= in_shift;
         block_plus <= {in_plus, step_up};
         block_minus <= {in_minus, step_down};
+      end
+
+      always @(posedge clk) begin
+        if (!reset_n) begin
+          block_phase <= 1'b0;
+        end else begin
+          block_phase <= block_phase ^ advance;
+        end
       end
 
       always @(posedge clk) begin

@@ -143,11 +143,18 @@ module macoma_setup (
     end
   endfunction
 
-  // Stall copies and slot phase, one of each for the west and the east half
+  // Stall copies and slot phase, one of each for the west and the east half. Each shared
+  // tree has a phase copy of its own for its operand multiplexers, to keep the phase
+  // fanout off the tree paths.
   (* keep *) reg stall_west;
   (* keep *) reg stall_east;
   (* keep *) reg phase_west;
   (* keep *) reg phase_east;
+  (* keep *) reg phase_area;
+  (* keep *) reg phase_edge;
+  (* keep *) reg phase_normal;
+  (* keep *) reg phase_gradient;
+  (* keep *) reg phase_plane;
 
   wire advance_west = ~stall_west & ~buffer_hold;
   wire advance_east = ~stall_east & ~buffer_hold;
@@ -162,11 +169,21 @@ module macoma_setup (
       stall_east <= 1'b0;
       phase_west <= 1'b0;
       phase_east <= 1'b0;
+      phase_area <= 1'b0;
+      phase_edge <= 1'b0;
+      phase_normal <= 1'b0;
+      phase_gradient <= 1'b0;
+      phase_plane <= 1'b0;
     end else begin
       stall_west <= stall_next;
       stall_east <= stall_next;
       phase_west <= phase_west ^ advance_west;
       phase_east <= phase_east ^ advance_east;
+      phase_area <= phase_area ^ advance_west;
+      phase_edge <= phase_edge ^ advance_east;
+      phase_normal <= phase_normal ^ advance_east;
+      phase_gradient <= phase_gradient ^ advance_east;
+      phase_plane <= phase_plane ^ advance_east;
     end
   end
 
@@ -197,19 +214,18 @@ module macoma_setup (
   assign count_tri_in = port_valid;
 
   // Skid, entry 0 is the head. tri_ready assumes no pop in the next two cycles, so the
-  // skid always has room for the pin register.
+  // skid always has room for the pin register. The second entry is the pin register
+  // itself: tri_ready is low in every cycle that finds two triangles in the skid and in
+  // the cycle that fills it, so the gated pin register keeps the second triangle.
   reg          skid_valid0;
   reg          skid_valid1;
   reg  [263:0] skid_entry0;
-  reg  [263:0] skid_entry1;
 
   wire         skid_pop = boundary_west & skid_valid0;
   wire [1:0]   skid_count_next = {1'b0, skid_valid0} + {1'b0, skid_valid1} + {1'b0, port_valid} - {1'b0, skid_pop};
   wire         skid_shift = skid_pop & skid_valid1;
   wire         skid_load0 = skid_shift | (port_valid & (~skid_valid0 | (skid_pop & ~skid_valid1)));
-  wire         skid_load1 = port_valid & ((skid_valid0 & ~skid_pop) | skid_shift);
   wire         skid_clk0;
-  wire         skid_clk1;
 
   macoma_clock_gate u_skid_gate0 (
     .clk       (clk),
@@ -218,19 +234,8 @@ module macoma_setup (
     .gated_clk (skid_clk0)
   );
 
-  macoma_clock_gate u_skid_gate1 (
-    .clk       (clk),
-    .enable    (skid_load1),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk1)
-  );
-
   always @(posedge skid_clk0) begin
-    skid_entry0 <= skid_shift ? skid_entry1 : port_entry;
-  end
-
-  always @(posedge skid_clk1) begin
-    skid_entry1 <= port_entry;
+    skid_entry0 <= port_entry;
   end
 
   always @(posedge clk) begin
@@ -436,15 +441,15 @@ module macoma_setup (
   reg  [5:0]   se_shift;
 
   // Unit 0 operands: area = dx1 dy2 - dx2 dy1, or edge 1 = A1 (X - x1) + B1 (Y - y1)
-  wire [18:0]  area_multiplicand_p = phase_west ? se_edge_a1 : s1_dx1;
-  wire [19:0]  area_multiplier_p = phase_west ? se_dx1 : {s1_dy2[18], s1_dy2};
-  wire [18:0]  area_multiplicand_q = phase_west ? se_edge_b1 : s1_dx2;
-  wire [19:0]  area_multiplier_q = phase_west ? se_dy1 : {s1_dy1[18], s1_dy1};
-  wire         area_flip_q = ~phase_west;
+  wire [18:0]  area_multiplicand_p = phase_area ? se_edge_a1 : s1_dx1;
+  wire [19:0]  area_multiplier_p = phase_area ? se_dx1 : {s1_dy2[18], s1_dy2};
+  wire [18:0]  area_multiplicand_q = phase_area ? se_edge_b1 : s1_dx2;
+  wire [19:0]  area_multiplier_q = phase_area ? se_dy1 : {s1_dy1[18], s1_dy1};
+  wire         area_flip_q = ~phase_area;
 
   // Unit 1 operands: edge 2 in phase 0 and edge 0 in phase 1, both through vertex 0
-  wire [18:0]  edge_multiplicand_p = phase_east ? se_edge_a0 : se_edge_a2;
-  wire [18:0]  edge_multiplicand_q = phase_east ? se_edge_b0 : se_edge_b2;
+  wire [18:0]  edge_multiplicand_p = phase_edge ? se_edge_a0 : se_edge_a2;
+  wire [18:0]  edge_multiplicand_q = phase_edge ? se_edge_b0 : se_edge_b2;
 
   generate
     for (digit = 0; digit < 10; digit = digit + 1) begin : g_dual_rows
@@ -714,10 +719,10 @@ module macoma_setup (
   end
 
   // Unit 2: Nx = dz1 dy2 - dz2 dy1 in phase 0, Ny = dz2 dx1 - dz1 dx2 in phase 1
-  wire [24:0]  normal_multiplicand_p = phase_east ? sn_dz2 : sn_dz1;
-  wire [19:0]  normal_multiplier_p = phase_east ? {sn_dx1[18], sn_dx1} : {sn_dy2[18], sn_dy2};
-  wire [24:0]  normal_multiplicand_q = phase_east ? sn_dz1 : sn_dz2;
-  wire [19:0]  normal_multiplier_q = phase_east ? {sn_dx2[18], sn_dx2} : {sn_dy1[18], sn_dy1};
+  wire [24:0]  normal_multiplicand_p = phase_normal ? sn_dz2 : sn_dz1;
+  wire [19:0]  normal_multiplier_p = phase_normal ? {sn_dx1[18], sn_dx1} : {sn_dy2[18], sn_dy2};
+  wire [24:0]  normal_multiplicand_q = phase_normal ? sn_dz1 : sn_dz2;
+  wire [19:0]  normal_multiplier_q = phase_normal ? {sn_dx2[18], sn_dx2} : {sn_dy1[18], sn_dy1};
 
   generate
     for (digit = 0; digit < 10; digit = digit + 1) begin : g_normal_rows
@@ -788,7 +793,7 @@ module macoma_setup (
   end
 
   // Unit 3: Nx R in phase 0, Ny R in phase 1
-  wire [43:0]  gradient_multiplicand = phase_east ? sg_ny : sg_nx;
+  wire [43:0]  gradient_multiplicand = phase_gradient ? sg_ny : sg_nx;
   wire [25:0]  gradient_multiplier = {1'b0, reciprocal};
 
   generate
@@ -836,7 +841,7 @@ module macoma_setup (
   // by the rest in the rounding cycle. The Nx product is added in phase 1, while the
   // reciprocal's own shift register still holds this triangle's n - 1.
   wire [67:0]  gradient_total = gradient_sum + gradient_carry;
-  wire [5:0]   coarse_shift = phase_east ? reciprocal_shift : se_shift;
+  wire [5:0]   coarse_shift = phase_gradient ? reciprocal_shift : se_shift;
   wire [56:0]  coarse_product = $signed(gradient_total[67:11]) >>> {coarse_shift[5:3], 3'b000};
 
   always @(posedge product_clk) begin
@@ -935,10 +940,10 @@ module macoma_setup (
   // that partial sum in phase 0 of the plane slot
   reg  [55:0]  plane_sum;
   reg  [55:0]  plane_carry;
-  wire [31:0]  plane_multiplicand = phase_east ? se_dzdx : sp_dzdy;
-  wire [19:0]  plane_multiplier = phase_east ? se_dx : sp_dy;
-  wire [71:0]  plane_addend0 = phase_east ? {36'd0, se_entry[AT_Z0 +: 24], 12'd0} : {16'd0, plane_sum};
-  wire [71:0]  plane_addend1 = phase_east ? 72'd0 : {16'd0, plane_carry};
+  wire [31:0]  plane_multiplicand = phase_plane ? se_dzdx : sp_dzdy;
+  wire [19:0]  plane_multiplier = phase_plane ? se_dx : sp_dy;
+  wire [71:0]  plane_addend0 = phase_plane ? {36'd0, se_entry[AT_Z0 +: 24], 12'd0} : {16'd0, plane_sum};
+  wire [71:0]  plane_addend1 = phase_plane ? 72'd0 : {16'd0, plane_carry};
 
   generate
     for (digit = 0; digit < 10; digit = digit + 1) begin : g_plane_rows
