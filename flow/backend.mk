@@ -36,14 +36,14 @@ $(BACKEND_DIR)/$(1).inputs: $(2) FORCE | $(BACKEND_DIR)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-$(eval $(call inputs_of,cts,flow/cts.tcl $(BACKEND_COMMON) $(PLACE_ODB)))
+$(eval $(call inputs_of,cts,flow/cts.tcl $(BACKEND_COMMON) $(PLACE_ODB) $(SCAN_CHAINS)))
 $(eval $(call inputs_of,groute,flow/groute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/cts.odb))
 $(eval $(call inputs_of,droute,flow/droute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/groute.odb))
 $(eval $(call inputs_of,eco,flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/route.odb))
 $(eval $(call inputs_of,finish,flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb))
 $(eval $(call inputs_of,gds,flow/gds.py $(BACKEND_DIR)/final.odb))
 $(eval $(call inputs_of,views,flow/views.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))
-$(eval $(call inputs_of,scan_shift,scripts/scan_shift.sh $(BACKEND_DIR)/final.odb $(SCAN_CHAINS)))
+$(eval $(call inputs_of,scan_shift,scripts/scan_shift.sh $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/scan_chains.txt))
 $(eval $(call inputs_of,clock_skew,scripts/clock_skew.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))
 
 # One OpenROAD stage: $(1) script, $(2) log name, $(3) environment
@@ -58,7 +58,10 @@ define openroad_stage
 	fi
 endef
 
+# The chain list is taken with the placement it was stitched in, so that a
+# later placement run cannot pair a new list with this database.
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
+	cp $(SCAN_CHAINS) $(BACKEND_DIR)/scan_chains.txt
 	$(call openroad_stage,flow/cts.tcl,cts,CTS_INPUT=$(PLACE_ODB))
 
 $(BACKEND_DIR)/groute.odb: $(BACKEND_DIR)/groute.inputs
@@ -84,7 +87,7 @@ $(BACKEND_DIR)/views.stamp: $(BACKEND_DIR)/views.inputs
 
 # Own checks on the final layout
 $(BACKEND_DIR)/scan_shift.stamp: $(BACKEND_DIR)/scan_shift.inputs
-	scripts/scan_shift.sh $(BACKEND_DIR)/final.v $(SCAN_CHAINS) $(BACKEND_DIR)/scan_shift
+	scripts/scan_shift.sh $(BACKEND_DIR)/final.v $(BACKEND_DIR)/scan_chains.txt $(BACKEND_DIR)/scan_shift
 	@cp $< $@
 
 $(BACKEND_DIR)/clock_skew.stamp: $(BACKEND_DIR)/clock_skew.inputs

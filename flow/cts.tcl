@@ -53,8 +53,9 @@ proc free_x {x y} {
   return $x
 }
 
+# A buffer and its output net share a name in Verilog's scope, so the buffer takes a suffix.
 proc place_trunk_buffer {name x y} {
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  set inst [odb::dbInst_create $::block $::trunk_master ${name}_buffer]
   $inst setLocation [expr {round(([free_x $x $y] - 0.6) * $::units)}] [expr {round($y * $::units)}]
   $inst setPlacementStatus PLACED
   return $inst
@@ -274,7 +275,9 @@ estimate_parasitics -placement
 read_constraints func 1
 report_stage_timing cts_before_repair
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Setup repair is capped: on the first full placement it made no move in
+# 35 minutes against a 394 ps miss that buffering cannot close.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"

@@ -7,9 +7,8 @@ if {![grt::have_routes]} {
 }
 
 # The iteration cap ends a run that does not converge; its markers stay in the report.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
   -droute_end_iter 64 \
   -output_drc $build_dir/droute_drc.rpt \
   -drc_report_iter_step 10 \

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # Any overflow stops the stage here, with the database and the congestion
 # report kept for the picture.
 pin_access
-if {[catch {global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100} message]} {
+if {[catch {global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100 -verbose} message]} {
   write_db $build_dir/groute_failed.odb
   error "global route: $message"
 }
@@ -29,7 +29,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"

@@ -34,8 +34,14 @@ if {[info exists env(SKEW_ODB)]} {
   read_db $env(SKEW_ODB)
   read_corner $corner
   set_backend_rc
-  define_process_corner -ext_model_index 0 $rcx_rules
-  extract_parasitics
+  # Extracted on a routed database, estimated from placement before routing
+  if {[design_is_routed]} {
+    define_process_corner -ext_model_index 0 $rcx_rules
+    extract_parasitics
+  } else {
+    puts "clock_skew $corner: no routing, parasitics estimated from placement"
+    estimate_parasitics -placement
+  }
 } elseif {[info exists env(SKEW_NETLIST)] && [info exists env(SKEW_TOP)]} {
   if {![file exists $env(SKEW_NETLIST)]} { fail "no netlist $env(SKEW_NETLIST)" }
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -53,6 +53,10 @@ endmodule
 EOF
 done < "$work/clock_gates.txt"
 
+# Taps, fillers and decaps carry no signal and get empty models.
+grep -o '\b\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' "$netlist" | sort -u | \
+  sed 's/.*/module & ();\nendmodule/' >> "$work/clock_gates.v" || true
+
 # Chains
 declare -a index scan_in scan_out clock flops inverting
 while read -r c i o k n v; do
