@@ -40,6 +40,6 @@ later placement run can no longer pair a new list with an old layout.
      - 789 to 791 flops
      - 17 of 17
 
-The simulation takes Icarus about four minutes at 126,000 cells. Clock
+The simulation takes Icarus about four minutes at 120,219 instances, taps included. Clock
 delays are zero in it; a second run with a 1-unit clock-to-Q in every flop
 model gave the same failures, so they were not a race in the clock tree.
