@@ -59,3 +59,11 @@ their flow findings carry over.
      - 
      - 
      - 13,663
+   * - place_second_full
+     - detailed placement
+     - -827.4
+     - -503.8
+     - 13.3
+     - 
+     - 
+     - 
