@@ -83,7 +83,7 @@ module tb_reciprocal;
     total = (64'd1 << EXHAUSTIVE_BITS) - 1 + RANDOM_COUNT;
     next_area = 1;
     repeat (4) @(posedge clk);
-    reset_n <= 1'b1;
+    reset_n = 1'b1;
     while (checked < total) begin
       @(negedge clk);
       advance = ($urandom % 10) != 0;
