@@ -735,6 +735,32 @@ package macoma_model;
         end
       end
       if (last < 0) return 0;
+
+      // A later clear joins while an update of the group may still have
+      // been queued when it started
+      begin
+        bit grown;
+        do begin
+          grown = 0;
+          for (int i = last + 1; i < pending.size() && !grown; i++) begin
+            if (pending[i].is_clear) begin
+              for (int j = 0; j <= last; j++) begin
+                if (!pending[j].is_clear && pending[j].sequence_number >= pending[i].departed) grown = 1;
+              end
+              if (grown) begin
+                if (pending[i].tentative || pending[i].time_hi + 6 > horizon) return 0;
+                if (pending[i].time_hi > reach) reach = pending[i].time_hi;
+                last = i;
+                for (int k = i + 1; k < pending.size(); k++) begin
+                  if (pending[k].is_clear || pending[k].time_hi > reach) break;
+                  if (pending[k].time_hi + 6 > horizon || pending[k].sequence_number >= departed) return 0;
+                  last = k;
+                end
+              end
+            end
+          end
+        end while (grown);
+      end
       for (int i = 0; i <= last; i++) group.push_back(pending[i]);
       foreach (touched[w]) touched[w] = 0;
       foreach (group[i]) begin

@@ -172,6 +172,8 @@ module macoma_rast_tb;
   counts_t      count_history[64];
   triangle      tri_queue[$];
   triangle      tri_current = null;
+  // A null test of tri_current in engine_step is miscompiled by Verilator
+  // 5.046, so tri_holding stands for it
   bit           tri_holding = 0;
   bit           tri_pending = 0;
   logic [207:0] tri_pending_data = '0;
@@ -385,6 +387,15 @@ module macoma_rast_tb;
     if (!matched) begin
       fail($sformatf("quad %0d of %s: beat %s, expected one of%s (lookup window %0d..%0d)", k, t.text(),
                      beat_text(data), expected, lo, hi));
+      if (trace) begin
+        foreach (cache.pending[i]) begin
+          $display("TRACE pending %s word %0d tile %0d op %0d %0d..%0d seq %0d departed %0d time %0d..%0d",
+                   cache.pending[i].is_clear ? "clear" : "update", cache.pending[i].word, cache.pending[i].tile,
+                   cache.pending[i].opcode, cache.pending[i].zmin, cache.pending[i].zmax,
+                   cache.pending[i].sequence_number, cache.pending[i].departed, cache.pending[i].time_lo,
+                   cache.pending[i].time_hi);
+        end
+      end
     end
     counts.culled += popcount4(t.quads[k].edge_cover & ~beat_cover(data));
     counts.culled_open -= popcount4(t.quads[k].edge_cover);
@@ -686,6 +697,8 @@ module macoma_rast_tb;
       end
     end
     apb_end_cycle = cycle;
+    if (trace) $display("TRACE %0d apb %s %h data %h -> %h%s%s (from %0d)", cycle, write ? "write" : "read", address,
+                        data, read_data, error ? " PSLVERR" : "", completed ? "" : " cut off", apb_start_cycle);
     @(negedge apb_pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;

@@ -957,7 +957,7 @@
       triangle first;
       coef_ready_percent = 0;
       for (int i = 0; i <= pass; i++) begin
-        t = box_triangle($urandom_range(600), $urandom_range(600), $urandom_range(16, 80), $urandom_range(16, 80),
+        t = box_triangle($urandom_range(600), $urandom_range(600), $urandom_range(64, 100), $urandom_range(64, 100),
                          make_state(LESS, 1, 1, 0, 0));
         if (i == 0) first = t;
       end
@@ -1076,19 +1076,19 @@
         int h;
         int kind;
         kind = $urandom_range(99);
-        w = (kind < 70) ? $urandom_range(1, 90) : $urandom_range(1, 300);
-        h = (kind < 70) ? $urandom_range(1, 90) : $urandom_range(1, 300);
+        w = (kind < 70) ? $urandom_range(16, 96) : (kind < 85) ? $urandom_range(1, 16) : $urandom_range(1, 300);
+        h = (kind < 70) ? $urandom_range(16, 96) : (kind < 85) ? $urandom_range(1, 16) : $urandom_range(1, 300);
         if (kind < 4) t = send_triangle(16 * 100, 16 * 100, 0, 16 * 200, 16 * 200, 0, 16 * 300, 16 * 300, 0,
                                         random_state());
-        else t = box_triangle($urandom_range(1024 - w), $urandom_range(1024 - h), w, h, random_state());
+        else t = box_triangle($urandom_range(600 - w), $urandom_range(600 - h), w, h, random_state());
       end
       for (int i = 0; i < 160; i++) begin
         int qx;
         int qy;
         int kind;
         kind = $urandom_range(99);
-        qx = $urandom_range(64);
-        qy = $urandom_range(64);
+        qx = $urandom_range(38);
+        qy = $urandom_range(38);
         if (kind < 5) queue_update(make_update(2 + $urandom_range(1), qx, qy, 0, 0, 0, $urandom()));
         else if (kind < 10) queue_update(make_update(1, owned_qx(qx, qy & ~1, 0), qy & ~1, $urandom_range(3), 0, 0));
         else if (kind < 15) queue_update(monotone_update(qx, qy, $urandom_range(3)));
