@@ -6,7 +6,8 @@ with 5% OCV, the clock uncertainty and ideal clocks, after detailed placement.
 Overflow and DRC count wait for routing. Area is the standard cells' placed
 area; the eight SRAMs add 11,236 um2. Runs before ``place_first_full`` had a
 placeholder for the HiZ control and RTL that was still being written, so only
-their flow findings carry over.
+their flow findings carry over. From the clock tree on, clocks are propagated
+and hold is at FF.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +68,35 @@ their flow findings carry over.
      - 
      - 
      - 
+   * - cts_skew_balance
+     - clock tree, before repair
+     - -22,168
+     - -41,995
+     - -83.5
+     - 
+     - 
+     - 
+   * - cts_first_full
+     - clock tree, capped repair
+     - -179.7
+     - -80.4
+     - -8.7
+     - 
+     - 
+     - 15,005
+   * - scan_shift_first
+     - clock tree, scan shift simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - groute_first_full
+     - global route, before repair
+     - -225.3
+     - -126.5
+     - -6.7
+     - 0
+     - 
+     - 15,005
