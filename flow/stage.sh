@@ -26,6 +26,10 @@ for input in "${inputs[@]}"; do
 done
 hash=$({ for input in "${inputs[@]}"; do echo "== $input"; cat "$input"; done; echo "== $*"; } | sha256sum | cut -d' ' -f1)
 
+# A second make in the same tree waits here for the first, then finds the stamp.
+exec 9> "$out/$stage.lock"
+flock 9
+
 if [[ -f $stamp && -f $output && $(cat "$stamp") == "$hash" ]]; then
   echo "$stage: up to date"
   exit 0
