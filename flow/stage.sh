@@ -20,15 +20,15 @@ mkdir -p "$out/logs"
 stamp=$out/$stage.stamp
 log=$out/logs/$stage.log
 
+# A second make in the same tree waits here for the first, then finds the stamp.
+exec 9> "$out/$stage.lock"
+flock 9
+
 # The stamp holds a hash over each input's name and content and the command.
 for input in "${inputs[@]}"; do
   [[ -f $input ]] || { echo "$stage: missing input $input" >&2; exit 1; }
 done
 hash=$({ for input in "${inputs[@]}"; do echo "== $input"; cat "$input"; done; echo "== $*"; } | sha256sum | cut -d' ' -f1)
-
-# A second make in the same tree waits here for the first, then finds the stamp.
-exec 9> "$out/$stage.lock"
-flock 9
 
 if [[ -f $stamp && -f $output && $(cat "$stamp") == "$hash" ]]; then
   echo "$stage: up to date"
