@@ -16,7 +16,8 @@ The picture is the detailed placement of run `place_first_full` (record in
 coefficient buffer in yellow, walker and lanes in cyan and pink, the bank
 slices in orange between the mirrored SRAM pairs.
 
-**Status: not signed off.** The design is placed, not routed. The best placed
+**Status: not signed off.** The design is placed and globally routed, not
+detail-routed. The best placed
 timing at SS misses the period by 342 ps (`place_first_full`); the second run
 (`place_second_full`) missed it by 827 ps. No `signoff run` of the whole design
 has been made yet.
@@ -26,6 +27,7 @@ has been made yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 1.0625 GHz (941.18 ps) at SS, 5% OCV | WNS -342.1 ps, TNS -215.1 ns after detailed placement, ideal clocks | `place_first_full` |
+| Clock tree and global route | no overflow, timing met | 0 overflow, WNS -225.3 ps at SS, hold -6.7 ps at FF, on the first placement | `cts_first_full`, `groute_first_full` |
 | Hold | met at SS and FF | +13.1 ps at SS after placement, FF not yet timed | `place_first_full` |
 | Size | about 50,000 placed cells | 96,935 synthesized cells (12,489 um2 of standard cells) with four lanes | `place_first_full` |
 | Outline | 4:1, 54% utilization | core 439.56 x 105.03 um, die 446.04 x 111.51 um, 54.34% | `place_first_full` |
@@ -65,10 +67,12 @@ Open:
 - The four-state simulation (`scripts/four_state.sh`) fails: the walker's
   lanes-stage valid bit goes unknown once a triangle arrives after the
   post-reset clear, so `tile_valid` is unknown.
-- Mutants, coverage, gate-level simulation, clock tree, routing, GDS, hand-off
-  views and the whole sign-off run have not been run on the full design.
-  Scripts for the clock tree, routing, ECO, GDS and views exist
-  (`flow/backend.mk`) and were exercised only on a stand-in.
+- Coverage, gate-level simulation, detailed routing, GDS, hand-off views and
+  the whole sign-off run have not been run on the full design. The clock tree
+  and global route ran on the first placement (records in `runs/`); detailed
+  routing was held back because setup misses by a fifth of the period. The
+  routing, ECO, GDS and view scripts (`flow/backend.mk`) were exercised only on
+  a partial placement.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
   97,000 cells, mostly setup (40,000) and the coefficient buffer (13,000). Eight
   lanes would be further from the plan, so LANES stays 4.
