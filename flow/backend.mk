@@ -2,7 +2,7 @@
 #
 # Each stage keeps a stamp with the hashes of its inputs' content and is redone
 # only when that changes, not when a file is merely newer. A stage that fails
-# leaves its database as NAME.odb.failed for a look, and no stamp.
+# moves the database that it wrote to NAME.odb.failed, for a look.
 
 BACKEND_DIR ?= build/backend
 FLOW_DIR ?= build/flow
@@ -53,7 +53,7 @@ define openroad_stage
 	  grep '^STAGE' $(BACKEND_DIR)/$(2).log || true; \
 	else \
 	  tail -30 $(BACKEND_DIR)/$(2).log; \
-	  if [ -f $@ ]; then mv -f $@ $@.failed; fi; \
+	  if [ -f $@ ] && [ $@ -nt $< ]; then mv -f $@ $@.failed; fi; \
 	  exit 1; \
 	fi
 endef

@@ -28,8 +28,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_design.rpt
 
+# Setup repair on global-route parasitics reroutes every net it touches. On
+# the first full design, 225 ps short, it made no move in over an hour, so it
+# runs only where the miss is within the placement target of 47 ps and the
+# rest goes back to synthesis and placement.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] > -47.0} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
+} else {
+  puts "global route: setup repair left out, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
