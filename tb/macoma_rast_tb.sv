@@ -222,7 +222,10 @@ module macoma_rast_tb;
   stamp_t       last_beat_cycle = -1;
   int           figure_quads = 0;
   stamp_t       last_progress = 0;
-  stamp_t       clear_written_cycle = -1000;
+  // A clear shows in STATUS until at least clear_run_from + 255 and is over
+  // by clear_done_from + 320
+  stamp_t       clear_run_from = -1000;
+  stamp_t       clear_done_from = -1000;
   int           hit_beats = 0;
 
   function automatic int popcount4(logic [3:0] v);
@@ -528,7 +531,8 @@ module macoma_rast_tb;
     if (core_in_reset) begin
       core_in_reset = 0;
       core_release_cycle = core_rise_edge + 1;
-      clear_written_cycle = core_release_cycle;
+      clear_run_from = core_release_cycle;
+      clear_done_from = core_release_cycle;
       flush_core();
     end
 
@@ -766,7 +770,16 @@ module macoma_rast_tb;
       endcase
       if (serial >= 0) begin
         cache.end_clear(serial, 1, cycle + 1);
-        clear_written_cycle = start;
+        // a write while a clear certainly runs has no effect, and one that
+        // may meet the end of a clear leaves the start unknown
+        if (cycle <= clear_run_from + 250) begin
+        end else if (start >= clear_done_from + 320) begin
+          clear_run_from = start;
+          clear_done_from = start;
+        end else begin
+          clear_run_from = -1000;
+          clear_done_from = start;
+        end
       end
     end else begin
       if (serial >= 0) cache.end_clear(serial, 0, cycle);
@@ -797,14 +810,25 @@ module macoma_rast_tb;
     if (!write && read_data !== 32'd0) fail($sformatf("APB read at unmapped %h gave %h, not 0", address, read_data));
   endtask
 
+  function automatic void check_status(logic [31:0] data, stamp_t start, stamp_t finish);
+    if (finish <= clear_run_from + 255 && !data[0]) begin
+      fail($sformatf("STATUS shows no clear %0d cycles after a clear was requested", finish - clear_run_from));
+    end
+    if (start >= clear_done_from + 320 && data[0]) begin
+      fail($sformatf("STATUS shows a clear %0d cycles after the last was requested", start - clear_done_from));
+    end
+    if (data[1:0] == 2'b11) fail("STATUS shows idle while a clear runs");
+    if (data[31:2] != 0) fail($sformatf("STATUS reserved bits set: %h", data));
+  endfunction
+
   // Reads of STATUS and CLEAR that a clear must still show as running
   task automatic read_status(output logic [31:0] data);
     bit error;
     apb_read(REG_STATUS, data, error);
     if (error) begin
       fail("STATUS read ended with PSLVERR");
-    end else if (cycle <= clear_written_cycle + 255 && !data[0]) begin
-      fail($sformatf("STATUS shows no clear %0d cycles after a clear was requested", cycle - clear_written_cycle));
+    end else begin
+      check_status(data, apb_start_cycle, cycle);
     end
   endtask
 

@@ -233,6 +233,7 @@
   task automatic test_updates();
     triangle t;
     int quads;
+    int probe_codes[2] = '{5500 * 1024 + 512, 9500 * 1024 + 512};
 
     // back-to-back updates to one word, in eight banks and then in one bank
     upd_spacing = 1;
@@ -310,6 +311,70 @@
       wait_drained();
     end
 
+    // back-to-back updates to two words of one bank whose index or tag
+    // differs in one bit, in both orders
+    for (int round = 0; round < 4; round++) begin
+      clear_cache();
+      for (int b = 0; b < ((round % 2) ? 4 : 8); b++) begin
+        int lqx;
+        int lqy;
+        int lqx2;
+        int lqy2;
+        int qa;
+        int ya;
+        int qb;
+        int yb;
+        lqx = b;
+        lqy = 0;
+        lqx2 = lqx;
+        lqy2 = lqy;
+        if (round % 2 == 0) begin
+          if (b < 2) lqx2 = lqx ^ (8 << b);
+          else lqy2 = lqy ^ (1 << (b - 2));
+        end else begin
+          if (b < 2) lqx2 = lqx ^ (32 << b);
+          else lqy2 = lqy ^ (64 << (b - 2));
+        end
+        ya = 2 * lqy;
+        yb = 2 * lqy2;
+        qa = owned_qx(4 * lqx, ya, 0);
+        qb = owned_qx(4 * lqx2, yb, 0);
+        if (round < 2) begin
+          queue_update(make_update(0, qa, ya, 0, 0, 5000));
+          queue_update(make_update(0, qb, yb, 0, 0, 9000));
+        end else begin
+          queue_update(make_update(0, qb, yb, 0, 0, 9000));
+          queue_update(make_update(0, qa, ya, 0, 0, 5000));
+        end
+        wait_drained();
+        foreach (probe_codes[i]) begin
+          t = quad_triangle(qa, ya, probe_codes[i], probe_codes[i], probe_codes[i], make_state(LESS, 1, 1, 0, 0));
+          t = quad_triangle(qb, yb, probe_codes[i], probe_codes[i], probe_codes[i], make_state(LESS, 1, 1, 0, 0));
+        end
+        wait_drained();
+      end
+    end
+
+    // updates held in the queue by a clear must be seen by lookups that
+    // follow the clear, before the queue has drained
+    bounds_reset();
+    clear_cache();
+    coef_ready_percent = 0;
+    t = send_triangle(0, 16 * 16 * 40, 8000 * 1024, 16 * 1024, 16 * 16 * 40, 8000 * 1024, 0, 16 * 16 * 40 + 16 * 32,
+                      8000 * 1024, make_state(LESS, 1, 1, 0, 0));
+    wait_packet_held(t);
+    write_ok(REG_CLEAR, 1);
+    begin
+      int credited;
+      for (int k = 7; k >= 0; k--) queue_update(make_update(0, 4 * k, 40, 0, 0, 7000));
+      while (upd_queue.size() > 0) @(posedge clk);
+      credited = credits_since_reset;
+      while (credits_since_reset == credited) @(posedge clk);
+    end
+    coef_ready_percent = 100;
+    wait_done(t);
+    wait_drained();
+
     // a second walk of the same rows sees every final value
     walk_row_triangle(4, t);
     wait_done(t);
@@ -371,6 +436,42 @@
                             make_state(func, depth_test, hiz_test, 0, 0));
         end
       end
+    end
+    wait_drained();
+
+    // sloped planes against words one code either side of each tile's bounds
+    for (int n = 0; n < 96; n++) begin
+      int qx;
+      int qy;
+      int func;
+      triangle probe;
+      qx = 4 * (n % 32);
+      qy = 40 + 4 * (n / 32);
+      func = (n % 2) ? GREATER : LESS;
+      probe = new_triangle(256 * qx + $urandom_range(15), 256 * qy + $urandom_range(15), $urandom_range(24'hffffff),
+                           256 * qx + 512 + $urandom_range(200), 256 * qy, $urandom_range(24'hffffff),
+                           256 * qx, 256 * qy + 512 + $urandom_range(200), $urandom_range(24'hffffff),
+                           make_state(func, 1, 1, 0, 0));
+      probe.evaluate(cfg);
+      if (probe.quads.size() == 0) continue;
+      for (int tile = 0; tile < 4; tile++) begin
+        int tmin;
+        int tmax;
+        int cmin;
+        int cmax;
+        tmin = probe.quads[0].min_codes[14*tile +: 14];
+        tmax = probe.quads[0].max_codes[14*tile +: 14];
+        if (func == LESS) begin
+          cmax = ($urandom_range(1) && tmin > 0) ? tmin - 1 : tmin;
+          cmin = ($urandom_range(1) && tmax < 16383) ? tmax + 1 : tmax;
+        end else begin
+          cmin = ($urandom_range(1) && tmax < 16383) ? tmax + 1 : tmax;
+          cmax = ($urandom_range(1) && tmin > 0) ? tmin - 1 : tmin;
+        end
+        queue_update(make_update(0, probe.quads[0].qx, probe.quads[0].qy, tile, cmin, cmax));
+      end
+      wait_drained();
+      tri_queue.push_back(probe);
     end
     wait_drained();
 
@@ -489,6 +590,25 @@
                           24'hfff000, 12'h01b);
       end
     end
+
+    // full-range operands through the setup multipliers, in a small scissor
+    set_scissor(1000, 1063, 1000, 1063);
+    for (int i = 0; i < 1500; i++) begin
+      int v[6];
+      for (int j = 0; j < 6; j++) begin
+        case ($urandom_range(3))
+          0: v[j] = $urandom_range(262143) - 131072;
+          1: v[j] = 16 * 1032 + $urandom_range(1 << $urandom_range(4, 17)) - (1 << $urandom_range(3, 16));
+          default: v[j] = 16 * 1032 + $urandom_range(4000) - 2000;
+        endcase
+        if (v[j] > 131071) v[j] = 131071;
+        if (v[j] < -131072) v[j] = -131072;
+      end
+      t = send_triangle(v[0], v[1], $urandom_range(24'hffffff), v[2], v[3], $urandom_range(24'hffffff), v[4], v[5],
+                        $urandom_range(24'hffffff), make_state($urandom_range(7), $urandom_range(1), $urandom_range(1), 0,
+                                                               $urandom_range(1), $urandom_range(15)));
+    end
+    wait_drained();
 
     // huge guard-band triangles inside a small scissor
     set_scissor(512, 767, 256, 511);
@@ -657,11 +777,22 @@
     t = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
     wait_drained();
 
-    // a CLEAR write while a clear runs
-    write_ok(REG_CLEAR, 1);
-    write_ok(REG_CLEAR, 1);
-    expect_read(REG_CLEAR, 1, "CLEAR while a clear runs");
-    wait_clear_done();
+    // a CLEAR write while a clear runs has no further effect, and a clear
+    // makes the block busy for CLUSTER_ID
+    begin
+      stamp_t first;
+      write_ok(REG_CLEAR, 1);
+      first = apb_start_cycle;
+      apb_write(REG_CLUSTER_ID, 2, error);
+      if (!error) fail("CLUSTER_ID write accepted while a clear ran");
+      wait_cycle(first + 100);
+      write_ok(REG_CLEAR, 1);
+      expect_read(REG_CLEAR, 1, "CLEAR while a clear runs");
+      wait_cycle(first + 330);
+      read_status(status);
+      wait_clear_done();
+      expect_read(REG_CLUSTER_ID, 0, "CLUSTER_ID after a refused write");
+    end
 
     // R5: the clear request moved across an update's read and write. Each
     // bank gets an update at its own offset from the start of the CLEAR
@@ -847,6 +978,19 @@
     end
     set_scissor(0, 8191, 0, 8191);
 
+    // test mode puts the raw reset pins in place of the synchronized ones
+    wait_drained();
+    test_mode = 1'b1;
+    expect_read(REG_ID, ID_VALUE, "ID in test mode");
+    apb_reset(4);
+    expect_read(REG_ID, ID_VALUE, "ID after an APB reset in test mode");
+    core_reset(32);
+    after_core_reset();
+    t = quad_triangle(8, 2, 1000, 2000, 3000, make_state(LESS, 1, 1, 0, 0));
+    wait_done(t);
+    wait_drained();
+    test_mode = 1'b0;
+
     // an APB reset at each APB cycle of a write
     for (int offset = 0; offset < 12; offset++) begin
       fork
@@ -967,6 +1111,20 @@
       wait_drained();
     end
 
+    // the triangle input takes two triangles while a clear holds the rest
+    begin
+      int taken_before;
+      wait_drained();
+      write_ok(REG_CLEAR, 1);
+      taken_before = counts.tri_in;
+      for (int i = 0; i < 4; i++) t = quad_triangle(4 * i, 6 * 4, 1000, 2000, 3000, make_state(LESS, 1, 1, 0, 0));
+      cycles(60);
+      if (counts.tri_in - taken_before < 2) fail($sformatf("%0d triangles taken while a clear ran, expected 2 or more",
+                                                     counts.tri_in - taken_before));
+      wait_clear_done();
+      wait_drained();
+    end
+
     // the output FIFO full for long stretches
     for (int i = 0; i < 20; i++) t = box_triangle($urandom_range(600), $urandom_range(600), 64, 64, 12'h000);
     tile_ready_percent = 10;
@@ -1034,7 +1192,7 @@
         if (core_reset_near(start, cycle)) continue;
         if (error) fail("STATUS read ended with PSLVERR");
         else if (data[1] && certainly_busy(start)) fail("STATUS idle while a triangle was inside");
-        else if (cycle <= clear_written_cycle + 255 && !data[0]) fail("STATUS shows no clear just after one was written");
+        else check_status(data, start, cycle);
       end else if (choice < 65) begin
         check_config();
       end else if (choice < 70) begin
