@@ -100,3 +100,11 @@ and hold is at FF.
      - 0
      - 
      - 15,005
+   * - place_ci_213ae23
+     - detailed placement
+     - -276.9
+     - -142.2
+     - 13.3
+     - 
+     - 
+     - 

@@ -17,20 +17,19 @@ coefficient buffer in yellow, walker and lanes in cyan and pink, the bank
 slices in orange between the mirrored SRAM pairs.
 
 **Status: not signed off.** The design is placed and globally routed, not
-detail-routed. The best placed
-timing at SS misses the period by 342 ps (`place_first_full`); the second run
-(`place_second_full`) missed it by 827 ps. No `signoff run` of the whole design
+detail-routed. The best placed timing at SS misses the period by 277 ps
+(`place_ci_213ae23`, the CI flow from a clean checkout of commit 213ae23). No `signoff run` of the whole design
 has been made yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) at SS, 5% OCV | WNS -342.1 ps, TNS -215.1 ns after detailed placement, ideal clocks | `place_first_full` |
+| Clock | 1.0625 GHz (941.18 ps) at SS, 5% OCV | WNS -276.9 ps, TNS -142.2 ns after detailed placement, ideal clocks | `place_ci_213ae23` |
 | Clock tree and global route | no overflow, timing met | 0 overflow, WNS -225.3 ps at SS, hold -6.7 ps at FF, on the first placement | `cts_first_full`, `groute_first_full` |
 | Hold | met at SS and FF | +13.1 ps at SS after placement, FF not yet timed | `place_first_full` |
 | Size | about 50,000 placed cells | 96,935 synthesized cells (12,489 um2 of standard cells) with four lanes | `place_first_full` |
-| Outline | 4:1, 54% utilization | core 439.56 x 105.03 um, die 446.04 x 111.51 um, 54.34% | `place_first_full` |
+| Outline | 4:1, 54% utilization | core 439.56 x 105.03 um, die 446.04 x 111.51 um, 54.24% | `place_ci_213ae23` |
 | Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at c81d1ee |
 | Quad latency | at most 7 cycles | 6 | bench `test=latency` at c81d1ee |
 | Update visibility | at most 6 cycles | 4 | bench `test=visibility` at c81d1ee |
@@ -58,7 +57,7 @@ Closed:
 
 Open:
 
-- Placed timing: -342 ps at best against the placement target of -47 ps. The
+- Placed timing: -277 ps at best against the placement target of -47 ps. The
   stall and reset paths are fixed; the coefficient buffer's take pointer,
   setup's phase select and the lanes' depth corners still hold the worst slack.
 - Mutants: 23 of 30 over all modules are caught (76.7% against 85%), and the
