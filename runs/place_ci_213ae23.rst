@@ -18,3 +18,39 @@ placement at 1,687 s while other runs shared the machine::
 
 This is the best placed timing so far. It differs from ``place_second_full``,
 which used an intermediate working copy of setup, in the setup RTL alone.
+
+.. list-table:: Worst path of each unit
+   :header-rows: 1
+
+   * - Unit
+     - Slack (ps)
+     - Levels
+     - Path
+   * - u_walker
+     - -276.9
+     - 25
+     - ``phase_reg`` to ``issue_edge[118]_reg``
+   * - u_setup
+     - -210.3
+     - 20
+     - ``phase_east_reg`` to ``gradient_sum[23]_reg``
+   * - u_registers
+     - -37.4
+     - 16
+     - ``u_hiz/u_update_queue/pin_valid_reg`` to ``cluster_id[2]_reg``
+   * - g_lane
+     - -32.9
+     - 13
+     - ``u_walker/issue_edge[74]_reg`` to ``g_lane[2].u_lane/full_reg``
+   * - u_hiz
+     - -18.2
+     - 12
+     - ``g_bank[7].u_bank/result_less[2]_reg`` to ``u_tile_output/fifo_count[0]_reg``
+   * - u_coef_buffer
+     - +65.4
+     - 19
+     - ``fold_walk[239]_reg`` to ``g_entry[3].corner[118]_reg``
+
+The walker's row phase now selects among the edge values of two row plans on
+the way to the issue register, and setup's phase select still fans out to its
+shared trees; both are the next RTL work.
