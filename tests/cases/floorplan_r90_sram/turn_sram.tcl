@@ -5,7 +5,9 @@ read_views
 read_db $out_dir/place.odb
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R90
+    $inst setPlacementStatus FIRM
     break
   }
 }
