@@ -60,8 +60,9 @@ Open:
 - Placed timing: -277 ps at best against the placement target of -47 ps. The
   stall and reset paths are fixed; the coefficient buffer's take pointer,
   setup's phase select and the lanes' depth corners still hold the worst slack.
-- Mutants: 23 of 30 over all modules are caught (76.7% against 85%), and the
-  control share passes; the survivors need better tests (`signoff/pending`).
+- Mutants now pass (26 of 30 over all modules, 86.7%, at commit 07de599, after
+  new bench cases for the first survivors); four survivors remain and need
+  better tests.
 - The bench runs take about 75 s together, against 40 s.
 - The four-state simulation (`scripts/four_state.sh`) fails: the walker's
   lanes-stage valid bit goes unknown once a triangle arrives after the
