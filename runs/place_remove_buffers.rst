@@ -20,7 +20,8 @@ row (BUFx16f, 50 to 100 ps each) before any logic::
    ...
      46   64.4   66.9  105.2 1123.8 v load_slew26198/Y (BUFx16f_ASAP7_75t_R)
 
-ABC's trees are shallower for such nets. The floorplan keeps them again, and
+This is the run recorded as ``place_second_full``. ABC's trees are shallower
+for such nets. The floorplan keeps them again, and
 repair_design adds only what slew and capacitance need. The RTL changed between
 the two runs as well (the coefficient buffer grew from 13,201 to 15,920 cells),
 so the comparison below only shows the direction.

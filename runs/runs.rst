@@ -60,14 +60,38 @@ and hold is at FF.
      - 
      - 
      - 13,663
-   * - place_second_full
+   * - synth_slang
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place_regions
+     - global and detailed placement (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place_second_full, place_remove_buffers
      - detailed placement
      - -827.4
      - -503.8
      - 13.3
      - 
      - 
+     - 13,491
+   * - place_third_full
+     - detailed placement
+     - -285.4
+     - -56.9
+     - 11.6
      - 
+     - 
+     - 13,424
    * - cts_skew_balance
      - clock tree, before repair
      - -22,168
