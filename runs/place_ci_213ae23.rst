@@ -16,8 +16,10 @@ placement at 1,687 s while other runs shared the machine::
    core_um 439.560 x 105.030
    die_um 446.040 x 111.510
 
-This is the best placed timing so far. It differs from ``place_second_full``,
-which used an intermediate working copy of setup, in the setup RTL alone.
+This is the best placed timing so far. ``place_second_full`` differed from it
+in two ways: it used an intermediate working copy of setup, and it removed
+ABC's buffers before placement (``place_remove_buffers``), which repair then
+replaced by long chains on the pointer nets.
 
 .. list-table:: Worst path of each unit
    :header-rows: 1
