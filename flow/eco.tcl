@@ -8,7 +8,7 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/eco_before.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco_before.spef
@@ -101,7 +101,7 @@ global_connect
 set violations [detailed_route_num_drvs]
 write_db $build_dir/eco.odb
 
-extract_parasitics
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/eco_after.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco_after.spef

@@ -6,8 +6,9 @@ read_corners {SS FF}
 set_backend_rc
 
 # Fill
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, in each Vt's implant: decap cells placed after routing
+# can break spacing to the wires.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
@@ -25,7 +26,7 @@ write_verilog $build_dir/final.v
 
 # Timing on extracted parasitics, each corner annotated
 define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/final.spef

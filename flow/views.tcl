@@ -25,7 +25,7 @@ set_backend_rc
 
 # Parasitics from the kit's extraction rules; ASAP7 has one set for every corner.
 define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $view_dir/${design}_$corner.spef
 read_spef $view_dir/${design}_$corner.spef
 

@@ -37,7 +37,7 @@ if {[info exists env(SKEW_ODB)]} {
   # Extracted on a routed database, estimated from placement before routing
   if {[design_is_routed]} {
     define_process_corner -ext_model_index 0 $rcx_rules
-    extract_parasitics
+    extract_parasitics -ext_model_file $rcx_rules
   } else {
     puts "clock_skew $corner: no routing, parasitics estimated from placement"
     estimate_parasitics -placement
