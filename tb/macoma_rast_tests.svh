@@ -233,7 +233,7 @@
   task automatic test_updates();
     triangle t;
     int quads;
-    int probe_codes[2] = '{5500 * 1024 + 512, 9500 * 1024 + 512};
+    int probe_codes[4] = '{2500 * 1024 + 512, 3500 * 1024 + 512, 5500 * 1024 + 512, 9500 * 1024 + 512};
 
     // back-to-back updates to one word, in eight banks and then in one bank
     upd_spacing = 1;
@@ -339,6 +339,10 @@
         yb = 2 * lqy2;
         qa = owned_qx(4 * lqx, ya, 0);
         qb = owned_qx(4 * lqx2, yb, 0);
+        // earlier contents that a wrong forward from the other word would lose
+        queue_update(make_update(0, qa, ya, 2, 0, 2000));
+        queue_update(make_update(0, qb, yb, 1, 0, 3000));
+        wait_drained();
         if (round < 2) begin
           queue_update(make_update(0, qa, ya, 0, 0, 5000));
           queue_update(make_update(0, qb, yb, 0, 0, 9000));
@@ -364,13 +368,8 @@
                       8000 * 1024, make_state(LESS, 1, 1, 0, 0));
     wait_packet_held(t);
     write_ok(REG_CLEAR, 1);
-    begin
-      int credited;
-      for (int k = 7; k >= 0; k--) queue_update(make_update(0, 4 * k, 40, 0, 0, 7000));
-      while (upd_queue.size() > 0) @(posedge clk);
-      credited = credits_since_reset;
-      while (credits_since_reset == credited) @(posedge clk);
-    end
+    for (int k = 7; k >= 0; k--) queue_update(make_update(0, 4 * k, 40, 0, 0, 7000));
+    while (upd_queue.size() > 0) @(posedge clk);
     coef_ready_percent = 100;
     wait_done(t);
     wait_drained();
@@ -448,10 +447,19 @@
       qx = 4 * (n % 32);
       qy = 40 + 4 * (n / 32);
       func = (n % 2) ? GREATER : LESS;
-      probe = new_triangle(256 * qx + $urandom_range(15), 256 * qy + $urandom_range(15), $urandom_range(24'hffffff),
-                           256 * qx + 512 + $urandom_range(200), 256 * qy, $urandom_range(24'hffffff),
-                           256 * qx, 256 * qy + 512 + $urandom_range(200), $urandom_range(24'hffffff),
-                           make_state(func, 1, 1, 0, 0));
+      // normal, thin in x and thin in y, the thin ones with saturated gradients
+      case (n % 3)
+        0: probe = new_triangle(256 * qx + $urandom_range(15), 256 * qy + $urandom_range(15), $urandom_range(24'hffffff),
+                                256 * qx + 512 + $urandom_range(200), 256 * qy, $urandom_range(24'hffffff),
+                                256 * qx, 256 * qy + 512 + $urandom_range(200), $urandom_range(24'hffffff),
+                                make_state(func, 1, 1, 0, 0));
+        1: probe = new_triangle(256 * qx + 60, 256 * qy, $urandom_range(24'hffffff),
+                                256 * qx + 60 + $urandom_range(1, 40), 256 * qy + 300, $urandom_range(24'hffffff),
+                                256 * qx + 60, 256 * qy + 600, $urandom_range(24'hffffff), make_state(func, 1, 1, 0, 0));
+        default: probe = new_triangle(256 * qx, 256 * qy + 60, $urandom_range(24'hffffff),
+                                      256 * qx + 300, 256 * qy + 60 + $urandom_range(1, 40), $urandom_range(24'hffffff),
+                                      256 * qx + 600, 256 * qy + 60, $urandom_range(24'hffffff), make_state(func, 1, 1, 0, 0));
+      endcase
       probe.evaluate(cfg);
       if (probe.quads.size() == 0) continue;
       for (int tile = 0; tile < 4; tile++) begin
