@@ -24,8 +24,12 @@ wires or the tree. Global-route parasitics put setup 46 ps below the tree
 stage's placement estimate.
 
 Setup repair on these parasitics printed its first line and then no other in
-over an hour, so detailed routing was not started on this database: with
-a fifth of the period missing, it would not give a layout worth signing. The
+over an hour, and we stopped it. The stage now repairs setup only within the
+47 ps placement target; run again that way it repaired hold alone, with 595
+buffers, and ended at setup WNS -225.3 ps, TNS -126.5 ns and hold WNS +3.8 ps
+at FF, still without overflow. Detailed routing was not started on this
+database: with a quarter of the period missing, it would not give a layout
+worth signing. The
 next step is in the RTL and synthesis of setup, and the back-end stages
 were carried through routing, fill, GDS and the views on an earlier partial
 placement instead.
@@ -47,4 +51,9 @@ placement instead.
      - -225.3
      - -126.5
      - -6.7
+     - 0
+   * - global route, hold repaired
+     - -225.3
+     - -126.5
+     - 3.8
      - 0

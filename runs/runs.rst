@@ -132,3 +132,19 @@ and hold is at FF.
      - 
      - 
      - 
+   * - groute_first_full, hold repair
+     - global route, hold repaired
+     - -225.3
+     - -126.5
+     - 3.8
+     - 0
+     - 
+     - 
+   * - backend_partial_route
+     - detailed route (3 iterations), fill, GDS, views
+     - 
+     - 
+     - 
+     - 0
+     - 41
+     - 

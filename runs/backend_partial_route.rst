@@ -1,0 +1,59 @@
+Back end carried to GDS and views on the partial placement
+==========================================================
+
+The full design missed setup by 225 ps at global route, so detailed routing
+did not start on it (record groute_first_full). To have routing, fill, GDS,
+the hand-off views and the two own checks run once end to end, they ran on
+the earlier placement of the RTL with a placeholder HiZ control (71,134
+placed cells, 13,101 scan flops, eight SRAMs, record cts_skew_balance). That
+placement had a grid of its own making, with M5 straps and no connection to
+the SRAMs, and logic with 22 ns ripple chains, so its timing says nothing and
+setup repair was left out of each stage for this run.
+
+Detailed route, capped at three iterations::
+
+   [INFO DRT-0199]   Number of violations = 18441.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 41.        (iteration 2)
+
+The first try stopped at once with ``DRT-0255 Maze Route cannot find path of
+net clk``: that placement's clk pin stood 15 nm off the M4 track. With the
+pin on its track the route ran through.
+
+What each later stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - fill
+     - 340,022 fillers in the three Vt implants; check_power_grid fails on
+       that placement's grid (PSM-0069), whose SRAM supplies are open
+   * - GDS
+     - 65 cells, the kit's layouts as instances, SRAM as an empty black box
+   * - signoff lvs
+     - ports and wells pass; 2 shorts, where 41 routing markers were left;
+       opens only on the SRAM supplies, which that grid never reached
+   * - signoff drc
+     - only M6.W.2 (78) and V6.S.1-2-3 (3,872), all on the rows of that
+       grid's M8 stripes, where its M5-to-M8 via stacks stand
+   * - views
+     - SPEF and Liberty at SS and FF, each in its own session, SDC for func
+       and shift, netlist and LEF abstract
+   * - clock skew, routed
+     - SS 94.5 ps (FAIL against 80), FF 57.7 ps; 32 ps at SS on placement
+       parasitics before routing and hold repair
+   * - scan shift
+     - 16 of 17 chains pass; chain 0 reads unknown bits after its flush
+       (53 of 129)
+
+Two faults of the flow showed up and were fixed: extraction needs the rules
+file named on every call (RCX-0468), and the fillers must cover each Vt's
+implant (DPL-0050 for LVTN). A third was fixed in the clock tree script before
+this run: the trunk buffers were named as their nets, which Verilog does not
+allow.
+
+Not yet known: whether the routed skew of the full design stays within 80 ps
+(66.6 ps at SS on placement parasitics), and why chain 0 of this placement
+loses its bits; the full design's clock-tree netlist shifted every chain
+cleanly (record scan_shift_first).
