@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco finish gds views scan_shift clock_skew backend backend_cases FORCE
+.PHONY: cts groute droute route eco finish gds views scan_shift clock_skew backend backend_cases pictures FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
@@ -25,6 +25,7 @@ views: $(BACKEND_DIR)/views.stamp
 scan_shift: $(BACKEND_DIR)/scan_shift.stamp
 clock_skew: $(BACKEND_DIR)/clock_skew.stamp
 backend: gds views scan_shift clock_skew
+pictures: $(BACKEND_DIR)/clock.png $(BACKEND_DIR)/route.png
 
 $(BACKEND_DIR):
 	mkdir -p $@
@@ -84,6 +85,13 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/gds.inputs
 $(BACKEND_DIR)/views.stamp: $(BACKEND_DIR)/views.inputs
 	$(call openroad_stage,flow/views.tcl,views,)
 	@cp $< $@
+
+# Pictures: the clock tree over the placement, and the routed layout
+$(BACKEND_DIR)/clock.png: $(BACKEND_DIR)/cts.odb flow/backend_picture.tcl
+	BACKEND_DIR=$(BACKEND_DIR) PICTURE_KIND=clock QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/backend_picture.tcl > $(BACKEND_DIR)/picture_clock.log 2>&1
+
+$(BACKEND_DIR)/route.png: $(BACKEND_DIR)/final.odb flow/backend_picture.tcl
+	BACKEND_DIR=$(BACKEND_DIR) PICTURE_KIND=route QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/backend_picture.tcl > $(BACKEND_DIR)/picture_route.log 2>&1
 
 # Own checks on the final layout
 $(BACKEND_DIR)/scan_shift.stamp: $(BACKEND_DIR)/scan_shift.inputs
