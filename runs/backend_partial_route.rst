@@ -45,7 +45,7 @@ What each later stage gave:
        parasitics before routing and hold repair
    * - scan shift
      - 16 of 17 chains pass; chain 0 reads unknown bits after its flush
-       (53 of 129)
+       (53 of 129), from two drivers on one name, below
 
 Two faults of the flow showed up and were fixed: extraction needs the rules
 file named on every call (RCX-0468), and the fillers must cover each Vt's
@@ -53,7 +53,20 @@ implant (DPL-0050 for LVTN). A third was fixed in the clock tree script before
 this run: the trunk buffers were named as their nets, which Verilog does not
 allow.
 
+Chain 0 is intact in the database: tracing it gives its 813 flops, and at the
+end of the simulation every one of them holds a known value. The netlist,
+though, has two drivers on ``scan_out[0]``::
+
+   TIELOx1_ASAP7_75t_L _128841_ (.L(scan_out[0]));
+   assign scan_out[0] = _014357_;
+
+Stitching moved the port onto the last flop's net, but the tie cell that held
+the port low also fed two D pins, so it stayed, and its net kept the port's
+name. The netlist writer then gives an internal net and the port one name,
+and the simulation sees the tie fight the chain. The full design's clock-tree
+netlist has no such tie, and all 17 of its chains shifted cleanly (record
+scan_shift_first); the stitching step should still give a tie net that it
+leaves behind a name of its own.
+
 Not yet known: whether the routed skew of the full design stays within 80 ps
-(66.6 ps at SS on placement parasitics), and why chain 0 of this placement
-loses its bits; the full design's clock-tree netlist shifted every chain
-cleanly (record scan_shift_first).
+(66.6 ps at SS on placement parasitics).
