@@ -129,8 +129,8 @@ puts "clock trunk: [llength $tap_nets] taps, nets $trunk_names"
 # The builder gets the tap nets and every gated net by name, so the trunk is
 # left as it is. Gated branches are not balanced against free ones this way,
 # which the skew balancing below makes up for. The builder's own rule on the
-# root nets is left off, since repair after it stopped with ODB-0445; the
-# trunk gets its rule below.
+# root nets stays off, because repair on a tree that has it can stop with
+# ODB-0445; the trunk gets its rule below.
 set tree_roots [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm apb_pclk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
