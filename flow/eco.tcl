@@ -83,9 +83,9 @@ foreach inst $changed {
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
-# A pin without an access point (DRT-1231) has stopped this step on nets that
-# were not touched. The fallback routes every signal net again along the
-# guides, which took about twice as long and kept slack within a few ps.
+# A pin without an access point (DRT-1231) can stop this step on nets that
+# were not touched, as it did on the partial placement. The fallback then
+# routes every signal net again along the guides, which takes longer.
 set drc_report $build_dir/eco_drc.rpt
 if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
   puts "eco: detailed route stopped ($message), routing every signal net again"
