@@ -1,7 +1,8 @@
 # Hand-off views from the final database: netlist, LEF abstract, and SPEF, Liberty and SDC for each corner or mode
 #
-# Each corner and mode is written in a session of its own: with several loaded,
-# the fast Liberty got the slow clock-to-output and hid hold misses at the top.
+# Each corner and mode is written in a session of its own, because with several
+# loaded the fast Liberty takes the slow clock-to-output and hides hold misses
+# at the top.
 
 set script [file normalize [info script]]
 if {![info exists env(VIEW_CORNER)]} {
@@ -30,8 +31,7 @@ write_spef $view_dir/${design}_$corner.spef
 read_spef $view_dir/${design}_$corner.spef
 
 # Constraints without the driving cell, which write_timing_model would count
-# into every arc (25 ps on the clock port), so the top would read hold from
-# the block better than it is.
+# into every arc, so the top would read hold from the block better than it is.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 read_constraints $mode 1
