@@ -37,6 +37,12 @@ What each later stage gave:
    * - signoff drc
      - only M6.W.2 (78) and V6.S.1-2-3 (3,872), all on the rows of that
        grid's M8 stripes, where its M5-to-M8 via stacks stand
+   * - ECO
+     - one hold pass (158 cells changed, 316 nets to route again); the
+       incremental detailed route stopped with DRT-1231 on a pin without an
+       access point, and the fallback that routes every signal net again was
+       still in its single capped iteration (4,217 markers at 80%) when the
+       session ended
    * - views
      - SPEF and Liberty at SS and FF, each in its own session, SDC for func
        and shift, netlist and LEF abstract
