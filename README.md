@@ -73,6 +73,12 @@ Open:
   routing was held back because setup misses by a fifth of the period. The
   routing, ECO, GDS and view scripts (`flow/backend.mk`) were exercised only on
   a partial placement.
+- Weaknesses found and not yet fixed: scan stitching can leave a tie net under
+  a `scan_out` port's name (two drivers, seen on a partial placement only);
+  the clock trunk is not pinned to M6 and M7; the only routed skew, on the
+  partial placement, was 94.5 ps at SS against 80 ps; the clock tree's mean
+  latency is about 513 ps because almost every register sits behind a clock
+  gate; hold repair after the tree added 13,750 buffers.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
   97,000 cells, mostly setup (40,000) and the coefficient buffer (13,000). Eight
   lanes would be further from the plan, so LANES stays 4.
