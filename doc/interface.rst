@@ -408,8 +408,11 @@ box is the set of pixels whose samples can lie inside, clipped to the scissor:
 The box is empty when ``px_lo > px_hi`` or ``py_lo > py_hi``. Scissor values
 run from 0 to 8191, so the box never leaves the 8192 x 8192 render target. The
 quad range is ``qx_lo = px_lo >> 4`` to ``qx_hi = px_hi >> 4``, and likewise
-for ``qy``. The scissor and ``CLUSTER_ID`` are sampled once per triangle, in
-the cycle that it is accepted.
+for ``qy``. The scissor, ``CONTROL.hiz_enable`` and ``CLUSTER_ID`` are sampled
+once per triangle, in the cycle that it is accepted at the triangle port, and
+travel with it through the input buffer and setup. A triangle that waits in
+the input buffer through a stall keeps the values of the cycle it was
+accepted in, whatever is written over APB while it waits.
 
 With ``cid`` the value of ``CLUSTER_ID``, the cluster owns quad ``(qx, qy)``
 when
@@ -491,6 +494,19 @@ A minimum code ``c`` stands for depth ``c * 1024`` and a maximum code ``c``
 for ``c * 1024 + 1023``, so both bounds round outward and never overflow 14
 bits.
 
+When ``sat32`` clamped ``dzdx`` or ``dzdy``, the plane no longer bounds the
+triangle's depth, so for that triangle every tile takes the whole vertex range
+instead:
+
+.. code-block:: text
+
+   saturated     = dzdx or dzdy was clamped by sat32
+   tile_min_code = min(z0, z1, z2) >> 10     (when saturated)
+   tile_max_code = max(z0, z1, z2) >> 10     (when saturated)
+
+The packet still carries the clamped gradients, as the fine rasterizer uses
+them; the saturation flag stays inside the block.
+
 HiZ cache
 ---------
 
@@ -513,8 +529,8 @@ Culling
 ~~~~~~~
 
 Culling applies to a triangle when ``depth_test`` and ``hiz_test`` are set,
-``CONTROL.hiz_enable`` is set, and ``depth_func`` is LESS, LEQUAL, GREATER or
-GEQUAL. For a covered tile ``t`` of a lookup that hits, with cached codes
+``CONTROL.hiz_enable`` is set, ``depth_func`` is LESS, LEQUAL, GREATER or
+GEQUAL, and the pass direction, below, allows it. For a covered tile ``t`` of a lookup that hits, with cached codes
 ``cmin[t]`` and ``cmax[t]``:
 
 .. list-table::
@@ -532,7 +548,43 @@ GEQUAL. For a covered tile ``t`` of a lookup that hits, with cached codes
      - ``tile_min_code > cmax[t]``
 
 A miss culls nothing and gives no near hint, and so does a triangle to which
-culling does not apply. The beat's masks are
+culling does not apply.
+
+Pass direction
+^^^^^^^^^^^^^^
+
+A cached culling bound is safe only while every depth write moves it toward
+the test. A triangle whose depth writes move it the other way can still be in
+the fine rasterizer or the render backend, with its update not yet sent, when
+the next triangle looks the tile up, so the block keeps a pass direction that
+every clear resets (core reset, ``CLEAR`` write, ``CLUSTER_ID`` write). For
+each triangle accepted, in acceptance order, with ``depth_test`` set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``depth_func``
+     - Pass direction after the triangle
+   * - LESS, LEQUAL
+     - ``down`` if it was ``open`` or ``down``, else ``off``
+   * - GREATER, GEQUAL
+     - ``up`` if it was ``open`` or ``up``, else ``off``
+   * - NEVER, EQUAL
+     - unchanged (they never change a stored depth)
+   * - NOTEQUAL, ALWAYS
+     - ``off`` (their writes move depth either way)
+
+A triangle with ``depth_test`` clear leaves the direction unchanged, since the
+render backend writes no depth for it. The direction is ``open`` after a
+clear and stays ``off`` until the next clear. A triangle is culled only when
+the direction after its own step is ``down`` or ``up``, so the triangle that
+turns it ``off`` is not culled either. ``hiz_test`` and
+``CONTROL.hiz_enable`` do not change the direction: a triangle that may not
+be culled still writes depth. A triangle accepted in the cycle in which a
+clear starts, or later, belongs to the new pass; with the APB crossing, that
+is any triangle accepted after the ``CLEAR`` access completes, and the order
+is free for triangles accepted during the access. The beat's masks are
 
 .. code-block:: text
 
@@ -554,7 +606,10 @@ Updates
 The render backend may send an update only while it holds a credit, and spends
 one for each. It holds no credit after a core reset. The block returns eight
 credits after the clear that follows each core reset, one a cycle, and one
-more each time an update leaves its queue. At most one credit is returned in a
+more each time an update leaves its queue. The eight initial credits are
+exactly eight, sent separately from any credit for a dequeued entry (the queue
+is empty after a core reset), so the render backend starts from zero
+available credits on the core reset and counts every ``upd_credit`` pulse. At most one credit is returned in a
 cycle. An update that arrives without a credit is outside this specification.
 
 An update addresses quad ``(qx, qy)``. It is dropped, and counted in
@@ -635,8 +690,10 @@ Order
    * - update and lookup in one bank
      - the update goes first, and the lookup stalls a cycle
    * - clear and updates
-     - updates that were written before the clear sweep are erased; updates
-       still queued when the clear starts are applied after it
+     - updates accepted before the clearing access starts on APB are applied
+       before the sweep and so erased; updates accepted after the sweep
+       starts are applied after it; an update accepted during the access is
+       erased or applied after the sweep
    * - clear and lookups
      - the walker stalls while a clear runs, and no lookup sees a partly
        cleared bank
@@ -767,10 +824,23 @@ write may keep that one count.
 Clear
 ~~~~~
 
-A clear holds the update queue, lets updates in the bank pipeline finish, and
-then writes every word of all eight banks invalid, in 256 cycles. It runs after
-every core reset and after each accepted ``CLEAR`` or ``CLUSTER_ID`` write. A
-``CLEAR`` write while a clear runs is accepted and has no further effect.
+A clear first drains: it stops returning credits, and applies every update
+that is in the update queue or the bank pipeline or that arrives while it
+drains, until the queue and the pipeline are empty. Since no credit is
+returned, at most eight updates can arrive after it starts, so the drain ends.
+It then writes every word of all eight banks invalid, in 256 cycles, and holds
+the update queue while it does. Updates that arrive during the sweep are
+applied after it, and the credits owed are returned once it ends. The clear
+runs after every core reset and after each accepted ``CLEAR`` or
+``CLUSTER_ID`` write. A ``CLEAR`` write while a clear runs is accepted and has
+no further effect.
+
+So an update of the old pass that was accepted before the clear started never
+lands after the sweep, where it would bring back old bounds over a cleared
+depth buffer. The render backends send the old pass's last update before
+software starts the clear; an update accepted while the ``CLEAR`` access is
+in progress may be erased or applied after the sweep, and erasing is always
+safe.
 
 Resets
 ------

@@ -288,12 +288,13 @@ module macoma_coef_buffer (
     for (e = 0; e < 4; e = e + 1) begin : g_entry
       reg [255:0] packet;
       reg [1:0]   cull_class;
+      reg         saturated;
       reg [39:0]  tile_box;
       reg [343:0] corner;
       reg [119:0] spread;
       wire        entry_clk;
       wire        corner_clk;
-      wire [385:0] walk = {corner[343:341], cull_class, tile_box, corner[340:0]};
+      wire [386:0] walk = {corner[343:341], cull_class, saturated, tile_box, corner[340:0]};
 
       macoma_clock_gate u_entry_gate (
         .clk       (clk),
@@ -305,6 +306,7 @@ module macoma_coef_buffer (
       always @(posedge entry_clk) begin
         packet <= record_packet;
         cull_class <= record_walk[430:429];
+        saturated <= record_walk[381];
         tile_box <= record_walk[380:341];
       end
 
@@ -322,53 +324,33 @@ module macoma_coef_buffer (
     end
   endgenerate
 
-  function [255:0] packet_at;
-    input [1:0] index;
-    begin
-      case (index)
-        2'd0: packet_at = g_entry[0].packet;
-        2'd1: packet_at = g_entry[1].packet;
-        2'd2: packet_at = g_entry[2].packet;
-        default: packet_at = g_entry[3].packet;
-      endcase
-    end
-  endfunction
+  // Entry read ports
+  // The entries are gathered into arrays and indexed, since a function that
+  // reads them by hierarchical name is blind to their changes in event-driven
+  // simulation.
+  wire [255:0] packets [0:3];
+  wire [386:0] walks [0:3];
+  wire [119:0] spreads [0:3];
 
-  // The lanes clamp with the codes of the vertex depth range only, and the
-  // packet carries them, so the record's depth range is not stored.
-  function [385:0] walk_at;
-    input [1:0] index;
-    begin
-      case (index)
-        2'd0: walk_at = g_entry[0].walk;
-        2'd1: walk_at = g_entry[1].walk;
-        2'd2: walk_at = g_entry[2].walk;
-        default: walk_at = g_entry[3].walk;
-      endcase
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_read
+      assign packets[e] = g_entry[e].packet;
+      assign walks[e] = g_entry[e].walk;
+      assign spreads[e] = g_entry[e].spread;
     end
-  endfunction
-
-  function [119:0] spread_at;
-    input [1:0] index;
-    begin
-      case (index)
-        2'd0: spread_at = g_entry[0].spread;
-        2'd1: spread_at = g_entry[1].spread;
-        2'd2: spread_at = g_entry[2].spread;
-        default: spread_at = g_entry[3].spread;
-      endcase
-    end
-  endfunction
+  endgenerate
 
   // Walker side
   // The walker reads neither the vertices nor z0 of the packet, so bits
   // 159:40 of its copy carry the corner spreads.
   assign entry_valid = take_pointer != sent_count;
-  wire [255:0] packet_taken = packet_at(take_pointer[1:0]);
-  wire [385:0] walk_taken = walk_at(take_pointer[1:0]);
+  wire [255:0] packet_taken = packets[take_pointer[1:0]];
+  wire [386:0] walk_taken = walks[take_pointer[1:0]];
 
-  assign entry_packet = {packet_taken[255:160], spread_at(take_pointer[1:0]), packet_taken[39:0]};
-  assign entry_walk = {walk_taken[385:381], packet_taken[251:238], 10'd0, packet_taken[237:224], 10'd0, walk_taken[380:0]};
+  assign entry_packet = {packet_taken[255:160], spreads[take_pointer[1:0]], packet_taken[39:0]};
+  // The saturation flag rides in the low bit of the minimum depth, which the
+  // codes leave free
+  assign entry_walk = {walk_taken[386:382], packet_taken[251:238], 10'd0, packet_taken[237:224], 9'd0, walk_taken[381:0]};
 
   // Port register
   // It loads when empty or when the raw pin is high, which is one gate after
@@ -392,7 +374,7 @@ module macoma_coef_buffer (
   end
 
   always @(posedge port_clk) begin
-    coef_data <= packet_at(load_count[1:0]);
+    coef_data <= packets[load_count[1:0]];
   end
 
   assign idle = (write_pointer == take_pointer) & ~coef_valid;

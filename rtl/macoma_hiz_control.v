@@ -218,6 +218,7 @@ module macoma_hiz_control (
   wire        queue_idle;
   reg  [1:0]  clear_state;
   wire        clear_active = clear_state != CLEAR_IDLE;
+  wire        sweep_valid = clear_state == CLEAR_SWEEP;
 
   macoma_update_queue u_update_queue (
     .clk                (clk),
@@ -227,8 +228,8 @@ module macoma_hiz_control (
     .upd_data           (upd_data),
     .upd_credit         (upd_credit),
     .cluster_id         (cluster_id),
-    .clear_request      (clear_request),
     .clear_active       (clear_active),
+    .clear_sweep        (sweep_valid),
     .lanes_next_word     (lanes_next_word),
     .transport_next_word (transport_next_word),
     .lanes_block         (lanes_block),
@@ -287,7 +288,6 @@ module macoma_hiz_control (
 
   // Clear engine
   reg  [7:0] sweep_index;
-  wire       sweep_valid = clear_state == CLEAR_SWEEP;
 
   always @(posedge clk) begin
     if (!reset_local_n) begin
@@ -300,8 +300,11 @@ module macoma_hiz_control (
             clear_state <= CLEAR_DRAIN;
           end
         end
+        // The drain applies every update queued before the sweep, since one
+        // held over it would bring old bounds back. No credit goes out while
+        // it runs, so at most eight more can arrive and the drain ends.
         CLEAR_DRAIN: begin
-          if (!updates_in_flight) begin
+          if (queue_idle) begin
             clear_state <= CLEAR_SWEEP;
           end
         end

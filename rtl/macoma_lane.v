@@ -23,6 +23,7 @@ module macoma_lane #(
   input  wire [39:0]  coef_tile_box,
   input  wire [23:0]  coef_depth_lo,
   input  wire [23:0]  coef_depth_hi,
+  input  wire         coef_saturated,
   input  wire [119:0] coef_spread,
   output reg          covered,
   output reg          full,
@@ -116,6 +117,8 @@ module macoma_lane #(
   wire [111:0] far_pair = compress(near_pair[111:56], near_pair[55:0], {17'd0, coef_spread[119:81]});
 
   // Clamp and code
+  // A saturated gradient no longer bounds the triangle, so its tiles take the
+  // whole vertex range.
   // Clamping commutes with dropping the low 22 bits, so we clamp the code
   // (depth >>> 12 >> 10) against the codes of the vertex depth range. Both
   // range decisions come from the carry-save pair beside the sum, so the
@@ -168,8 +171,8 @@ module macoma_lane #(
   always @(posedge lane_clk) begin
     covered <= edge_cover;
     full <= edge_full;
-    min_code <= near_code;
-    max_code <= far_code;
+    min_code <= coef_saturated ? code_lo : near_code;
+    max_code <= coef_saturated ? code_hi : far_code;
   end
 
 endmodule

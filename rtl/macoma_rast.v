@@ -157,6 +157,7 @@ module macoma_rast #(
     .tri_data          (tri_data),
     .cluster_id        (cluster_id),
     .hiz_enable        (hiz_enable),
+    .pass_clear        (clear_request),
     .scissor_x_min     (scissor_x_min),
     .scissor_x_max     (scissor_x_max),
     .scissor_y_min     (scissor_y_min),
@@ -210,6 +211,7 @@ module macoma_rast #(
   wire [39:0]  coef_tile_box;
   wire [23:0]  coef_depth_lo;
   wire [23:0]  coef_depth_hi;
+  wire         coef_saturated;
   wire [119:0] coef_spread;
   wire         lane_valid;
   wire         lane_last;
@@ -240,6 +242,7 @@ module macoma_rast #(
     .coef_tile_box     (coef_tile_box),
     .coef_depth_lo     (coef_depth_lo),
     .coef_depth_hi     (coef_depth_hi),
+    .coef_saturated    (coef_saturated),
     .coef_spread       (coef_spread),
     .lane_valid        (lane_valid),
     .lane_last         (lane_last),
@@ -279,6 +282,7 @@ module macoma_rast #(
         .coef_tile_box (coef_tile_box),
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
+        .coef_saturated (coef_saturated),
         .coef_spread   (coef_spread),
         .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),

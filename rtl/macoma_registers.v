@@ -50,11 +50,20 @@ module macoma_registers (
   wire hit_counter = word[9:3] == 7'h02;
   wire mapped = hit_id | hit_control | hit_cluster_id | hit_clear | hit_status | hit_scissor_x | hit_scissor_y | hit_counter_clear | hit_counter;
 
+  // Idle is gathered from every unit, so we take it a cycle late. A triangle
+  // or an update that arrives in that cycle falls inside the access, where
+  // the order is free.
+  reg idle_seen;
+
+  always @(posedge clk) begin
+    idle_seen <= idle;
+  end
+
   // Write strobes
   wire write_access = reg_request & reg_write;
-  wire cluster_id_refused = hit_cluster_id & ~idle;
+  wire cluster_id_refused = hit_cluster_id & ~idle_seen;
   wire write_control = write_access & hit_control;
-  wire write_cluster_id = write_access & hit_cluster_id & idle;
+  wire write_cluster_id = write_access & hit_cluster_id & idle_seen;
   wire write_scissor_x = write_access & hit_scissor_x;
   wire write_scissor_y = write_access & hit_scissor_y;
   wire start_clear = write_access & hit_clear & reg_write_data[0] & ~clear_busy;

@@ -14,6 +14,7 @@ module macoma_setup (
 
   input  wire [2:0]   cluster_id,
   input  wire         hiz_enable,
+  input  wire         pass_clear,
   input  wire [12:0]  scissor_x_min,
   input  wire [12:0]  scissor_x_max,
   input  wire [12:0]  scissor_y_min,
@@ -187,6 +188,46 @@ module macoma_setup (
     end
   end
 
+  // Pass direction
+  // A triangle whose depth writes move the culling bound away from the test
+  // can still be in flight behind us when the next one looks its tile up, so
+  // culling keeps to the first direction after a clear and stops at any other
+  // writing function until the next clear.
+  localparam PASS_OPEN = 2'd0;
+  localparam PASS_DOWN = 2'd1;
+  localparam PASS_UP = 2'd2;
+  localparam PASS_OFF = 2'd3;
+
+  reg  [1:0]   pass_direction;
+  wire [2:0]   port_function = tri_data[198:196];
+  wire         port_depth_test = tri_data[199];
+  wire [1:0]   pass_start = pass_clear ? PASS_OPEN : pass_direction;
+  reg  [1:0]   pass_after;
+
+  always @(*) begin
+    pass_after = pass_start;
+    if (port_depth_test) begin
+      case (port_function)
+        3'd1, 3'd3: pass_after = (pass_start == PASS_OPEN || pass_start == PASS_DOWN) ? PASS_DOWN : PASS_OFF;
+        3'd4, 3'd6: pass_after = (pass_start == PASS_OPEN || pass_start == PASS_UP) ? PASS_UP : PASS_OFF;
+        3'd5, 3'd7: pass_after = PASS_OFF;
+        default: pass_after = pass_start;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      pass_direction <= PASS_OPEN;
+    end else if (tri_valid & tri_ready) begin
+      pass_direction <= pass_after;
+    end else begin
+      pass_direction <= pass_start;
+    end
+  end
+
+  wire         port_culling = hiz_enable & ((pass_after == PASS_DOWN) | (pass_after == PASS_UP));
+
   // Pin register. The configuration is sampled with the triangle.
   reg          port_valid;
   reg  [263:0] port_entry;
@@ -200,7 +241,7 @@ module macoma_setup (
   );
 
   always @(posedge port_clk) begin
-    port_entry <= {scissor_y_max, scissor_y_min, scissor_x_max, scissor_x_min, hiz_enable, cluster_id, tri_data};
+    port_entry <= {scissor_y_max, scissor_y_min, scissor_x_max, scissor_x_min, port_culling, cluster_id, tri_data};
   end
 
   always @(posedge clk) begin
@@ -762,12 +803,13 @@ module macoma_setup (
 
   wire [43:0]  normal_total = normal_sum + normal_carry;
 
-  // Gradient slot: Nx arrives at the slot boundary and Ny in the middle of the slot
+  // Gradient slot: Nx arrives at the slot boundary and Ny in the middle of the
+  // slot. Each is needed only in the cycle after it arrives, so one operand
+  // register takes both and unit 3 needs no phase select.
   reg  [CARRY_WIDTH-1:0] sg_entry;
-  reg  [43:0]  sg_nx;
-  reg  [43:0]  sg_ny;
+  reg  [43:0]  gradient_operand;
   wire         sg_clk;
-  wire         sg_middle_clk;
+  wire         sg_operand_clk;
 
   macoma_clock_gate u_sg_gate (
     .clk       (clk),
@@ -776,24 +818,23 @@ module macoma_setup (
     .gated_clk (sg_clk)
   );
 
-  macoma_clock_gate u_sg_middle_gate (
+  macoma_clock_gate u_sg_operand_gate (
     .clk       (clk),
-    .enable    (middle_east & sg_valid),
+    .enable    ((boundary_east & sn_valid) | (middle_east & sg_valid)),
     .scan_en   (scan_en),
-    .gated_clk (sg_middle_clk)
+    .gated_clk (sg_operand_clk)
   );
 
   always @(posedge sg_clk) begin
     sg_entry <= sn_entry;
-    sg_nx <= normal_total;
   end
 
-  always @(posedge sg_middle_clk) begin
-    sg_ny <= normal_total;
+  always @(posedge sg_operand_clk) begin
+    gradient_operand <= normal_total;
   end
 
   // Unit 3: Nx R in phase 0, Ny R in phase 1
-  wire [43:0]  gradient_multiplicand = phase_gradient ? sg_ny : sg_nx;
+  wire [43:0]  gradient_multiplicand = gradient_operand;
   wire [25:0]  gradient_multiplier = {1'b0, reciprocal};
 
   generate
@@ -910,8 +951,12 @@ module macoma_setup (
   wire [33:0]  shifted_up = shifted_product[33:0] + 34'd1;
   wire [31:0]  gradient_rounded = gradient_high ? 32'h7FFF_FFFF : (gradient_low ? 32'h8000_0000 : shifted_up[32:1]);
 
+  wire         gradient_saturated = gradient_high | gradient_low;
+  reg          se_saturated;
+
   always @(posedge se_middle_clk) begin
     se_dzdx <= gradient_rounded;
+    se_saturated <= gradient_saturated;
   end
 
   // Plane slot
@@ -925,6 +970,7 @@ module macoma_setup (
   reg  [2:0]   sp_top_left;
   reg  [31:0]  sp_dzdx;
   reg  [31:0]  sp_dzdy;
+  reg          sp_saturated;
   reg  [39:0]  sp_e2;
   reg  [19:0]  sp_dy;
   wire         sp_clk;
@@ -1007,6 +1053,7 @@ module macoma_setup (
     sp_top_left <= se_top_left;
     sp_dzdx <= se_dzdx;
     sp_dzdy <= gradient_rounded;
+    sp_saturated <= se_saturated | gradient_saturated;
     sp_e2 <= edge_total;
     sp_dy <= se_dy;
   end
@@ -1023,6 +1070,7 @@ module macoma_setup (
   reg  [2:0]   record_top_left;
   reg  [31:0]  record_dzdx;
   reg  [31:0]  record_dzdy;
+  reg          record_saturated;
   reg  [39:0]  record_e0;
   reg  [39:0]  record_e1;
   reg  [39:0]  record_e2;
@@ -1060,6 +1108,7 @@ module macoma_setup (
     record_top_left <= sp_top_left;
     record_dzdx <= sp_dzdx;
     record_dzdy <= sp_dzdy;
+    record_saturated <= sp_saturated;
     record_e2 <= sp_e2;
     record_plane <= plane_sum + plane_carry;
   end
@@ -1117,7 +1166,8 @@ module macoma_setup (
     record_entry[AT_CLUSTER +: 3],
     record_entry[AT_CULL +: 2],
     record_z_max,
-    record_z_min,
+    record_z_min[23:1],
+    record_saturated,
     record_box,
     record_box[39:31],
     record_box[19:11],

@@ -3,8 +3,8 @@
 // they return their credit in order. The head leaves into the schedule
 // register, then the broadcast to the slices, the bank read and the merge,
 // and a credit goes back for every entry that leaves. The head is held back
-// while a clear is requested or runs, and while the broadcast holds an update
-// to its bank, whose write would meet the head's read. The hazard and bank
+// while a clear sweeps the banks, and while the broadcast holds an update to
+// its bank, whose write would meet the head's read. The hazard and bank
 // conflict of the quads that sit in lanes and transport next cycle are
 // computed here against the queue's next state and registered.
 module macoma_update_queue (
@@ -17,8 +17,8 @@ module macoma_update_queue (
   output reg         upd_credit,
 
   input  wire [2:0]  cluster_id,
-  input  wire        clear_request,
   input  wire        clear_active,
+  input  wire        clear_sweep,
 
   // words in lanes and transport next cycle
   input  wire [10:0] lanes_next_word,
@@ -109,7 +109,7 @@ module macoma_update_queue (
   wire [WIDTH-1:0] head = entry_bus[WIDTH*read_pointer +: WIDTH];
   wire             head_valid = entry_valid[read_pointer];
   wire             head_live = entry_live[read_pointer];
-  wire             hold = clear_request | clear_active;
+  wire             hold = clear_sweep;
   wire             bank_busy = broadcast_valid & (broadcast_bank == head[2:0]);
   wire             pop = head_valid & ~hold & (~head_live | ~bank_busy);
   wire             schedule_load = pop & head_live;

@@ -29,6 +29,7 @@ module macoma_walker (
   output reg  [39:0]  coef_tile_box,
   output reg  [23:0]  coef_depth_lo,
   output reg  [23:0]  coef_depth_hi,
+  output reg          coef_saturated,
   output reg  [119:0] coef_spread,
 
   output reg          lane_valid,
@@ -139,7 +140,8 @@ module macoma_walker (
     coef_dzdx <= record_dzdx;
     coef_dzdy <= record_dzdy;
     coef_tile_box <= record_tile_box;
-    coef_depth_lo <= record_depth_lo;
+    coef_depth_lo <= {record_depth_lo[23:1], 1'b0};
+    coef_saturated <= record_depth_lo[0];
     coef_depth_hi <= record_depth_hi;
     coef_spread <= record_spread;
     triangle_id <= record_id;
@@ -169,34 +171,46 @@ module macoma_walker (
   genvar i;
 
   // Row change: 512 (B + A) or 512 (B - A) for two rows and a two-quad
-  // shift, 1024 B for four rows. The sums come from the coefficient register,
-  // so only the phase picks between them.
-  wire         plus = direction ^ phase;
+  // shift, 1024 B for four rows. Both phases' steps are worked out when the
+  // entry is taken and swap at each row change, so the phase drives no wide
+  // select in front of the adders.
+  reg  [62:0]  row_delta_edge;
+  reg  [62:0]  other_delta_edge;
+  reg  [32:0]  row_delta_depth;
+  reg  [32:0]  other_delta_depth;
+  wire [62:0]  start_delta_edge;
+  wire [62:0]  start_other_edge;
   wire [119:0] along_edge;
   wire [119:0] down_edge;
 
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_step_edge
-      wire [39:0] a = {{20{coef_edge_a[20*i+19]}}, coef_edge_a[20*i +: 20]};
-      wire [20:0] a_short = a[20:0];
-      wire [20:0] b_short = {coef_edge_b[20*i+19], coef_edge_b[20*i +: 20]};
+      wire [20:0] a_short = {record_a[20*i+19], record_a[20*i +: 20]};
+      wire [20:0] b_short = {record_b[20*i+19], record_b[20*i +: 20]};
       wire [20:0] plus_delta = b_short + a_short;
       wire [20:0] minus_delta = b_short - a_short;
-      wire [20:0] delta = ~alternate ? {b_short[19:0], 1'b0} : plus ? plus_delta : minus_delta;
+      wire [20:0] twice = {b_short[19:0], 1'b0};
+      wire [39:0] a = {{20{coef_edge_a[20*i+19]}}, coef_edge_a[20*i +: 20]};
+      wire [20:0] delta = row_delta_edge[21*i +: 21];
 
+      assign start_delta_edge[21*i +: 21] = ~start_alternate ? twice : start_direction ? plus_delta : minus_delta;
+      assign start_other_edge[21*i +: 21] = ~start_alternate ? twice : start_direction ? minus_delta : plus_delta;
       assign along_edge[40*i +: 40] = issue_edge[40*i +: 40] + {a[29:0], 10'd0};
       assign down_edge[40*i +: 40] = row_edge[40*i +: 40] + {{10{delta[20]}}, delta, 9'd0};
     end
   endgenerate
 
+  wire [32:0] record_dx_short = {record_dzdx[31], record_dzdx};
+  wire [32:0] record_dy_short = {record_dzdy[31], record_dzdy};
+  wire [32:0] depth_plus = record_dy_short + record_dx_short;
+  wire [32:0] depth_minus = record_dy_short - record_dx_short;
+  wire [32:0] depth_twice = {record_dy_short[31:0], 1'b0};
+  wire [32:0] start_delta_depth = ~start_alternate ? depth_twice : start_direction ? depth_plus : depth_minus;
+  wire [32:0] start_other_depth = ~start_alternate ? depth_twice : start_direction ? depth_minus : depth_plus;
+
   wire [55:0] dx = {{24{coef_dzdx[31]}}, coef_dzdx};
-  wire [32:0] dx_short = dx[32:0];
-  wire [32:0] dy_short = {coef_dzdy[31], coef_dzdy};
-  wire [32:0] depth_plus = dy_short + dx_short;
-  wire [32:0] depth_minus = dy_short - dx_short;
-  wire [32:0] depth_delta = ~alternate ? {dy_short[31:0], 1'b0} : plus ? depth_plus : depth_minus;
   wire [55:0] along_depth = issue_depth + {dx[45:0], 10'd0};
-  wire [55:0] down_depth = row_depth + {{14{depth_delta[32]}}, depth_delta, 9'd0};
+  wire [55:0] down_depth = row_depth + {{14{row_delta_depth[32]}}, row_delta_depth, 9'd0};
 
   // Walker register
   wire walk_clk;
@@ -222,6 +236,10 @@ module macoma_walker (
       issue_depth <= down_depth;
       row_edge <= down_edge;
       row_depth <= down_depth;
+      row_delta_edge <= other_delta_edge;
+      other_delta_edge <= row_delta_edge;
+      row_delta_depth <= other_delta_depth;
+      other_delta_depth <= row_delta_depth;
       phase <= next_phase;
       row_end <= down_row_end;
       row_after <= down_row_after;
@@ -233,6 +251,10 @@ module macoma_walker (
       issue_depth <= record_depth;
       row_edge <= record_edge;
       row_depth <= record_depth;
+      row_delta_edge <= start_delta_edge;
+      other_delta_edge <= start_other_edge;
+      row_delta_depth <= start_delta_depth;
+      other_delta_depth <= start_other_depth;
       phase <= 1'b0;
       row_end <= start_single0;
       row_after <= start_row_after;

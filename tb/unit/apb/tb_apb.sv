@@ -172,6 +172,11 @@ module tb_apb;
     end
   end
 
+  // The block judges a CLUSTER_ID write by the idle of the cycle before
+  logic idle_before = 1'b0;
+
+  always @(posedge clk) idle_before <= idle_rest & ~clear_busy;
+
   always @(negedge clk) begin
     idle_rest <= ($urandom % 100) < idle_percent;
     count_tri_in <= ($urandom % 100) < count_density;
@@ -278,7 +283,7 @@ module tb_apb;
       if (reg_request) begin
         executions++;
         value = model_read(reg_address, error);
-        if (reg_write && reg_address[11:2] == 10'h002 && !(idle_rest & ~clear_busy)) error = 1'b1;
+        if (reg_write && reg_address[11:2] == 10'h002 && !idle_before) error = 1'b1;
         model_read_next = reg_write ? 32'd0 : value;
         model_error_next = error;
 
@@ -446,7 +451,10 @@ module tb_apb;
         else if (read_data !== 32'd0) fail("refused access returned data");
         else reset_errors++;
       end else begin
-        if (result == DONE_ERROR && !current_error && !reset_seen) fail($sformatf("access to %h got PSLVERR", address));
+        // Below the minimum reset length the alive flag can drop on the APB
+        // side after the core has taken the access, so only a stale request
+        // is a miss there.
+        if (result == DONE_ERROR && !current_error && !reset_seen && !short_reset) fail($sformatf("access to %h got PSLVERR", address));
         if (result == DONE_OKAY && current_error) fail($sformatf("access to %h missed PSLVERR", address));
         if (!write && result == DONE_OKAY && read_data !== current_read) begin
           fail($sformatf("read %h gave %h, expected %h", address, read_data, current_read));
@@ -460,14 +468,16 @@ module tb_apb;
   endtask
 
   // Directed helpers
+  bit short_reset = 1'b0;
+
   task automatic expect_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                                input bit want_error, input bit check_data, input bit [31:0] want_data);
     bit [31:0] read_data;
     result_t   result;
     apb_access(write, address, data, read_data, result);
     if (result == CUT_OFF) fail("directed access cut off");
-    else if ((result == DONE_ERROR) != want_error) fail($sformatf("access to %h: pslverr %0d, expected %0d", address, result == DONE_ERROR, want_error));
-    else if (check_data && read_data !== want_data) fail($sformatf("read %h gave %h, expected %h", address, read_data, want_data));
+    else if ((result == DONE_ERROR) != want_error && !(short_reset && result == DONE_ERROR)) fail($sformatf("access to %h: pslverr %0d, expected %0d", address, result == DONE_ERROR, want_error));
+    else if (check_data && result != DONE_ERROR && read_data !== want_data) fail($sformatf("read %h gave %h, expected %h", address, read_data, want_data));
   endtask
 
   task automatic idle_cycles(input int count);
@@ -722,6 +732,7 @@ module tb_apb;
     end
 
     // Core resets shorter than the minimum still never run a stale request
+    short_reset = 1'b1;
     for (int cycles = 4; cycles < CORE_RESET_MIN; cycles++) begin
       offset = ($urandom % 40000) * 0.001;
       reset_case(0, offset, cycles, APB_RESET_MIN);

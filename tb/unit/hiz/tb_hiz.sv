@@ -278,6 +278,9 @@ module tb_hiz;
   int seen_dropped = 0;
   int credit_return_start = -1;
   int post_reset_credits = 0;
+  logic sweep_seen = 1'b0;
+
+  always @(posedge clk) sweep_seen <= dut.sweep_valid;
 
   function automatic logic owned(logic [8:0] qx, logic [8:0] qy);
     logic [1:0] column;
@@ -305,8 +308,9 @@ module tb_hiz;
         end
       end
 
-      // clear: updates that left the queue are erased, queued ones apply after
-      if (clear_request && !clear_busy) begin
+      // clear: it drains first, so every update accepted before its sweep
+      // starts is erased, and those accepted during the sweep apply after
+      if (dut.sweep_valid && !sweep_seen) begin
         foreach (base[i]) snapshot_base[i] = base[i];
         snapshot_pending = pending;
         snapshot_until = cycle + 3;

@@ -15,6 +15,11 @@ module tb_setup;
   reg  [207:0] tri_data = 208'd0;
   reg  [2:0]   cluster_id = 3'd0;
   reg          hiz_enable = 1'b1;
+  reg          pass_clear = 1'b0;
+  logic [1:0]  pass_direction = 2'd0;
+  logic [1:0]  pass_start;
+  logic [1:0]  pass_after;
+  logic        hiz_effective;
   reg  [12:0]  scissor_x_min = 13'd0;
   reg  [12:0]  scissor_x_max = 13'h1FFF;
   reg  [12:0]  scissor_y_min = 13'd0;
@@ -37,6 +42,7 @@ module tb_setup;
     .tri_data          (tri_data),
     .cluster_id        (cluster_id),
     .hiz_enable        (hiz_enable),
+    .pass_clear        (pass_clear),
     .scissor_x_min     (scissor_x_min),
     .scissor_x_max     (scissor_x_max),
     .scissor_y_min     (scissor_y_min),
@@ -107,6 +113,8 @@ module tb_setup;
     integer n;
     logic signed [127:0] reciprocal;
     logic signed [127:0] nx, ny, dzdx, dzdy, zq;
+    logic signed [127:0] raw_dzdx, raw_dzdy;
+    logic   gradient_clamped;
     longint big_x, big_y;
     longint edge_a [0:2];
     longint edge_b [0:2];
@@ -170,8 +178,11 @@ module tb_setup;
       reciprocal = ((128'sd1 <<< (n + 24)) + a) / (2 * a);
       nx = (z[1] - z[0]) * (y[2] - y[0]) - (z[2] - z[0]) * (y[1] - y[0]);
       ny = (x[1] - x[0]) * (z[2] - z[0]) - (x[2] - x[0]) * (z[1] - z[0]);
-      dzdx = sat32((nx * reciprocal + (128'sd1 <<< (n + 10))) >>> (n + 11));
-      dzdy = sat32((ny * reciprocal + (128'sd1 <<< (n + 10))) >>> (n + 11));
+      raw_dzdx = (nx * reciprocal + (128'sd1 <<< (n + 10))) >>> (n + 11);
+      raw_dzdy = (ny * reciprocal + (128'sd1 <<< (n + 10))) >>> (n + 11);
+      dzdx = sat32(raw_dzdx);
+      dzdy = sat32(raw_dzdy);
+      gradient_clamped = (dzdx != raw_dzdx) || (dzdy != raw_dzdy);
 
       big_x = 256 * first_qx;
       big_y = 256 * first_qy;
@@ -227,7 +238,7 @@ module tb_setup;
       result.walk[360:351] = px_hi[12:3];
       result.walk[370:361] = py_lo[12:3];
       result.walk[380:371] = py_hi[12:3];
-      result.walk[404:381] = z_lo[23:0];
+      result.walk[404:381] = {z_lo[23:1], gradient_clamped};
       result.walk[428:405] = z_hi[23:0];
       result.walk[430:429] = cull_class;
       result.walk[433:431] = cid;
@@ -556,8 +567,24 @@ module tb_setup;
       if (reset_n && count_tri_in) seen_in++;
       if (reset_n && count_tri_dropped) seen_drops++;
       if (reset_n && record_valid && !stall_model && !buffer_hold) check_record();
+      // Pass direction, in acceptance order, reopened by each clear
+      pass_start = pass_clear ? 2'd0 : pass_direction;
+      pass_after = pass_start;
+      if (tri_data[199]) begin
+        case (tri_data[198:196])
+          3'd1, 3'd3: pass_after = (pass_start == 2'd0 || pass_start == 2'd1) ? 2'd1 : 2'd3;
+          3'd4, 3'd6: pass_after = (pass_start == 2'd0 || pass_start == 2'd2) ? 2'd2 : 2'd3;
+          3'd5, 3'd7: pass_after = 2'd3;
+          default: pass_after = pass_start;
+        endcase
+      end
+      hiz_effective = hiz_enable && (pass_after == 2'd1 || pass_after == 2'd2);
+      if (!reset_n) pass_direction = 2'd0;
+      else if (tri_valid && tri_ready) pass_direction = pass_after;
+      else pass_direction = pass_start;
+
       if (reset_n && tri_valid && tri_ready) begin
-        outcome = reference(tri_data, cluster_id, hiz_enable, scissor_x_min, scissor_x_max, scissor_y_min, scissor_y_max);
+        outcome = reference(tri_data, cluster_id, hiz_effective, scissor_x_min, scissor_x_max, scissor_y_min, scissor_y_max);
         accepted++;
         epoch_accepted++;
         if (debug) $display("cycle %0d accept id %h kept %b word %h cid %0d sc %0d %0d %0d %0d", cycle, tri_data[195:180], outcome.kept, tri_data, cluster_id, scissor_x_min, scissor_x_max, scissor_y_min, scissor_y_max);
@@ -610,6 +637,7 @@ module tb_setup;
       if (accepted >= TRIANGLES) tri_valid = 1'b0;
       // Live configuration changes every few cycles
       if (($urandom % 5) == 0) new_configuration();
+      pass_clear = ($urandom % 40) == 0;
 
       if (MODE == 2) begin
         // stalls lined up with each phase of the two-cycle rhythm in turn
