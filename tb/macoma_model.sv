@@ -15,6 +15,13 @@ package macoma_model;
   localparam int CULL_LESS    = 1;
   localparam int CULL_GREATER = 2;
 
+  // Pass direction, kept as the set of values it may have
+  localparam int PASS_OPEN = 0;
+  localparam int PASS_DOWN = 1;
+  localparam int PASS_UP   = 2;
+  localparam int PASS_OFF  = 3;
+  localparam logic [3:0] PASS_CLEARED = 4'b0001;
+
   typedef struct packed {
     logic        hiz_enable;
     logic [2:0]  cluster_id;
@@ -42,9 +49,10 @@ package macoma_model;
 
   localparam word_t INVALID_WORD = '0;
 
-  // Update or clear as the cache sees it. A clear starts somewhere in
-  // [time_lo, time_hi], and departed counts the updates known to have left
-  // the queue at time_lo.
+  // Update or clear as the cache sees it. A clear's access runs from
+  // time_lo to time_hi. Updates accepted up to time_lo go before its sweep,
+  // those accepted after order_hi go after it, and those between may go
+  // either way.
   typedef struct packed {
     logic        is_clear;
     logic        tentative;
@@ -57,8 +65,8 @@ package macoma_model;
     logic [13:0] zmax;
     stamp_t      time_lo;
     stamp_t      time_hi;
+    stamp_t      order_hi;
     logic [31:0] sequence_number;
-    logic [31:0] departed;
   } cache_event_t;
 
   function automatic config_t reset_config();
@@ -141,6 +149,26 @@ package macoma_model;
       return INVALID_WORD;
     end
     return apply_update(w, e.opcode, e.tag, e.tile, e.zmin, e.zmax);
+  endfunction
+
+  // Pass direction after one more accepted triangle
+  function automatic logic [3:0] pass_step(logic [3:0] prior, logic [11:0] state);
+    logic [3:0] after;
+    if (!state[3]) return prior;
+    after = '0;
+    case (state[2:0])
+      3'd1, 3'd3: begin
+        after[PASS_DOWN] = prior[PASS_OPEN] | prior[PASS_DOWN];
+        after[PASS_OFF] = prior[PASS_UP] | prior[PASS_OFF];
+      end
+      3'd4, 3'd6: begin
+        after[PASS_UP] = prior[PASS_OPEN] | prior[PASS_UP];
+        after[PASS_OFF] = prior[PASS_DOWN] | prior[PASS_OFF];
+      end
+      3'd5, 3'd7: after[PASS_OFF] = (prior != 0);
+      default: after = prior;
+    endcase
+    return after;
   endfunction
 
   // Field packing
@@ -240,6 +268,8 @@ package macoma_model;
     logic [11:0]  state;
     int           drop;
     int           cull;
+    bit           cull_optional;
+    bit           saturated;
     bit           front;
     logic [255:0] packet;
     quad_t        quads[$];
@@ -283,7 +313,9 @@ package macoma_model;
       packet_cycle = NEVER;
     endfunction
 
-    function void evaluate(config_t c);
+    // passes holds the directions that the pass may have after this
+    // triangle's own step
+    function void evaluate(config_t c, logic [3:0] passes);
       wide_t t;
       wide_t one;
       wide_t nx;
@@ -310,9 +342,16 @@ package macoma_model;
       cull_mode = state[6:5];
       func = state[2:0];
       cull = CULL_NONE;
+      cull_optional = 0;
       if (state[3] && state[4] && cfg.hiz_enable) begin
-        if (func == 1 || func == 3) cull = CULL_LESS;
-        if (func == 4 || func == 6) cull = CULL_GREATER;
+        if ((func == 1 || func == 3) && passes[PASS_DOWN]) begin
+          cull = CULL_LESS;
+          cull_optional = (passes & ~(4'b0001 << PASS_DOWN)) != 0;
+        end
+        if ((func == 4 || func == 6) && passes[PASS_UP]) begin
+          cull = CULL_GREATER;
+          cull_optional = (passes & ~(4'b0001 << PASS_UP)) != 0;
+        end
       end
       quads.delete();
       packet = '0;
@@ -370,10 +409,12 @@ package macoma_model;
       n = 0;
       while ((one <<< n) <= a) n++;
       reciprocal = ((one <<< (n + 24)) + a) / (a * 2);
-      t = nx * reciprocal + (one <<< (n + 10));
-      dzdx = sat32(t >>> (n + 11));
-      t = ny * reciprocal + (one <<< (n + 10));
-      dzdy = sat32(t >>> (n + 11));
+      t = (nx * reciprocal + (one <<< (n + 10))) >>> (n + 11);
+      dzdx = sat32(t);
+      saturated = (t != dzdx);
+      t = (ny * reciprocal + (one <<< (n + 10))) >>> (n + 11);
+      dzdy = sat32(t);
+      if (t != dzdy) saturated = 1;
       z_lo = wmin3(z[0], z[1], z[2]);
       z_hi = wmax3(z[0], z[1], z[2]);
 
@@ -458,7 +499,10 @@ package macoma_model;
         end
         q.edge_cover[t] = covered;
         q.edge_full[t] = covered && full;
-        for (int c = 0; c < 4; c++) begin
+        // a clamped gradient no longer bounds the plane
+        least = z_lo;
+        greatest = z_hi;
+        for (int c = 0; c < 4 && !saturated; c++) begin
           wide_t d;
           d = depth_at(128 * tx + ((c & 1) ? 120 : 8), 128 * ty + ((c >> 1) ? 120 : 8));
           if (c == 0 || d < least) least = d;
@@ -474,8 +518,9 @@ package macoma_model;
       return q;
     endfunction
 
-    // Beat expected for walked quad k against one version of its word
-    function logic [64:0] expected_beat(int k, word_t w);
+    // Beat expected for walked quad k against one version of its word, with
+    // culling or, where the pass direction is open to both, without
+    function logic [64:0] expected_beat(int k, word_t w, bit culling = 1);
       quad_t q;
       bit hit;
       logic [3:0] culled;
@@ -486,7 +531,7 @@ package macoma_model;
       hit = w.valid && (w.tag == word_tag(q.qx, q.qy));
       culled = '0;
       near = '0;
-      if (hit && cull != CULL_NONE) begin
+      if (hit && culling && cull != CULL_NONE) begin
         for (int t = 0; t < 4; t++) begin
           logic [13:0] tmin;
           logic [13:0] tmax;
@@ -520,7 +565,6 @@ package macoma_model;
     word_t        base[2048][$];
     cache_event_t pending[$];
     word_t        result[$];
-    int unsigned  departed;
     int unsigned  clear_serial;
 
     function new();
@@ -533,7 +577,6 @@ package macoma_model;
         base[i].push_back(INVALID_WORD);
       end
       pending.delete();
-      departed = 0;
     endfunction
 
     function void add_update(int word, logic [3:0] tag, logic [1:0] opcode, int tile, logic [13:0] zmin,
@@ -548,6 +591,7 @@ package macoma_model;
       e.zmax = zmax;
       e.time_lo = accepted;
       e.time_hi = accepted;
+      e.order_hi = accepted;
       e.sequence_number = sequence_number;
       pending.push_back(e);
     endfunction
@@ -561,21 +605,33 @@ package macoma_model;
       e.serial = clear_serial;
       e.time_lo = start;
       e.time_hi = NEVER;
-      e.departed = departed;
+      e.order_hi = NEVER;
       pending.push_back(e);
       return clear_serial;
     endfunction
 
-    function void end_clear(int serial, bit accepted, stamp_t finish);
+    // An order_hi of NEVER waits for the first credit after the access,
+    // which the block returns only once the sweep is over
+    function void end_clear(int serial, bit accepted, stamp_t finish, stamp_t order_hi);
       for (int i = 0; i < pending.size(); i++) begin
         if (pending[i].is_clear && pending[i].serial == serial) begin
           if (accepted) begin
             pending[i].tentative = 0;
             pending[i].time_hi = finish;
+            pending[i].order_hi = order_hi;
           end else begin
             pending.delete(i);
           end
           return;
+        end
+      end
+    endfunction
+
+    function void credit_seen(stamp_t now);
+      foreach (pending[i]) begin
+        if (pending[i].is_clear && !pending[i].tentative && pending[i].order_hi == NEVER
+            && now > pending[i].time_hi + 1) begin
+          pending[i].order_hi = now;
         end
       end
     endfunction
@@ -609,8 +665,8 @@ package macoma_model;
         l = 0;
         h = 0;
         foreach (updates[i]) begin
-          if (events[updates[i]].sequence_number < events[clears[j]].departed) l++;
-          if (events[updates[i]].time_hi <= events[clears[j]].time_hi) h++;
+          if (events[updates[i]].time_hi <= events[clears[j]].time_lo) l++;
+          if (events[updates[i]].time_hi <= events[clears[j]].order_hi) h++;
         end
         low.push_back(l);
         high.push_back(h);
@@ -695,8 +751,8 @@ package macoma_model;
             break;
           end
         end
-        if (!e.is_clear && (first_clear < 0 || e.sequence_number < pending[first_clear].departed)) begin
-          if (e.time_hi + 6 > horizon || e.sequence_number >= departed) return;
+        if (!e.is_clear && (first_clear < 0 || e.time_hi <= pending[first_clear].time_lo)) begin
+          if (e.time_hi + 6 > horizon) return;
           for (int b = 0; b < base[e.word].size(); b++) base[e.word][b] = apply_event(base[e.word][b], e);
           dedup(e.word);
           void'(pending.pop_front());
@@ -724,11 +780,11 @@ package macoma_model;
       for (int i = 0; i < pending.size(); i++) begin
         if (pending[i].is_clear) begin
           if (reach >= 0 && pending[i].time_lo > reach) break;
-          if (pending[i].tentative || pending[i].time_hi + 6 > horizon) return 0;
-          if (pending[i].time_hi > reach) reach = pending[i].time_hi;
+          if (pending[i].tentative || pending[i].time_hi + 6 > horizon || pending[i].order_hi + 6 > horizon) return 0;
+          if (pending[i].order_hi > reach) reach = pending[i].order_hi;
           last = i;
         end else if (reach < 0 || pending[i].time_hi <= reach) begin
-          if (pending[i].time_hi + 6 > horizon || pending[i].sequence_number >= departed) return 0;
+          if (pending[i].time_hi + 6 > horizon) return 0;
           last = i;
         end else begin
           break;
@@ -736,8 +792,8 @@ package macoma_model;
       end
       if (last < 0) return 0;
 
-      // A later clear joins while an update of the group may still have
-      // been queued when it started
+      // A later clear joins while an update of the group may have been
+      // accepted after its access started
       begin
         bit grown;
         do begin
@@ -745,15 +801,15 @@ package macoma_model;
           for (int i = last + 1; i < pending.size() && !grown; i++) begin
             if (pending[i].is_clear) begin
               for (int j = 0; j <= last; j++) begin
-                if (!pending[j].is_clear && pending[j].sequence_number >= pending[i].departed) grown = 1;
+                if (!pending[j].is_clear && pending[j].time_hi > pending[i].time_lo) grown = 1;
               end
               if (grown) begin
-                if (pending[i].tentative || pending[i].time_hi + 6 > horizon) return 0;
-                if (pending[i].time_hi > reach) reach = pending[i].time_hi;
+                if (pending[i].tentative || pending[i].time_hi + 6 > horizon || pending[i].order_hi + 6 > horizon) return 0;
+                if (pending[i].order_hi > reach) reach = pending[i].order_hi;
                 last = i;
                 for (int k = i + 1; k < pending.size(); k++) begin
                   if (pending[k].is_clear || pending[k].time_hi > reach) break;
-                  if (pending[k].time_hi + 6 > horizon || pending[k].sequence_number >= departed) return 0;
+                  if (pending[k].time_hi + 6 > horizon) return 0;
                   last = k;
                 end
               end

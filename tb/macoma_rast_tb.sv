@@ -177,6 +177,11 @@ module macoma_rast_tb;
   bit           tri_holding = 0;
   bit           tri_pending = 0;
   logic [207:0] tri_pending_data = '0;
+  // Pass directions assuming the clear of an open access has not happened
+  // yet (passes) and assuming it has (passes_cleared)
+  logic [3:0]   passes = PASS_CLEARED;
+  logic [3:0]   passes_cleared = '0;
+  bit           pass_clearing = 0;
   triangle      expect_packets[$];
   triangle      raster_store[$];
   int           next_id = 1;
@@ -226,6 +231,9 @@ module macoma_rast_tb;
   // by clear_done_from + 320
   stamp_t       clear_run_from = -1000;
   stamp_t       clear_done_from = -1000;
+  // STATUS or a credit has shown the last clear over
+  stamp_t       clear_access_end = -1000;
+  bit           clear_over = 0;
   int           hit_beats = 0;
 
   function automatic int popcount4(logic [3:0] v);
@@ -243,6 +251,10 @@ module macoma_rast_tb;
     expect_packets.delete();
     raster_store.delete();
     cache.reset();
+    passes = PASS_CLEARED;
+    passes_cleared = '0;
+    pass_clearing = 0;
+    clear_over = 0;
     cfg = reset_config();
     counts = '0;
     counts.since = cycle;
@@ -253,11 +265,33 @@ module macoma_rast_tb;
     tile_held = 0;
   endfunction
 
+  // A clearing access resets the pass direction at a point that the bench
+  // does not see, so both courses are kept until it completes
+  function automatic void pass_clear_begin();
+    pass_clearing = 1;
+    passes_cleared = '0;
+  endfunction
+
+  function automatic void pass_clear_end(bit cleared, bit certain);
+    if (!pass_clearing) return;
+    pass_clearing = 0;
+    if (cleared && certain) passes = passes_cleared | PASS_CLEARED;
+    else if (cleared) passes = passes | passes_cleared | PASS_CLEARED;
+    passes_cleared = '0;
+  endfunction
+
   // Triangle accepted at the triangle port
   function automatic void accept_triangle(triangle t);
+    logic [3:0] after;
     t.serial = next_serial++;
     t.accept_cycle = cycle;
-    t.evaluate(cfg);
+    passes = pass_step(passes, t.state);
+    after = passes;
+    if (pass_clearing) begin
+      passes_cleared = pass_step(passes_cleared | PASS_CLEARED, t.state);
+      after = after | passes_cleared;
+    end
+    t.evaluate(cfg, after);
     t.dropped_before = counts.tri_dropped;
     if (trace) $display("TRACE %0d accepted %s: drop %0d, %0d quads", cycle, t.text(), t.drop, t.quads.size());
     counts.tri_in++;
@@ -310,9 +344,11 @@ module macoma_rast_tb;
     if (q.edge_cover == 0) return 1;
     cache.lookup(word_index(q.qx, q.qy), t.packet_cycle + 5 + k, hi);
     foreach (cache.result[v]) begin
-      logic [64:0] e;
-      e = t.expected_beat(k, cache.result[v]);
-      if (!e[64]) return 1;
+      for (int c = 0; c <= t.cull_optional; c++) begin
+        logic [64:0] e;
+        e = t.expected_beat(k, cache.result[v], c == 0);
+        if (!e[64]) return 1;
+      end
     end
     return 0;
   endfunction
@@ -379,12 +415,14 @@ module macoma_rast_tb;
     matched = 0;
     expected = "";
     foreach (cache.result[v]) begin
-      logic [64:0] e;
-      e = t.expected_beat(k, cache.result[v]);
-      if (e[64] && e[63:0] == data) matched = 1;
-      expected = {expected, " [", beat_text(e[63:0]), e[64] ? "" : " no beat", "]"};
-      if (cache.result[v].valid && cache.result[v].tag == word_tag(t.quads[k].qx, t.quads[k].qy)) begin
-        if (e[64] && e[63:0] == data) hit_beats++;
+      for (int c = 0; c <= t.cull_optional; c++) begin
+        logic [64:0] e;
+        e = t.expected_beat(k, cache.result[v], c == 0);
+        if (e[64] && e[63:0] == data) matched = 1;
+        expected = {expected, " [", beat_text(e[63:0]), e[64] ? "" : " no beat", "]"};
+        if (cache.result[v].valid && cache.result[v].tag == word_tag(t.quads[k].qx, t.quads[k].qy)) begin
+          if (e[64] && e[63:0] == data) hit_beats++;
+        end
       end
     end
     if (!matched) begin
@@ -392,11 +430,11 @@ module macoma_rast_tb;
                      beat_text(data), expected, lo, hi));
       if (trace) begin
         foreach (cache.pending[i]) begin
-          $display("TRACE pending %s word %0d tile %0d op %0d %0d..%0d seq %0d departed %0d time %0d..%0d",
+          $display("TRACE pending %s word %0d tile %0d op %0d %0d..%0d seq %0d time %0d..%0d order %0d",
                    cache.pending[i].is_clear ? "clear" : "update", cache.pending[i].word, cache.pending[i].tile,
                    cache.pending[i].opcode, cache.pending[i].zmin, cache.pending[i].zmax,
-                   cache.pending[i].sequence_number, cache.pending[i].departed, cache.pending[i].time_lo,
-                   cache.pending[i].time_hi);
+                   cache.pending[i].sequence_number, cache.pending[i].time_lo, cache.pending[i].time_hi,
+                   cache.pending[i].order_hi);
         end
       end
     end
@@ -441,6 +479,10 @@ module macoma_rast_tb;
   function automatic void accept_credit();
     credits_since_reset++;
     credits++;
+    cache.credit_seen(cycle);
+    // no credit leaves while a clear runs
+    if (cycle > clear_access_end + 2) clear_over = 1;
+    if (credits > 8) fail($sformatf("render backend holds %0d credits, more than the eight of the queue", credits));
     if (credits_since_reset > 8 + updates_since_reset) begin
       fail($sformatf("credit %0d returned with only %0d updates sent since reset", credits_since_reset,
                      updates_since_reset));
@@ -616,8 +658,6 @@ module macoma_rast_tb;
       last_progress = cycle;
     end
 
-    if (credits_since_reset > 8) cache.departed = credits_since_reset - 8;
-    else cache.departed = 0;
     cache.fold(fold_horizon());
     count_history[cycle[5:0]] = counts;
 
@@ -655,16 +695,68 @@ module macoma_rast_tb;
   // --------------------------------------------------------------------
   // APB master
 
-  bit     apb_busy = 0;
-  stamp_t apb_start_cycle = 0;
-  stamp_t apb_end_cycle = 0;
+  bit          apb_busy = 0;
+  stamp_t      apb_start_cycle = 0;
+  stamp_t      apb_end_cycle = 0;
+  // a clearing write opens its clear in the model as PSEL rises
+  bit          access_clears = 0;
+  int          access_clear_serial = -1;
+  // only what was seen before PSEL tells whether a clear still ran
+  bit          access_clear_over = 0;
+
+  // Every test's accesses run in one process, which keeps the access code
+  // out of each call site of the tests' single coroutine and so keeps the
+  // build short.
+  bit          apb_request = 0;
+  bit          request_model = 0;
+  bit          request_write = 0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [31:0] reply_data = '0;
+  bit          reply_error = 0;
+  bit          reply_completed = 0;
+
+  task automatic apb_call(input bit model, input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, output bit completed);
+    while (apb_busy) @(negedge apb_pclk);
+    apb_busy = 1;
+    request_model = model;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    apb_request = 1;
+    wait (!apb_request);
+    read_data = reply_data;
+    error = reply_error;
+    completed = reply_completed;
+    apb_busy = 0;
+  endtask
 
   // One access. Returns completed = 0 when an APB reset cut it off.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, output bit completed);
+    apb_call(0, write, address, data, read_data, error, completed);
+  endtask
+
+  // Writes with their effect on the model
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit completed;
+    apb_call(1, 1, address, data, unused, error, completed);
+  endtask
+
+  initial begin
+    forever begin
+      wait (apb_request);
+      if (request_model) apb_write_model(request_address, request_data, reply_error);
+      else apb_cycle(request_write, request_address, request_data, reply_data, reply_error, reply_completed);
+      apb_request = 0;
+    end
+  end
+
+  task automatic apb_cycle(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit error, output bit completed);
     int waited;
-    while (apb_busy) @(negedge apb_pclk);
-    apb_busy = 1;
     @(negedge apb_pclk);
     while (!apb_presetn) @(negedge apb_pclk);
     apb_psel = 1'b1;
@@ -673,6 +765,13 @@ module macoma_rast_tb;
     apb_paddr = address;
     apb_pwdata = data;
     apb_start_cycle = cycle;
+    access_clear_serial = -1;
+    access_clear_over = clear_over;
+    if (access_clears && rst_n) begin
+      access_clear_serial = cache.add_clear(cycle - 1);
+      pass_clear_begin();
+    end
+    access_clears = 0;
     read_data = '0;
     error = 0;
     completed = 0;
@@ -707,7 +806,6 @@ module macoma_rast_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
-    apb_busy = 0;
   endtask
 
   // Whether a core reset touched the window of an access
@@ -722,9 +820,8 @@ module macoma_rast_tb;
     apb_access(0, address, 32'd0, data, error, completed);
   endtask
 
-  // Writes with their effect on the model. A configuration write keeps
-  // triangles off the port during the access.
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+  // A configuration write keeps triangles off the port during the access
+  task automatic apb_write_model(input logic [11:0] address, input logic [31:0] data, output bit error);
     logic [31:0] unused;
     bit completed;
     bit clears;
@@ -741,13 +838,14 @@ module macoma_rast_tb;
       tri_pause = 1;
       while (tri_holding) @(posedge clk);
     end
-    serial = -1;
     start = cycle;
-    if (clears && rst_n) serial = cache.add_clear(cycle - 1);
-    apb_access(1, address, data, unused, error, completed);
+    access_clears = clears;
+    apb_cycle(1, address, data, unused, error, completed);
+    serial = access_clear_serial;
     if (core_reset_near(start, cycle)) begin
       // the register returns to its reset value, or takes the write; tests read it back
-      if (serial >= 0) cache.end_clear(serial, 0, cycle);
+      if (serial >= 0) cache.end_clear(serial, 0, cycle, cycle);
+      pass_clear_end(0, 1);
     end else if (completed && !error) begin
       case (word_address)
         REG_CONTROL: cfg.hiz_enable = data[0];
@@ -769,20 +867,34 @@ module macoma_rast_tb;
         default: ;
       endcase
       if (serial >= 0) begin
-        cache.end_clear(serial, 1, cycle + 1);
+        stamp_t order_hi;
+        // Updates that arrive while the clear drains go before its sweep.
+        // With every credit back the drain is over within a few cycles;
+        // otherwise the first credit after the access marks its end.
+        order_hi = NEVER;
+        if (credits == 8) order_hi = (last_credit_cycle + 8 > cycle + 1) ? last_credit_cycle + 8 : cycle + 1;
         // a write while a clear certainly runs has no effect, and one that
-        // may meet the end of a clear leaves the start unknown
-        if (cycle <= clear_run_from + 250) begin
-        end else if (start >= clear_done_from + 320) begin
+        // may meet the end of a clear is taken as a clear of unknown start
+        if (access_clear_over || start >= clear_done_from + 320) begin
+          cache.end_clear(serial, 1, cycle + 1, order_hi);
+          pass_clear_end(1, 1);
           clear_run_from = start;
           clear_done_from = start;
+        end else if (cycle <= clear_run_from + 250) begin
+          cache.end_clear(serial, 0, cycle, cycle);
+          pass_clear_end(0, 1);
         end else begin
+          cache.end_clear(serial, 1, cycle + 1, order_hi);
+          pass_clear_end(1, 0);
           clear_run_from = -1000;
           clear_done_from = start;
         end
+        clear_over = 0;
+        clear_access_end = cycle;
       end
     end else begin
-      if (serial >= 0) cache.end_clear(serial, 0, cycle);
+      if (serial >= 0) cache.end_clear(serial, 0, cycle, cycle);
+      pass_clear_end(!completed, 0);
     end
     tri_pause = 0;
   endtask
@@ -811,6 +923,7 @@ module macoma_rast_tb;
   endtask
 
   function automatic void check_status(logic [31:0] data, stamp_t start, stamp_t finish);
+    if (!data[0] && start > clear_access_end + 2) clear_over = 1;
     if (finish <= clear_run_from + 255 && !data[0]) begin
       fail($sformatf("STATUS shows no clear %0d cycles after a clear was requested", finish - clear_run_from));
     end
@@ -941,33 +1054,47 @@ module macoma_rast_tb;
     end while (status[1:0] != 2'b10);
   endtask
 
+  // Register values as the model has them. Checks loop over one read, so
+  // that the read is built once for each check.
+  function automatic logic [31:0] model_register(logic [11:0] address);
+    case (address)
+      REG_ID: return ID_VALUE;
+      REG_CONTROL: return {31'd0, cfg.hiz_enable};
+      REG_CLUSTER_ID: return {29'd0, cfg.cluster_id};
+      REG_SCISSOR_X: return {3'd0, cfg.x_max, 3'd0, cfg.x_min};
+      REG_SCISSOR_Y: return {3'd0, cfg.y_max, 3'd0, cfg.y_min};
+      REG_TRI_IN: return counts.tri_in;
+      REG_TRI_DROPPED: return counts.tri_dropped;
+      REG_QUADS_WALKED: return counts.quads_walked;
+      REG_BEATS_OUT: return counts.beats_out;
+      REG_TILES_CULLED: return counts.culled;
+      REG_UPD_ACCEPTED: return counts.upd_accepted;
+      REG_UPD_DROPPED: return counts.upd_dropped;
+      default: return 0;
+    endcase
+  endfunction
+
   // Exact counters once traffic has drained
   task automatic check_counters(bit stalls_zero = 0);
-    expect_read(REG_TRI_IN, counts.tri_in, "TRI_IN");
-    expect_read(REG_TRI_DROPPED, counts.tri_dropped, "TRI_DROPPED");
-    expect_read(REG_QUADS_WALKED, counts.quads_walked, "QUADS_WALKED");
-    expect_read(REG_BEATS_OUT, counts.beats_out, "BEATS_OUT");
-    expect_read(REG_TILES_CULLED, counts.culled, "TILES_CULLED");
-    expect_read(REG_UPD_ACCEPTED, counts.upd_accepted, "UPD_ACCEPTED");
-    expect_read(REG_UPD_DROPPED, counts.upd_dropped, "UPD_DROPPED");
-    if (stalls_zero) begin
-      expect_read(REG_STALL_CYCLES, 32'd0, "STALL_CYCLES");
-    end else begin
-      logic [31:0] stalls;
+    logic [11:0] addresses[8] = '{REG_TRI_IN, REG_TRI_DROPPED, REG_QUADS_WALKED, REG_BEATS_OUT, REG_TILES_CULLED,
+                                  REG_UPD_ACCEPTED, REG_UPD_DROPPED, REG_STALL_CYCLES};
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] data;
       bit error;
-      apb_read(REG_STALL_CYCLES, stalls, error);
-      if (error || stalls > cycle - counts.since) begin
-        fail($sformatf("STALL_CYCLES reads %0d after %0d cycles", stalls, cycle - counts.since));
+      apb_read(addresses[i], data, error);
+      if (i == 7 && !stalls_zero) begin
+        if (error || data > cycle - counts.since) fail($sformatf("STALL_CYCLES reads %0d after %0d cycles", data, cycle - counts.since));
+      end else if (error) begin
+        fail($sformatf("APB read of counter %h ended with PSLVERR", addresses[i]));
+      end else if (data !== model_register(addresses[i])) begin
+        fail($sformatf("APB read of counter %h: %h, expected %h", addresses[i], data, model_register(addresses[i])));
       end
     end
   endtask
 
   task automatic check_config();
-    expect_read(REG_ID, ID_VALUE, "ID");
-    expect_read(REG_CONTROL, {31'd0, cfg.hiz_enable}, "CONTROL");
-    expect_read(REG_CLUSTER_ID, {29'd0, cfg.cluster_id}, "CLUSTER_ID");
-    expect_read(REG_SCISSOR_X, {3'd0, cfg.x_max, 3'd0, cfg.x_min}, "SCISSOR_X");
-    expect_read(REG_SCISSOR_Y, {3'd0, cfg.y_max, 3'd0, cfg.y_min}, "SCISSOR_Y");
+    logic [11:0] addresses[5] = '{REG_ID, REG_CONTROL, REG_CLUSTER_ID, REG_SCISSOR_X, REG_SCISSOR_Y};
+    for (int i = 0; i < 5; i++) expect_read(addresses[i], model_register(addresses[i]), "configuration");
   endtask
 
   task automatic set_scissor(int x_min, int x_max, int y_min, int y_max);

@@ -55,6 +55,24 @@
                       ($urandom_range(99) < 70) ? 0 : $urandom_range(3), $urandom_range(1), $urandom_range(15));
   endfunction
 
+  // Mostly one family of depth functions, so that a pass stays open for a
+  // while before a stray function closes it
+  function automatic logic [11:0] pass_state(int family);
+    int pick;
+    int func;
+    pick = $urandom_range(99);
+    if (pick < 90) func = family ? ((pick % 2) ? GREATER : GEQUAL) : ((pick % 2) ? LESS : LEQUAL);
+    else if (pick < 98) func = (pick % 2) ? NEVER_FUNC : EQUAL;
+    else func = $urandom_range(7);
+    return make_state(func, $urandom_range(99) < 85, $urandom_range(99) < 85,
+                      ($urandom_range(99) < 70) ? 0 : $urandom_range(3), $urandom_range(1), $urandom_range(15));
+  endfunction
+
+  // A CLEAR whose outcome the bench knows: none can be running
+  function automatic bit clear_free();
+    return clear_over || cycle >= clear_done_from + 330;
+  endfunction
+
   // --------------------------------------------------------------------
   // Sustained workload: boxes of 64 to 256 pixels over 2048 x 2048, an
   // update every fourth cycle
@@ -157,6 +175,8 @@
     trial = 0;
     coef_ready_percent = 0;
     for (int f = 0; f < 4; f++) begin
+      // GREATER would close a pass that LESS opened
+      if (f == 2) clear_cache();
       for (int kind = 0; kind < 2; kind++) begin
         for (int d = 0; d <= 8; d++) begin
           int qx;
@@ -222,7 +242,8 @@
       t = quad_triangle(qx, qy, codes[i] * 1024 + 512, codes[i] * 1024 + 512, codes[i] * 1024 + 512,
                         make_state(LESS, 1, 1, 0, 0));
     end
-    t = quad_triangle(qx, qy, 600 * 1024, 600 * 1024, 600 * 1024, make_state(GREATER, 1, 1, 0, 0));
+    // the minimum shows in the near hint, since GREATER would close the pass
+    t = quad_triangle(qx, qy, 600 * 1024, 600 * 1024, 600 * 1024, make_state(LESS, 1, 1, 0, 0));
   endtask
 
   task automatic walk_row_triangle(int rows, output triangle t);
@@ -408,31 +429,47 @@
   endtask
 
   // --------------------------------------------------------------------
-  // R6: extreme depths under every depth function
+  // R6: extreme depths under every depth function, a pass for each family
 
-  task automatic test_depth();
-    int depths[5] = '{0, 24'h3ff, 24'hfffc00, 24'hfffc01, 24'hffffff};
+  // Variant v lives in quad (4 v, 16), and quad (40, 16) stays fresh
+  task automatic depth_words();
     int mins[9] = '{0, 0, 1, 0, 0, 1, 16382, 16383, 16382};
     int maxs[9] = '{0, 1, 1, 16382, 16383, 16383, 16383, 16383, 16382};
-    triangle t;
-
-    // variant v lives in quad (4 v, 16); quad (40, 16) stays fresh
+    wait_drained();
+    clear_cache();
     for (int v = 0; v < 9; v++) begin
       for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 4 * v, 16, tile, mins[v], maxs[v]));
     end
     wait_drained();
+  endtask
 
-    for (int d = 0; d < 5; d++) begin
-      for (int func = 0; func < 8; func++) begin
-        for (int v = 0; v <= 10; v++) begin
-          int z;
-          bit depth_test;
-          bit hiz_test;
-          z = depths[d];
-          depth_test = (v != 10) || (func % 2 == 0);
-          hiz_test = (v != 10) || (func % 2 == 1);
-          t = quad_triangle((v == 9) ? 40 : (v == 10) ? 0 : 4 * v, 16, z, z, z,
-                            make_state(func, depth_test, hiz_test, 0, 0));
+  function automatic int depth_family(int func);
+    if (func == LESS || func == LEQUAL) return 0;
+    if (func == GREATER || func == GEQUAL) return 1;
+    if (func == NOTEQUAL || func == ALWAYS) return 2;
+    return 3;
+  endfunction
+
+  task automatic test_depth();
+    int depths[5] = '{0, 24'h3ff, 24'hfffc00, 24'hfffc01, 24'hffffff};
+    triangle t;
+
+    // NEVER and EQUAL leave the pass open and go with the LESS family
+    for (int family = 0; family < 3; family++) begin
+      depth_words();
+      for (int d = 0; d < 5; d++) begin
+        for (int func = 0; func < 8; func++) begin
+          if (depth_family(func) != family && !(family == 0 && depth_family(func) == 3)) continue;
+          for (int v = 0; v <= 10; v++) begin
+            int z;
+            bit depth_test;
+            bit hiz_test;
+            z = depths[d];
+            depth_test = (v != 10) || (func % 2 == 0);
+            hiz_test = (v != 10) || (func % 2 == 1);
+            t = quad_triangle((v == 9) ? 40 : (v == 10) ? 0 : 4 * v, 16, z, z, z,
+                              make_state(func, depth_test, hiz_test, 0, 0));
+          end
         end
       end
     end
@@ -444,9 +481,14 @@
       int qy;
       int func;
       triangle probe;
+      // the GREATER half starts a new pass
+      if (n == 48) begin
+        wait_drained();
+        clear_cache();
+      end
       qx = 4 * (n % 32);
       qy = 40 + 4 * (n / 32);
-      func = (n % 2) ? GREATER : LESS;
+      func = (n < 48) ? LESS : GREATER;
       // normal, thin in x and thin in y, the thin ones with saturated gradients
       case (n % 3)
         0: probe = new_triangle(256 * qx + $urandom_range(15), 256 * qy + $urandom_range(15), $urandom_range(24'hffffff),
@@ -460,7 +502,7 @@
                                       256 * qx + 300, 256 * qy + 60 + $urandom_range(1, 40), $urandom_range(24'hffffff),
                                       256 * qx + 600, 256 * qy + 60, $urandom_range(24'hffffff), make_state(func, 1, 1, 0, 0));
       endcase
-      probe.evaluate(cfg);
+      probe.evaluate(cfg, PASS_CLEARED);
       if (probe.quads.size() == 0) continue;
       for (int tile = 0; tile < 4; tile++) begin
         int tmin;
@@ -483,12 +525,19 @@
     end
     wait_drained();
 
-    // sloped planes clamped to the vertex range
-    for (int i = 0; i < 60; i++) begin
-      int v;
-      v = i % 10;
-      t = quad_triangle((v >= 9) ? 40 : 4 * v, 16, depths[i % 5], depths[(i / 5) % 5], depths[(i + 2) % 5],
-                        make_state(1 + (i % 6), 1, 1, 0, 0));
+    // sloped planes clamped to the vertex range, NOTEQUAL last
+    for (int family = 0; family < 3; family++) begin
+      if (family < 2) depth_words();
+      for (int i = 0; i < 60; i++) begin
+        int v;
+        int func;
+        v = i % 10;
+        func = 1 + (i % 6);
+        if (depth_family(func) == 3 && family == 0 || depth_family(func) == family) begin
+          t = quad_triangle((v >= 9) ? 40 : 4 * v, 16, depths[i % 5], depths[(i / 5) % 5], depths[(i + 2) % 5],
+                            make_state(func, 1, 1, 0, 0));
+        end
+      end
     end
     wait_drained();
 
@@ -500,6 +549,143 @@
     end
     wait_drained();
     write_ok(REG_CONTROL, 1);
+
+    pass_directions();
+    saturated_bounds();
+  endtask
+
+  // Pass direction on one quad whose tiles all hold codes 10000 to 10000.
+  // Under LESS 12000 is culled and 5000 is not, under GREATER 7000 is culled.
+  localparam int DIRECTION_QX = 8;
+  localparam int DIRECTION_QY = 28;
+
+  // Steps of the pass direction test: a probe {0, func, code, culled,
+  // depth_test, hiz_test}, or a reopening clear {1 CLEAR, 2 CLUSTER_ID,
+  // 3 core reset}, or a CONTROL write {4, hiz_enable}
+  localparam int DIRECTION_STEPS = 30;
+
+  task automatic pass_directions();
+    int steps[DIRECTION_STEPS][6] = '{
+      // A LESS then B GREATER: B turns culling off and is drawn
+      '{1, 0, 0, 0, 0, 0},
+      '{0, LESS, 5000, 0, 1, 1},
+      '{0, GREATER, 7000, 0, 1, 1},
+      '{0, GREATER, 7000, 0, 1, 1},
+      '{0, LESS, 12000, 0, 1, 1},
+      // the first GREATER culls, a LESS after it turns the pass off
+      '{1, 0, 0, 0, 0, 0},
+      '{0, GREATER, 7000, 1, 1, 1},
+      '{0, LESS, 12000, 0, 1, 1},
+      '{0, GREATER, 7000, 0, 1, 1},
+      // ALWAYS turns it off, and NOTEQUAL after a CLUSTER_ID write
+      '{1, 0, 0, 0, 0, 0},
+      '{0, LESS, 12000, 1, 1, 1},
+      '{0, ALWAYS, 12000, 0, 1, 1},
+      '{0, LESS, 12000, 0, 1, 1},
+      '{2, 0, 0, 0, 0, 0},
+      '{0, GREATER, 7000, 1, 1, 1},
+      '{0, NOTEQUAL, 7000, 0, 1, 1},
+      '{0, GREATER, 7000, 0, 1, 1},
+      // NEVER, EQUAL and a cleared depth_test leave it alone, a cleared
+      // hiz_test does not keep a triangle from turning it off
+      '{1, 0, 0, 0, 0, 0},
+      '{0, LESS, 12000, 1, 1, 1},
+      '{0, NEVER_FUNC, 7000, 0, 1, 1},
+      '{0, EQUAL, 7000, 0, 1, 1},
+      '{0, GREATER, 7000, 0, 0, 1},
+      '{0, LESS, 12000, 1, 1, 1},
+      '{0, GREATER, 7000, 0, 1, 0},
+      '{0, LESS, 12000, 0, 1, 1},
+      // a core reset reopens it, and GREATER under hiz_enable 0 still closes it
+      '{3, 0, 0, 0, 0, 0},
+      '{0, LESS, 12000, 1, 1, 1},
+      '{4, 0, 0, 0, 0, 0},
+      '{0, GREATER, 7000, 0, 1, 1},
+      '{4, 1, 0, 0, 0, 0}
+    };
+    triangle t;
+    wait_drained();
+    for (int i = 0; i < DIRECTION_STEPS; i++) begin
+      case (steps[i][0])
+        0: begin
+          t = quad_triangle(DIRECTION_QX, DIRECTION_QY, steps[i][2] * 1024 + 512, steps[i][2] * 1024 + 512,
+                            steps[i][2] * 1024 + 512, make_state(steps[i][1], steps[i][4], steps[i][5], 0, 0));
+          wait_done(t);
+          if (t.beats.size() != 1 || (beat_cover(t.beats[0]) == 0) != steps[i][3]) begin
+            fail($sformatf("pass direction step %0d: %s expected %s", i, t.text(), steps[i][3] ? "culled" : "drawn"));
+          end
+        end
+        4: write_ok(REG_CONTROL, steps[i][1]);
+        default: begin
+          if (steps[i][0] == 1) clear_cache();
+          else if (steps[i][0] == 2) set_cluster(0);
+          else begin
+            core_reset(32);
+            after_core_reset();
+          end
+          for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, DIRECTION_QX, DIRECTION_QY, tile, 10000, 10000));
+          wait_drained();
+        end
+      endcase
+    end
+    // one more probe after hiz_enable is back: the pass stayed off
+    t = quad_triangle(DIRECTION_QX, DIRECTION_QY, 12000 * 1024, 12000 * 1024, 12000 * 1024, make_state(LESS, 1, 1, 0, 0));
+    wait_done(t);
+    if (beat_cover(t.beats[0]) == 0) fail("pass direction: LESS culled after GREATER with hiz_enable 0");
+    clear_cache();
+  endtask
+
+  // Thin triangles whose gradient saturates take the whole vertex range on
+  // every tile. Pixels near the low vertex lie at 4M, in front of a cached
+  // maximum of 8M, in tiles that the clamped plane puts at the far end.
+  task automatic saturated_words(int zmin, int zmax);
+    for (int qy = 0; qy < 15; qy++) begin
+      for (int qx = 0; qx < 15; qx++) begin
+        if (owned(qx, qy, 0)) begin
+          for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, qx, qy, tile, zmin, zmax));
+        end
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic saturated_probe(triangle t, int qx, int qy, logic [3:0] visible, string what);
+    bit found;
+    wait_done(t);
+    if (!t.saturated) fail($sformatf("%s: the gradients of %s do not saturate", what, t.text()));
+    found = 0;
+    foreach (t.beats[i]) begin
+      if (t.beats[i][8:0] == qx && t.beats[i][17:9] == qy) begin
+        found = 1;
+        if ((beat_cover(t.beats[i]) & visible) != visible) begin
+          fail($sformatf("%s: beat %s culls a tile with visible pixels (%b)", what, beat_text(t.beats[i]), visible));
+        end
+      end
+    end
+    if (!found) fail($sformatf("%s: no beat for quad (%0d, %0d)", what, qx, qy));
+  endtask
+
+  task automatic saturated_bounds();
+    triangle t;
+    wait_drained();
+    clear_cache();
+    saturated_words(0, 8000000 >> 10);
+    // dz/dy saturates, then the same transposed so that dz/dx does
+    t = send_triangle(16 * 28, 16 * 13, 16000000, 16 * 228, 16 * 113, 16000000, 16 * 128, 16 * 64, 0,
+                      make_state(LESS, 1, 1, 0, 0));
+    saturated_probe(t, 8, 4, 4'b0011, "dz/dy saturated under LESS");
+    t = send_triangle(16 * 13, 16 * 28, 16000000, 16 * 113, 16 * 228, 16000000, 16 * 64, 16 * 128, 0,
+                      make_state(LESS, 1, 1, 0, 0));
+    saturated_probe(t, 4, 8, 4'b0101, "dz/dx saturated under LESS");
+
+    // GREATER against a cached minimum of 8M, pixels at 12M
+    clear_cache();
+    saturated_words(8000000 >> 10, 16383);
+    t = send_triangle(16 * 28, 16 * 13, 0, 16 * 228, 16 * 113, 0, 16 * 128, 16 * 64, 16000000,
+                      make_state(GREATER, 1, 1, 0, 0));
+    saturated_probe(t, 8, 4, 4'b0011, "dz/dy saturated under GREATER");
+    wait_drained();
+    clear_cache();
   endtask
 
   // --------------------------------------------------------------------
@@ -747,7 +933,8 @@
     write_ok(REG_COUNTER_CLEAR, 1);
     check_counters(1);
 
-    // hiz_enable, with triangles queued across the writes
+    // hiz_enable, with triangles queued across the writes, in a fresh pass
+    clear_cache();
     for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 8, 20, tile, 0, 50));
     wait_drained();
     for (int i = 0; i < 3; i++) t = quad_triangle(8, 20, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
@@ -826,6 +1013,84 @@
                start + base_offset + 7 - clear_start);
       clear_cache();
     end
+
+    queued_update_clear();
+  endtask
+
+  // Eight updates of code 5000 to words of bank 0, held in the queue by the
+  // sweep of a first clear. A second CLEAR access is aimed so that its clear
+  // starts just as that sweep ends, while bank 0 still drains one update every
+  // second cycle, so the last update can still be queued when the second clear
+  // starts. That shows as its credit coming only after the access. None of
+  // them may then land after the second sweep, so probes at code 8000 are
+  // drawn whole. The second write goes out without the model, since it may
+  // meet the end of the first clear, and a STATUS read settles whether it
+  // started a clear before the model takes it in.
+  function automatic int queued_qx(int i);
+    return 32 * (i / 4);
+  endfunction
+
+  function automatic int queued_qy(int i);
+    return 4 * (i % 4);
+  endfunction
+
+  task automatic queued_update_clear();
+    int held;
+    held = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int first_update;
+      stamp_t first_start;
+      stamp_t second_start;
+      stamp_t second_end;
+      logic [31:0] data;
+      bit error;
+      bit completed;
+      bit cleared;
+      bit queued;
+      triangle probes[8];
+      wait_drained();
+      clear_cache();
+      first_update = updates_since_reset;
+      write_ok(REG_CLEAR, 1);
+      first_start = apb_start_cycle;
+      for (int i = 0; i < 8; i++) queue_update(make_update(0, queued_qx(i), queued_qy(i), i % 4, 0, 5000));
+      while (cycle + 8 < first_start + 258 + 3 * attempt) @(negedge apb_pclk);
+      apb_access(1, REG_CLEAR, 1, data, error, completed);
+      second_start = apb_start_cycle;
+      second_end = cycle;
+      queued = (credits_since_reset < 8 + first_update + 8) && (last_update_cycle < second_start);
+      while (cycle < first_start + 320) @(posedge clk);
+      apb_read(REG_STATUS, data, error);
+      cleared = data[0];
+      if (cleared) begin
+        int serial;
+        serial = cache.add_clear(second_start - 1);
+        cache.end_clear(serial, 1, second_end + 1, second_end + 1);
+        passes = PASS_CLEARED;
+        clear_run_from = second_start;
+        clear_done_from = second_start;
+        clear_access_end = second_end;
+        clear_over = 0;
+        if (queued) held++;
+      end
+      if (trace) note($sformatf("queued update clear: first PSEL at %0d, second at %0d, %0d credits of %0d by its end, %s",
+                                first_start, second_start, credits_since_reset - 8, first_update + 8,
+                                cleared ? "cleared" : "no effect"));
+      wait_clear_done();
+      for (int i = 0; i < 8; i++) begin
+        probes[i] = quad_triangle(queued_qx(i), queued_qy(i), 8000 * 1024 + 512, 8000 * 1024 + 512, 8000 * 1024 + 512,
+                                  make_state(LESS, 1, 1, 0, 0));
+      end
+      for (int i = 0; i < 8; i++) begin
+        wait_done(probes[i]);
+        if (cleared && (probes[i].beats.size() != 1 || beat_cover(probes[i].beats[0]) != 4'b1111)) begin
+          fail($sformatf("update accepted before the CLEAR access landed after the sweep: probe %s", probes[i].text()));
+        end
+      end
+    end
+    $display("apb: %0d of 4 clears started with an update from before the access still queued", held);
+    if (held == 0) fail("no clear started while an update accepted before its access was still queued");
+    clear_cache();
   endtask
 
   // --------------------------------------------------------------------
@@ -871,11 +1136,43 @@
     bounds_reset();
   endtask
 
+  // Exactly eight credits after each core reset, with the reset landing in
+  // the clear, in each cycle of the eight initial credits, on a full update
+  // queue and on a clear that owes credits
+  task automatic credit_resets();
+    for (int offset = 0; offset <= 8; offset++) begin
+      core_reset(32);
+      while (core_in_reset) @(posedge clk);
+      if (offset == 0) cycles(150);
+      else while (credits_since_reset < offset) @(posedge clk);
+    end
+    core_reset(32);
+    after_core_reset();
+
+    for (int round = 0; round < 2; round++) begin
+      wait_drained();
+      for (int i = 0; i < 8; i++) queue_update(make_update(0, queued_qx(i), queued_qy(i), 0, 0, 9000));
+      while (upd_queue.size() > 0) @(posedge clk);
+      if (round == 1) write_ok(REG_CLEAR, 1);
+      core_reset(32);
+      after_core_reset();
+      cycles(48);
+      if (credits_since_reset != 8) fail($sformatf("%0d credits after a core reset, not eight", credits_since_reset));
+    end
+
+    // the eight come back one for one
+    for (int i = 0; i < 8; i++) queue_update(make_update(0, queued_qx(i), queued_qy(i), 1, 0, 9000));
+    wait_drained();
+    if (credits_since_reset != 16) fail($sformatf("%0d credits after eight updates, not sixteen", credits_since_reset));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     bit error;
     bit completed;
     triangle t;
+
+    credit_resets();
 
     // core reset alone in mid-traffic, configuration back to reset values
     write_ok(REG_CONTROL, 0);
@@ -1139,6 +1436,80 @@
     cycles(400);
     tile_ready_percent = 100;
     wait_drained();
+
+    stalled_configuration();
+  endtask
+
+  // Triangles that wait in the input buffer while tile_ready is low keep the
+  // scissor and hiz_enable of the cycle they were accepted in. The culled
+  // probe sits on quad (4, 4), whose word holds code 50, and the scissored
+  // one at pixels 600 to 700, outside the narrow scissor.
+  task automatic stalled_configuration();
+    wait_drained();
+    clear_cache();
+    for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 4, 4, tile, 0, 50));
+    wait_drained();
+    for (int round = 0; round < 2; round++) begin
+      triangle walk;
+      triangle culled_probe;
+      triangle box_probe;
+      triangle culled_after;
+      triangle box_after;
+      stamp_t writes_from;
+      bit wide;
+      wide = (round == 0);
+      if (wide) begin
+        set_scissor(0, 8191, 0, 8191);
+        write_ok(REG_CONTROL, 1);
+      end else begin
+        set_scissor(0, 511, 0, 511);
+        write_ok(REG_CONTROL, 0);
+      end
+
+      // a long walk fills the output, and the stall then holds setup
+      tile_ready_percent = 0;
+      walk = send_triangle(16 * 256, 0, 24'h200000, 16 * 1024, 0, 24'h200000, 16 * 256, 16 * 768, 24'h200000,
+                           make_state(LESS, 1, 1, 0, 0));
+      while (walk.packet_cycle == NEVER) @(posedge clk);
+      cycles(60);
+      culled_probe = quad_triangle(4, 4, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+      box_probe = send_triangle(16 * 600, 16 * 600, 1000, 16 * 700, 16 * 610, 2000, 16 * 610, 16 * 700, 3000,
+                                make_state(LESS, 1, 1, 0, 0));
+      while (tri_queue.size() > 0 || tri_holding) @(posedge clk);
+      writes_from = cycle;
+      if (wide) begin
+        set_scissor(0, 511, 0, 511);
+        write_ok(REG_CONTROL, 0);
+      end else begin
+        set_scissor(0, 8191, 0, 8191);
+        write_ok(REG_CONTROL, 1);
+      end
+      if (culled_probe.packet_cycle != NEVER || box_probe.packet_cycle != NEVER) begin
+        fail("stalled configuration: a probe sent its packet before the writes, so nothing waited");
+      end
+      culled_after = quad_triangle(4, 4, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+      box_after = send_triangle(16 * 600, 16 * 600, 1000, 16 * 700, 16 * 610, 2000, 16 * 610, 16 * 700, 3000,
+                                make_state(LESS, 1, 1, 0, 0));
+      tile_ready_percent = 100;
+      wait_drained();
+
+      // accepted before the writes: the old values
+      if (culled_probe.accept_cycle >= writes_from || (beat_cover(culled_probe.beats[0]) == 0) != wide) begin
+        fail($sformatf("stalled configuration, round %0d: %s took hiz_enable from after its acceptance", round,
+                       culled_probe.text()));
+      end
+      if (wide ? (box_probe.drop != DROP_NONE || box_probe.beats.size() == 0) : (box_probe.drop != DROP_BOX)) begin
+        fail($sformatf("stalled configuration, round %0d: %s took the scissor from after its acceptance", round,
+                       box_probe.text()));
+      end
+
+      // accepted after them: the new values
+      if ((beat_cover(culled_after.beats[0]) == 0) == wide || (box_after.drop == DROP_NONE) == wide) begin
+        fail($sformatf("stalled configuration, round %0d: triangles after the writes kept the old values", round));
+      end
+    end
+    set_scissor(0, 8191, 0, 8191);
+    write_ok(REG_CONTROL, 1);
   endtask
 
   // --------------------------------------------------------------------
@@ -1214,7 +1585,7 @@
         y0 = $urandom_range(200);
         set_scissor(x0, x0 + $urandom_range(300, 1200), y0, y0 + $urandom_range(300, 1200));
       end else if (choice < 92) begin
-        write_ok(REG_CLEAR, 1);
+        if (clear_free()) write_ok(REG_CLEAR, 1);
       end else if (coef_held && coef_ready_at < 0) begin
         // hold the packet at the port so that the block is busy throughout
         coef_ready_at = 0;
@@ -1237,6 +1608,9 @@
       random_ports();
       if (phase % 4 == 3) tile_ready_percent = 5;
       upd_spacing = $urandom_range(1, 4);
+      // each phase opens a new pass, in mid-traffic
+      while (apb_busy) @(posedge clk);
+      if (clear_free()) write_ok(REG_CLEAR, 1);
       for (int i = 0; i < 60; i++) begin
         int w;
         int h;
@@ -1245,8 +1619,8 @@
         w = (kind < 70) ? $urandom_range(16, 96) : (kind < 85) ? $urandom_range(1, 16) : $urandom_range(1, 300);
         h = (kind < 70) ? $urandom_range(16, 96) : (kind < 85) ? $urandom_range(1, 16) : $urandom_range(1, 300);
         if (kind < 4) t = send_triangle(16 * 100, 16 * 100, 0, 16 * 200, 16 * 200, 0, 16 * 300, 16 * 300, 0,
-                                        random_state());
-        else t = box_triangle($urandom_range(600 - w), $urandom_range(600 - h), w, h, random_state());
+                                        pass_state(phase % 2));
+        else t = box_triangle($urandom_range(600 - w), $urandom_range(600 - h), w, h, pass_state(phase % 2));
       end
       for (int i = 0; i < 160; i++) begin
         int qx;
