@@ -207,6 +207,84 @@ specification or the reason for none, and the test or run that covers it.
        first full sign-off pass
      - stated, power figure planned
 
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more cases.
+Each was settled in the interface contract and checked by a directed bench
+case, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 24 25 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - An update of the old pass, accepted before an APB clear and still
+       queued when it starts, was applied after the sweep. It allocated a
+       valid word whose maximum (5000) no longer matched the cleared depth
+       buffer, so a new-pass triangle at 8000 was culled.
+     - serious
+     - The clear first drains. It returns no credit and applies every queued
+       update and every one that arrives, until the queue and bank pipeline
+       are empty, and only then sweeps with the queue held. Only updates that
+       arrive during the sweep are applied after it.
+     - ``test=updates`` (an old-pass update queued when the clear starts,
+       then a new-pass lookup) and the HiZ unit bench's clear cases, whose
+       model erases at the sweep's first cycle
+     - fixed
+   * - S2
+     - The depth function is per triangle. LESS at 5000 followed by GREATER at
+       7000 over a tile whose cached bounds are 10000 culled the GREATER
+       triangle on a minimum that the first one had not yet lowered.
+     - serious
+     - A pass direction is kept in acceptance order at the triangle port and
+       reopened by every clear. Culling applies only while every depth-tested
+       triangle since the clear moved depth in one direction. NOTEQUAL,
+       ALWAYS or a change of direction stop culling until the next clear.
+     - ``test=depth`` (direction changes, ALWAYS, NEVER and EQUAL in one
+       pass, and a clear that reopens it) and the setup unit bench, whose
+       reference keeps the same state under random clears
+     - fixed
+   * - S3
+     - A saturated gradient leaves the plane far outside the triangle's real
+       depths, so clamping the tile bounds to the vertex range can still give
+       a tile minimum above a visible pixel's depth, and the tile is culled.
+     - serious
+     - Setup flags a triangle whose ``dzdx`` or ``dzdy`` was clamped, and its
+       tiles take the whole vertex range as their bounds.
+     - ``test=depth`` (a sliver whose gradient saturates, against a cached
+       maximum between the pixel's depth and the clamped plane) and the setup
+       unit bench, which checks the flag on every record
+     - fixed
+   * - S4
+     - A triangle accepted while the stall holds setup waits in the input
+       buffer, and a scissor written over APB meanwhile would be applied to
+       it if the configuration were sampled when it enters setup.
+     - moderate
+     - None needed. The pin register samples the scissor, ``hiz_enable`` and
+       the cluster ID in the cycle of the handshake and the triangle carries
+       them. The contract now says so.
+     - ``test=stalls`` (a scissor and ``CONTROL`` write while an accepted
+       triangle waits behind a full output)
+     - already handled
+   * - S5
+     - If the credit count after a core reset were undefined, a render
+       backend could wait for credits that never come, or count eight of its
+       own and then receive eight more and overflow the queue.
+     - serious
+     - None needed in the RTL. The contract states that the render backend
+       holds no credit after a core reset and the block sends exactly eight
+       after the clear, apart from any for dequeued entries.
+     - ``test=resets`` (credits counted after each core reset) and a credit
+       bound checked in every run
+     - already handled
+
 Runs written as ``test=NAME`` are runs of the ``signoff`` bench, named after
 their plusargs. A status of planned means that the test or run is defined and
 has not been run yet.

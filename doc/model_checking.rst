@@ -115,9 +115,10 @@ or the read stage writes, that bank two cycles later), a hazard (the quad's
 word matches a live queue entry, the schedule register, the broadcast
 register or the read stage), an output that could not take what is in flight
 (occupancy, plus every valid stage from transport to collect, plus the lanes
-quad when transport advances, above the capacity), and a clear. A clear holds
-the queue from the request cycle, waits until the schedule, broadcast, read
-and merge stages are empty, and sweeps every word. The same engine starts the
+quad when transport advances, above the capacity), and a clear. A clear
+drains first, returning no credit, until the pin register, the queue and the
+schedule, broadcast, read, merge and write stages are empty, and then sweeps
+every word with the queue held. The same engine starts the
 model, which begins just after a core reset with garbage in the banks and the
 credits owed.
 
@@ -138,8 +139,9 @@ credits owed.
      - no slice input register is loaded by a lookup and an update access in
        one cycle, and never by two update accesses
    * - clear
-     - no lookup reads during the sweep; after a clear, words that had updates
-       written before it are invalid and queued updates apply after it
+     - no lookup reads during the sweep; after a clear, every update accepted
+       before the sweep started is erased, and updates accepted during the
+       sweep apply after it
    * - credits
      - backend credits + pin register + queue + credits owed + credit
        register = queue size; no update finds the queue full

@@ -305,11 +305,23 @@ Clears
 A clear writes all 2,048 words invalid, one word in every bank each cycle, in
 256 cycles. It runs after every core reset, because the SRAM contents are not
 reset, and after each accepted write to ``CLEAR`` or ``CLUSTER_ID``. The clear
-engine first holds the update queue and lets the read-merge-write stages drain,
-and only then sweeps. An update that was written before the sweep is erased,
-and one still queued applies after it. The walker stalls while the clear runs,
-so no lookup sees a half-cleared bank. Because the queue is held, no credit is
-returned while the clear runs, and no update is lost.
+engine first drains. It stops returning credits and lets the queue and the
+read-merge-write stages apply every update they hold, and every one that
+arrives meanwhile, and then sweeps with the queue held. An update accepted
+before the clear started is therefore erased, never replayed over the cleared
+words with its old bounds, and only updates that arrive during the sweep apply
+after it. Since no credit goes out during the clear, at most eight updates can
+arrive after it starts, so the drain ends within about a dozen cycles. The
+walker stalls while the clear runs, so no lookup sees a half-cleared bank, and
+no update is lost.
+
+Every clear also reopens the pass direction that the triangle port keeps for
+culling (interface contract, section Pass direction). A culling bound is safe
+when stale only while all depth writes move it one way, and a triangle with
+another depth function may still be on its way through the fine rasterizer
+when the next triangle looks its tile up. Culling therefore keeps to the
+direction of the first depth-tested triangle after a clear and stops at any
+triangle that could move depth the other way, until the next clear.
 
 The cluster ID changes the address map. It can be written only while the block
 is idle (PSLVERR otherwise), and an accepted write starts a clear, so that no

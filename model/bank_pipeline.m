@@ -378,6 +378,7 @@ var
   issue: boolean;
   send: boolean;
   drain_done: boolean;
+  write_pending: boolean;
   next_slice: array [bank_t] of slice_t;
   sources: 0..4;
   base: word_t;
@@ -394,8 +395,11 @@ begin
     end;
   end;
 
-  -- Queue hold and issue
-  hold := clear_request | clear_state != CLEAR_IDLE;
+  -- The write stage of this cycle, before the slices load
+  write_pending := exists b: bank_t do slice[b].access = ACCESS_UPDATE_WRITE endexists;
+
+  -- Queue hold and issue: only the sweep holds the queue
+  hold := clear_state = CLEAR_SWEEP;
   head := queue[0];
   pop := false;
   if queue_count > 0 & !hold then
@@ -486,7 +490,8 @@ begin
   end;
 
   -- Update stages
-  drain_done := !schedule.valid & !broadcast.valid & !read_stage.valid & !merge_stage.valid;
+  drain_done := !pin.valid & queue_count = 0 & !schedule.valid & !broadcast.valid
+              & !read_stage.valid & !merge_stage.valid & !write_pending;
   merge_stage := read_stage;
   read_stage := broadcast;
   broadcast := schedule;
@@ -516,21 +521,13 @@ begin
   end;
   credit := send;
 
-  -- Clear request: queued updates apply after the sweep
-  if clear_request & clear_state = CLEAR_IDLE then
+  -- Sweep start: every update accepted so far has been written, so all of
+  -- them are erased; this cycle's arrival applies after the sweep
+  if clear_state = CLEAR_DRAIN & drain_done then
     for b: bank_t do
       for i: index_t do
         reference[b][i] := invalid_word();
       end;
-    end;
-    for e: 0..QUEUE-1 do
-      if e < queue_count & !queue[e].drop then
-        reference[queue[e].bank][queue[e].index] :=
-          merged(reference[queue[e].bank][queue[e].index], queue[e]);
-      end;
-    end;
-    if pin.valid & !pin.drop then
-      reference[pin.bank][pin.index] := merged(reference[pin.bank][pin.index], pin);
     end;
   end;
   if incoming.valid & !incoming.drop then

@@ -73,6 +73,7 @@ module tb_walker;
   wire [39:0]  coef_tile_box;
   wire [23:0]  coef_depth_lo;
   wire [23:0]  coef_depth_hi;
+  wire         coef_saturated;
   wire [119:0] coef_spread;
   wire         lane_valid;
   wire         lane_last;
@@ -105,6 +106,7 @@ module tb_walker;
     .coef_tile_box     (coef_tile_box),
     .coef_depth_lo     (coef_depth_lo),
     .coef_depth_hi     (coef_depth_hi),
+    .coef_saturated    (coef_saturated),
     .coef_spread       (coef_spread),
     .lane_valid        (lane_valid),
     .lane_last         (lane_last),
@@ -144,6 +146,7 @@ module tb_walker;
         .coef_tile_box (coef_tile_box),
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
+        .coef_saturated (coef_saturated),
         .coef_spread   (coef_spread),
         .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),
@@ -220,6 +223,7 @@ module tb_walker;
   // Builds one triangle, its record and its expected quads. Returns 0 when
   // setup would drop it.
   function automatic int make_triangle(int triangle_index);
+    logic saturated;
     logic [17:0] vx [3];
     logic [17:0] vy [3];
     logic [23:0] vz [3];
@@ -383,6 +387,8 @@ module tb_walker;
       if (($urandom % 2) == 0) dzdx = -128'sd2147483648;
       if (($urandom % 2) == 0) dzdy = 128'sd2147483647;
     end
+    // A record flagged as saturated takes the whole vertex range in every tile
+    saturated = ($urandom % 16) == 0;
     zlo = z[0]; zhi = z[0];
     for (int v = 1; v < 3; v++) begin
       if (z[v] < zlo) zlo = z[v];
@@ -433,6 +439,10 @@ module tb_walker;
           if (zq_min > zhi) zq_min = zhi;
           if (zq_max < zlo) zq_max = zlo;
           if (zq_max > zhi) zq_max = zhi;
+          if (saturated) begin
+            zq_min = zlo;
+            zq_max = zhi;
+          end
           quad.min_code[t] = 14'(zq_min >> 10);
           quad.max_code[t] = 14'(zq_max >> 10);
         end
@@ -484,7 +494,7 @@ module tb_walker;
     walk[360:351] = 10'(px_hi >>> 3);
     walk[370:361] = 10'(py_lo >>> 3);
     walk[380:371] = 10'(py_hi >>> 3);
-    walk[404:381] = 24'(zlo);
+    walk[404:381] = {23'(zlo >> 1), saturated};
     walk[428:405] = 24'(zhi);
     walk[430:429] = cull_class;
     walk[433:431] = cid;
