@@ -7,7 +7,7 @@ RTL      := $(sort $(wildcard rtl/*.v))
 SDC      := constraints/macoma_rast.sdc constraints/macoma_rast.func.sdc constraints/macoma_rast.shift.sdc
 SESSION  := flow/settings.tcl flow/common.tcl $(SDC)
 
-.PHONY: all synth floorplan scan pdn global-place place picture early check-floorplan check-floorplan-cases vt-share ci-flow clean-flow
+.PHONY: all synth floorplan scan pdn global-place place picture early check-floorplan check-floorplan-cases vt-share ci-flow clean-flow signoff
 
 all: place picture
 
@@ -78,6 +78,13 @@ ci-flow: place vt-share
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Full sign-off from a clean checkout: every stage to GDS and the views, then
+# the signoff command and the project's own checks (summary in
+# build/signoff_all/summary.txt). It takes hours and runs outside CI.
+signoff: place picture
+	$(MAKE) backend pictures
+	scripts/signoff_all.sh
 
 -include model/model.mk
 -include flow/backend.mk

@@ -234,10 +234,11 @@ case, as below.
        update and every one that arrives, until the queue and bank pipeline
        are empty, and only then sweeps with the queue held. Only updates that
        arrive during the sweep are applied after it.
-     - ``test=updates`` (an old-pass update queued when the clear starts,
-       then a new-pass lookup) and the HiZ unit bench's clear cases, whose
-       model erases at the sweep's first cycle
-     - fixed
+     - ``test=apb`` (eight old-pass updates still queued when a clear
+       starts, then new-pass triangles at a code above their maximum), the
+       HiZ unit bench's clear cases, whose model erases at the sweep's first
+       cycle, and the bank-pipeline model (``make model``)
+     - fixed; bench runs pass at 40a31f2
    * - S2
      - The depth function is per triangle. LESS at 5000 followed by GREATER at
        7000 over a tile whose cached bounds are 10000 culled the GREATER
@@ -250,7 +251,7 @@ case, as below.
      - ``test=depth`` (direction changes, ALWAYS, NEVER and EQUAL in one
        pass, and a clear that reopens it) and the setup unit bench, whose
        reference keeps the same state under random clears
-     - fixed
+     - fixed; bench runs pass at 40a31f2
    * - S3
      - A saturated gradient leaves the plane far outside the triangle's real
        depths, so clamping the tile bounds to the vertex range can still give
@@ -261,7 +262,7 @@ case, as below.
      - ``test=depth`` (a sliver whose gradient saturates, against a cached
        maximum between the pixel's depth and the clamped plane) and the setup
        unit bench, which checks the flag on every record
-     - fixed
+     - fixed; bench runs pass at 40a31f2
    * - S4
      - A triangle accepted while the stall holds setup waits in the input
        buffer, and a scissor written over APB meanwhile would be applied to
@@ -272,7 +273,7 @@ case, as below.
        them. The contract now says so.
      - ``test=stalls`` (a scissor and ``CONTROL`` write while an accepted
        triangle waits behind a full output)
-     - already handled
+     - already handled; bench runs pass at 40a31f2
    * - S5
      - If the credit count after a core reset were undefined, a render
        backend could wait for credits that never come, or count eight of its
@@ -281,9 +282,10 @@ case, as below.
      - None needed in the RTL. The contract states that the render backend
        holds no credit after a core reset and the block sends exactly eight
        after the clear, apart from any for dequeued entries.
-     - ``test=resets`` (credits counted after each core reset) and a credit
-       bound checked in every run
-     - already handled
+     - ``test=resets`` (core resets during the clear and at each of the
+       eight initial credits, each followed by exactly eight) and a bound of
+       eight credits checked in every run
+     - already handled; bench runs pass at 40a31f2
 
 Runs written as ``test=NAME`` are runs of the ``signoff`` bench, named after
 their plusargs. A status of planned means that the test or run is defined and

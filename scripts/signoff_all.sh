@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Full sign-off on the built design: the signoff command and the project's own checks, each run even when another fails
+#
+#   scripts/signoff_all.sh        (from make signoff, after the back end has built build/backend)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+status=0
+
+check() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    printf '%-22s PASS\n' "$name" | tee -a "$summary"
+  else
+    printf '%-22s FAIL  (see %s)\n' "$name" "$out/$name.log" | tee -a "$summary"
+    status=1
+  fi
+}
+
+# Own checks on the final layout, and each on its bad case
+check scan_shift make --no-print-directory scan_shift
+check clock_skew make --no-print-directory clock_skew
+check backend_cases make --no-print-directory backend_cases
+check four_state scripts/four_state.sh
+check vt_share_final tclsh scripts/vt_share.tcl build/backend/final.v
+check floorplan env FLOOR_DB=build/backend/final.odb FLOOR_SETTINGS=flow/settings.tcl \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+check floorplan_cases make --no-print-directory check-floorplan-cases
+
+# The project's sign-off, every group
+check signoff signoff run signoff/macoma_rast.toml --out build/signoff -j 8
+tail -n 1 "$out/signoff.log" | tee -a "$summary"
+
+exit $status
