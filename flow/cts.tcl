@@ -276,10 +276,12 @@ foreach net $trunk_names {
 estimate_parasitics -placement
 read_constraints func 1
 report_stage_timing cts_before_repair
+write_db $build_dir/cts_balanced.odb
 repair_design
-# Setup repair is capped: on the first full placement it made no move in
-# 35 minutes against a 394 ps miss that buffering cannot close.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
+
+# Setup repair waits for global route. Here, with the tree's arrivals, it
+# printed no iteration in 11 minutes on the placement of f5916e7 (74 ps short,
+# the worst endpoint a clock gate's enable), as on the first full placement.
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
