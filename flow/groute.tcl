@@ -28,16 +28,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_design.rpt
 
-# Setup repair on global-route parasitics reroutes every net it touches. On
-# the first full design, 225 ps short, it made no move in over an hour, so it
-# runs only where the miss is within the placement target of 47 ps and the
-# rest goes back to synthesis and placement.
+# Setup repair on global-route parasitics
+# Gate cloning is left out: with it, repair after the tree printed no
+# iteration in 11 minutes, while without it the same database went from -74 to
+# -42 ps in its first 76 iterations, about one a second.
 estimate_parasitics -global_routing
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] > -47.0} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
-} else {
-  puts "global route: setup repair left out, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
-}
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -repair_tns 50 -max_iterations 600
 
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
