@@ -19,7 +19,9 @@ report_stage_timing eco_before
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
+set scan_enable_loads [llength [[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+puts "eco: scan_en drives $scan_enable_loads pins"
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $scan_enable_loads <= 64} {
   puts "eco: nothing to repair"
   write_db $build_dir/eco.odb
   exit
@@ -35,7 +37,17 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+
+# Scan enable tree
+# scan_en is held by case analysis in both modes, so no repair has timed it,
+# and it reaches the router as one net of about 13,700 pins. Freed for one
+# repair_design, it gets a buffer tree for its slew and capacitance.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints func 1
+
+# Gate cloning is left out, as at global route, where it stalled repair.
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_iterations 600
 # Hold repair that runs out of buffers (RSZ-0060) keeps what it has done.
 if {[catch {repair_timing -hold -hold_margin 5} message]} {
   puts "hold repair stopped: $message"
