@@ -112,10 +112,33 @@
   // --------------------------------------------------------------------
   // Quad latency of isolated triangles, without contention
 
+  // Setup takes a triangle every second cycle. One-quad triangles with both
+  // output ports ready never fill the coefficient buffer, so with tri_valid
+  // held high triangle k is taken at most 2 k cycles after the first. The
+  // first two go back to back into the empty input buffer, and on one phase
+  // of the setup rhythm the third waits a cycle longer, so the bound is tight.
+  task automatic setup_rate();
+    triangle burst[48];
+    wait_drained();
+    foreach (burst[i]) burst[i] = quad_triangle(4 * (i % 16), 4 * (i / 16) + 32, 1000, 2000, 3000,
+                                                make_state(LESS, 1, 1, 0, 0));
+    wait_done(burst[47]);
+    foreach (burst[i]) begin
+      if (burst[i].accept_cycle > burst[0].accept_cycle + 2 * i) begin
+        fail($sformatf("setup rate: triangle %0d of a held stream taken %0d cycles after the first, expected at most %0d",
+                       i, burst[i].accept_cycle - burst[0].accept_cycle, 2 * i));
+        break;
+      end
+    end
+    wait_drained();
+  endtask
+
   task automatic test_latency();
     logic [11:0] state;
     triangle t;
     int surviving;
+
+    setup_rate();
 
     // R3: a row of sixteen owned quads of which only the second survives culling
     state = make_state(LESS, 1, 1, 0, 0);
@@ -165,6 +188,39 @@
 
   // --------------------------------------------------------------------
   // R14, R15: update, then a lookup of that word 0 to 8 cycles later
+
+  // An update that waits in the queue behind updates to another bank must
+  // be seen by a lookup 7 cycles after it is accepted. A bank takes an update
+  // every second cycle, so seven updates to bank 1 ahead of it keep it queued
+  // until about 8 cycles after its acceptance, and bank 0 sees no conflict,
+  // so only the hazard can hold the lookup. A ninth update a round moves the
+  // waiting one to the next queue entry.
+  task automatic queued_visibility();
+    clear_cache();
+    for (int round = 0; round < 8; round++) begin
+      for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 64, 4 * round, tile, 0, 9000));
+    end
+    wait_drained();
+    for (int round = 0; round < 8; round++) begin
+      triangle t;
+      stamp_t accept;
+      t = quad_triangle(64, 4 * round, 24'h800000, 24'h800000, 24'h800000, make_state(LESS, 1, 1, 0, 0));
+      wait_packet_held(t);
+      accept = edge_count + 12;
+      for (int i = 0; i < 7; i++) begin
+        queue_update(make_update(0, 4 + 32 * (i % 4), 4 * (i / 4), i % 4, 0, 16383), accept - 7 + i);
+      end
+      queue_update(make_update(0, 64, 4 * round, 0, 0, 8000), accept);
+      coef_ready_at = accept + 2;
+      wait_done(t);
+      coef_ready_at = -1;
+      if (last_update_cycle != accept) fail($sformatf("update sent at %0d, planned %0d", last_update_cycle, accept));
+      if (t.beats[0][34]) fail($sformatf("round %0d: lookup at acceptance + %0d missed an update queued behind bank 1",
+                                         round, t.packet_cycle + 5 - accept));
+      queue_update(make_update(0, 4, 8, 0, 0, 16383));
+      wait_drained();
+    end
+  endtask
 
   task automatic test_visibility();
     int functions[4] = '{LESS, LEQUAL, GREATER, GEQUAL};
@@ -221,6 +277,7 @@
         end
       end
     end
+    queued_visibility();
     coef_ready_percent = 100;
     figure = 0;
     foreach (saw_old[d]) begin
@@ -976,10 +1033,20 @@
     // makes the block busy for CLUSTER_ID
     begin
       stamp_t first;
+      triangle closing[2];
       write_ok(REG_CLEAR, 1);
       first = apb_start_cycle;
       apb_write(REG_CLUSTER_ID, 2, error);
       if (!error) fail("CLUSTER_ID write accepted while a clear ran");
+
+      // LESS then GREATER turn the new pass off. The input buffer takes both
+      // while the clear holds the rest, between the accesses, so neither may
+      // fall on the old side of a clear.
+      closing[0] = quad_triangle(16, 24, 24'h400000, 24'h400000, 24'h400000, make_state(LESS, 1, 1, 0, 0));
+      closing[1] = quad_triangle(20, 24, 24'h400000, 24'h400000, 24'h400000, make_state(GREATER, 1, 1, 0, 0));
+      while (!closing[1].evaluated) @(posedge clk);
+      read_status(status);
+      if (!status[0]) fail("clear over before the second CLEAR write, which then tests nothing");
       wait_cycle(first + 100);
       write_ok(REG_CLEAR, 1);
       expect_read(REG_CLEAR, 1, "CLEAR while a clear runs");
@@ -987,6 +1054,17 @@
       read_status(status);
       wait_clear_done();
       expect_read(REG_CLUSTER_ID, 0, "CLUSTER_ID after a refused write");
+
+      // The pass stays off, so a LESS probe at code 12000 over cached
+      // maxima of 10000 is drawn; a reopened pass would cull it.
+      wait_drained();
+      for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, 16, 20, tile, 10000, 10000));
+      wait_drained();
+      t = quad_triangle(16, 20, 12000 * 1024, 12000 * 1024, 12000 * 1024, make_state(LESS, 1, 1, 0, 0));
+      wait_done(t);
+      if (t.beats.size() != 1 || beat_cover(t.beats[0]) != 4'b1111) begin
+        fail($sformatf("a CLEAR write during a clear reopened the pass direction: %s culled", t.text()));
+      end
     end
 
     // R5: the clear request moved across an update's read and write. Each
