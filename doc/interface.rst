@@ -353,8 +353,11 @@ Update word
 Setup
 -----
 
-Setup takes one triangle every two cycles at most. For the triangle word it
-computes
+Setup takes one triangle every two cycles at most, and keeps that rate while
+nothing downstream stalls: with ``tri_valid`` held high and both output ports
+ready, the k-th triangle after the first is accepted no later than 2k cycles
+after it. The input buffer can take the first two back to back. For the
+triangle word it computes
 
 .. code-block:: text
 
