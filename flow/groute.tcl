@@ -19,6 +19,7 @@ if {[catch {global_route -congestion_report_file $build_dir/groute_congestion.rp
   write_db $build_dir/groute_failed.odb
   error "global route: $message"
 }
+write_db $build_dir/groute_initial.odb
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 
@@ -28,12 +29,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_design.rpt
 
-# Setup repair on global-route parasitics
-# Gate cloning is left out: with it, repair after the tree printed no
-# iteration in 11 minutes, while without it the same database went from -74 to
-# -42 ps in its first 76 iterations, about one a second.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -repair_tns 50 -max_iterations 600
+# Setup repair on placement parasitics
+# With global-route parasitics every move reroutes its nets, and on this
+# design repair then printed no iteration in 10 minutes (and none in an hour
+# on the first full placement), with or without gate cloning. The placement
+# estimate misses the detours, so the routed timing is repaired again in the
+# ECO stage on extracted parasitics.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -repair_tns 50 -max_iterations 600
+report_stage_timing groute_after_setup_repair
 
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
