@@ -148,3 +148,35 @@ and hold is at FF.
      - 0
      - 41
      - 
+   * - place_repair_f5916e7, RTL of aa9e259 before the place-stage repair
+     - detailed placement
+     - -115.6
+     - -27.2
+     - 11.4
+     - 
+     - 
+     - 
+   * - place_repair_f5916e7
+     - detailed placement with setup repair
+     - -9.5
+     - -0.19
+     - 11.4
+     - 
+     - 
+     - 
+   * - cts_f5916e7, before repair
+     - clock tree, balanced
+     - -74.2
+     - -17.6
+     - -65.5
+     - 
+     - 
+     - 13,864
+   * - cts_f5916e7
+     - clock tree, design and hold repair
+     - -83.6
+     - -17.3
+     - 2.5
+     - 
+     - 
+     - 14,841

@@ -11,77 +11,87 @@ rasterizer.
 
 ![Placed design](doc/figures/placed.png)
 
-The picture is the detailed placement of run `place_first_full` (record in
-`runs/place_first_full.rst`), made by `flow/picture.tcl`: setup in green, the
+The picture is the detailed placement of record `place_repair_f5916e7` (RTL of
+aa9e259, flow of f5916e7), made by `flow/picture.tcl`: setup in green, the
 coefficient buffer in yellow, walker and lanes in cyan and pink, the bank
-slices in orange between the mirrored SRAM pairs.
+slices in red in the channels between the mirrored SRAM pairs.
 
-**Status: not signed off.** The design is placed and globally routed, not
-detail-routed. The best placed timing at SS misses the period by 277 ps
-(`place_ci_213ae23`, the CI flow from a clean checkout of commit 213ae23). No `signoff run` of the whole design
-has been made yet.
+**Status: not signed off.** The placed design meets the placement target. The
+clock tree and global route have run on it; detailed routing, GDS and a whole
+`signoff run` have not been made yet, so the RTL is not frozen.
 
 ## Targets and results
 
+Figures name the run that made them; records are in `runs/`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) at SS, 5% OCV | WNS -276.9 ps, TNS -142.2 ns after detailed placement, ideal clocks | `place_ci_213ae23` |
-| Clock tree and global route | no overflow, timing met | 0 overflow, WNS -225.3 ps at SS, hold -6.7 ps at FF, on the first placement | `cts_first_full`, `groute_first_full` |
-| Hold | met at SS and FF | +13.1 ps at SS after placement, FF not yet timed | `place_first_full` |
-| Size | about 50,000 placed cells | 96,935 synthesized cells (12,489 um2 of standard cells) with four lanes | `place_first_full` |
-| Outline | 4:1, 54% utilization | core 439.56 x 105.03 um, die 446.04 x 111.51 um, 54.24% | `place_ci_213ae23` |
-| Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at c81d1ee |
-| Quad latency | at most 7 cycles | 6 | bench `test=latency` at c81d1ee |
-| Update visibility | at most 6 cycles | 4 | bench `test=visibility` at c81d1ee |
-| SLVT share | at most 32% of cells | 20.9% at synthesis | `place_first_full` |
-| IR drop, skew, DRC, LVS | as the limits give | not run | |
-
-The run `place_first_full` was made from the RTL of commit cec677b with the
-HiZ units as first committed in 0ad838f. The run `place_second_full` took the
-stall, reset, walker and lane fixes and the flow of commit 213ae23: the HiZ
-units went from -264 ps to -12 ps, while the coefficient buffer, walker and
-setup got worse (records in `runs/`).
+| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -9.5 ps, TNS -0.19 ns, hold +11.4 ps, ideal clocks | `place_repair_f5916e7` |
+| Clock tree | setup at SS, hold at FF | setup -83.6 ps, hold +2.5 ps after 13,348 hold buffers | `cts_f5916e7` |
+| Global route | no overflow | 0 overflow after 29 rip-up iterations; -533 ps before repair on global-route parasitics | `cts_f5916e7` (global route stage, record to follow) |
+| Size | about 50,000 placed cells | 92,290 synthesized cells at four lanes; 109,102 after the tree and its repairs | `place_repair_f5916e7`, global route stage |
+| Outline | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.48% placed, 57% after the tree | `place_repair_f5916e7`, `cts_f5916e7` |
+| Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
+| Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
+| Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | `signoff --only mutants` at b167a21 |
+| SLVT share | at most 32% of cells | 20.1% at synthesis | synthesis of aa9e259 |
+| Skew, IR drop, DRC, LVS | as the limits give | not run on the full design | |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and model checking (`doc/model_checking.rst`).
-- Murphi models of the update credits, the APB handshake and the bank
-  pipeline, passing in four settings under `make model` (outside CI).
-- The full RTL at four lanes, with unit benches per unit under `tb/unit/`.
-- The top-level testbench and reference model: all 16 sign-off bench items
-  pass at c81d1ee, with the three goal figures above.
-- Synthesis, floorplan, scan flop swap, power grid and placement scripts.
+- Specification (`doc/spec.rst`), interface contract (`doc/interface.rst`),
+  review table with the second review's five cases (`doc/design_review.rst`)
+  and model checking (`doc/model_checking.rst`).
+- The second review's cases: the clear drains queued updates before its sweep,
+  culling keeps to one depth direction per pass, saturated gradients give the
+  whole vertex range, and the contract states the configuration sampling and
+  the eight initial credits. Each has a directed bench case.
+- Murphi models of the update credits, the APB handshake and the bank pipeline
+  (with the draining clear), passing in four settings under `make model`.
+- The full RTL at four lanes, with unit benches under `tb/unit/`.
+- The top-level testbench and reference model: all 16 bench items pass, with
+  coverage at 100% of lines and branches and mutants above both bars.
+- The four-state Icarus run (`scripts/four_state.sh`) passes: the coefficient
+  buffer read its entries through functions that Icarus did not re-evaluate.
+- Placement meets its target (record `place_repair_f5916e7`).
+- Sign-off configuration for the routed design: on the placed database,
+  structure and crossings pass (7 of 7 each).
 
 Open:
 
-- Placed timing: -277 ps at best against the placement target of -47 ps. The
-  stall and reset paths are fixed; the coefficient buffer's take pointer,
-  setup's phase select and the lanes' depth corners still hold the worst slack.
-- Mutants now pass (26 of 30 over all modules, 86.7%, at commit 07de599, after
-  new bench cases for the first survivors); four survivors remain and need
-  better tests.
-- The bench runs take about 75 s together, against 40 s.
-- The four-state simulation (`scripts/four_state.sh`) fails: the walker's
-  lanes-stage valid bit goes unknown once a triangle arrives after the
-  post-reset clear, so `tile_valid` is unknown.
-- Coverage, gate-level simulation, detailed routing, GDS, hand-off views and
-  the whole sign-off run have not been run on the full design. The clock tree
-  and global route ran on the first placement (records in `runs/`); detailed
-  routing was held back because setup misses by a fifth of the period. The
-  routing, ECO, GDS and view scripts (`flow/backend.mk`) were exercised only on
-  a partial placement.
-- Weaknesses found and not yet fixed: scan stitching can leave a tie net under
-  a `scan_out` port's name (two drivers, seen on a partial placement only);
-  the clock trunk is not pinned to M6 and M7; the only routed skew, on the
-  partial placement, was 94.5 ps at SS against 80 ps; the clock tree's mean
-  latency is about 513 ps because almost every register sits behind a clock
-  gate; hold repair after the tree added 13,750 buffers.
+- Detailed routing, ECO, fill, GDS, views and the whole `signoff run` (issue
+  of the first full pass) are not done. The global route stage is being rerun
+  with setup repair on placement parasitics, because repair on global-route
+  parasitics made no move in 10 minutes.
+- Timing after the tree: -83.6 ps at SS with propagated clocks, and -533 ps on
+  global-route parasitics before repair. The worst paths run from the bank
+  slices in the SRAM channels to the tile output, whose wires detour around
+  the congested channels.
+- Hold repair after the tree adds 13,348 buffers, since almost every register
+  sits behind a clock gate and the gated branches are balanced by delay
+  buffers after the builder.
+- `scan_en` reaches routing as one net of 13,678 pins, because case analysis
+  holds it in both modes and no repair sees it. The ECO stage now buffers it;
+  the place stage should.
+- Three mutants survive (a Booth correction row in setup, one carry bit of
+  the buffer's depth compressor, and bank 1's SRAM enable stuck on), and need
+  better tests or a proof that they change no output.
+- The bench check takes 46 to 80 s with its Verilator build, against 40 s; the
+  runs themselves take about 6 s together.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
-  97,000 cells, mostly setup (40,000) and the coefficient buffer (13,000). Eight
-  lanes would be further from the plan, so LANES stays 4.
+  92,000 cells, mostly setup (40,000) and the coefficient buffer (16,000), so
+  LANES stays 4 (`runs/lanes_decision.rst`).
+- The walker's take path still sums its row steps from the selected buffer
+  entry (-2.3 ps after the place-stage repair); a version with the steps kept
+  in each entry passed the walker unit bench and is not in the RTL.
+- Weaknesses from earlier back-end runs: scan stitching can leave a tie net
+  under a `scan_out` port's name (partial placement only), the clock trunk is
+  not pinned to M6 and M7, and the only routed skew (partial placement) was
+  94.5 ps at SS against 80 ps.
 
 ## Use
 
@@ -91,9 +101,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,mutants`, the flow through detailed placement with check_setup, constraint, floorplan and SLVT checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with check_setup, constraint, floorplan and SLVT checks, and `signoff run --early` on the placed database |
+| `make signoff` | every stage to GDS and the views (`flow/backend.mk`), then `scripts/signoff_all.sh`: the whole `signoff run` and the own checks (scan shift, clock skew, four-state run, SLVT share, floorplan, and each check on its bad case), summed up in `build/signoff_all/summary.txt`; hours, outside CI |
 | `make place` | synthesis through detailed placement into `build/flow/` |
-| `make model` | the Murphi models |
+| `make model` | the Murphi models (rumur from Debian) |
 | `signoff run signoff/macoma_rast.toml --only lock,design,bench --out build/signoff_bench` | the bench under sign-off |
 
 `build/` is a scratch folder and may be a link to a cache.
