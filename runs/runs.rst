@@ -180,3 +180,11 @@ and hold is at FF.
      - 
      - 
      - 14,841
+   * - groute_f5916e7
+     - global route, before repair (repair stopped)
+     - -533.1
+     - -67.3
+     - -144.7
+     - 0
+     - 
+     - 
