@@ -15,14 +15,17 @@ The worst setup endpoint was the enable of the tile port's clock gate
 were setup's pin register (``port_entry``, -65.5 ps at FF), whose clock
 arrives after the mean arrival from which the input budgets count.
 
-Setup repair stalled. It printed its first line and then no iteration for 11
-minutes, as on the first full placement, so the run was stopped. The same
+Setup repair printed its first line and then no iteration for 11 minutes,
+as on the first full placement, and the run was stopped as stalled. The same
 database, saved before repair (``cts_balanced.odb``), was then repaired in a
-separate session with ``-skip_gate_cloning -verbose``: it made about one move a
-second, -74.2 to -41.6 ps in 76 iterations and about -47 ps after 326 (the
-worst endpoint moved into setup's plane and multiplier registers). Setup
-repair was therefore moved to the global route stage, without gate cloning,
-and the clock tree stage now repairs design rules and hold only::
+separate session with ``-skip_gate_cloning -verbose``, which prints every
+move: it made about one move a second, -74.2 to -41.6 ps in 76 iterations and about -47 ps after 326 (the
+worst endpoint moved into setup's plane and multiplier registers). Without
+``-verbose`` the tool prints a line only now and then, so the quiet run may
+well have been moving at that pace too; which of gate cloning and the quiet
+printing explains the 11 minutes was not settled. Setup repair was moved to
+the global route stage, without gate cloning, and the clock tree stage now
+repairs design rules and hold only::
 
    [INFO RSZ-0046] Found 9667 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 13348 hold buffers.

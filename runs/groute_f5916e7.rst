@@ -26,7 +26,9 @@ since case analysis holds ``scan_en`` in both modes and no repair has timed it.
 resized cells, 420 buffers) and the incremental route followed. Setup repair
 on global-route parasitics started at -391.6 ps (worst endpoint
 ``tile_data[23]``, 1,206 violating endpoints) and printed no iteration in
-10 minutes, so the run was stopped. The stage now repairs setup on placement
+10 minutes, so the run was stopped. As the clock tree record says, a quiet
+repair prints rarely, so this may have been slow progress rather than a
+stall. The stage now repairs setup on placement
 parasitics, saves the first global route for restarts, and leaves the routed
 detours to the ECO stage on extracted parasitics; ``scan_en`` is buffered in
 the ECO stage.
