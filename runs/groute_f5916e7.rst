@@ -34,3 +34,29 @@ detours to the ECO stage on extracted parasitics; ``scan_en`` is buffered in
 the ECO stage.
 
 Not checked in this run: detailed routing, antennas, DRC.
+
+Second attempt
+--------------
+
+The stage was run again with setup repair on placement parasitics. The same
+global route came out (no overflow after 29 rounds, -533.1 ps), and repair
+then gave, on placement estimates::
+
+   [INFO RSZ-0040] Inserted 55 buffers.
+   [INFO RSZ-0051] Resized 3547 instances: 355 up, 0 up match, 0 down, 3192 VT
+   STAGE groute_after_setup_repair setup_wns_ps -10.3 setup_tns_ps -131.3 hold_wns_ps -0.8
+   [INFO RSZ-0032] Inserted 228 hold buffers.
+
+The legalisation inside the second incremental route then crashed::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::setOrient(odb::dbOrientType)
+    5# dpl::Opendp::updateDbInstLocations()
+
+The cause was not found. The log of this attempt was overwritten by the next
+one before the repair's buffer-removal line was read, so the fix that
+followed (setup repair with ``-skip_buffer_removal``, on the guess that a net
+deleted under placement estimates stayed in the router's dirty list) is
+untested. A third attempt was started with it at the end of the session.
