@@ -188,3 +188,11 @@ and hold is at FF.
      - 0
      - 
      - 
+   * - groute_f5916e7, second attempt
+     - global route, setup and hold repair on placement estimates, then a crash
+     - -10.3
+     - -0.13
+     - -0.8
+     - 0
+     - 
+     - 

@@ -28,13 +28,13 @@ Figures name the run that made them; records are in `runs/`.
 |---|---|---|---|
 | Placed timing | within about 5% of the period (-47 ps) at SS | WNS -9.5 ps, TNS -0.19 ns, hold +11.4 ps, ideal clocks | `place_repair_f5916e7` |
 | Clock tree | setup at SS, hold at FF | setup -83.6 ps, hold +2.5 ps after 13,348 hold buffers | `cts_f5916e7` |
-| Global route | no overflow | 0 overflow after 29 rip-up iterations; -533 ps before repair on global-route parasitics | `cts_f5916e7` (global route stage, record to follow) |
+| Global route | no overflow | 0 overflow after 29 rip-up iterations; -533 ps before repair on global-route parasitics, -10.3 ps after setup repair on placement estimates; the stage then crashed in the incremental router | `groute_f5916e7` |
 | Size | about 50,000 placed cells | 92,290 synthesized cells at four lanes; 109,102 after the tree and its repairs | `place_repair_f5916e7`, global route stage |
 | Outline | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.48% placed, 57% after the tree | `place_repair_f5916e7`, `cts_f5916e7` |
 | Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
 | Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
 | Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2, and in CI |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | `signoff --only mutants` at b167a21 |
 | SLVT share | at most 32% of cells | 20.1% at synthesis | synthesis of aa9e259 |
 | Skew, IR drop, DRC, LVS | as the limits give | not run on the full design | |
@@ -63,10 +63,14 @@ Closed:
 
 Open:
 
-- Detailed routing, ECO, fill, GDS, views and the whole `signoff run` (issue
-  of the first full pass) are not done. The global route stage is being rerun
-  with setup repair on placement parasitics, because repair on global-route
-  parasitics made no move in 10 minutes.
+- Detailed routing, ECO, fill, GDS, views and the whole `signoff run` are not
+  done. The global route stage reached no overflow twice, but its repair did
+  not finish: on global-route parasitics it printed no iteration in 10
+  minutes and was stopped, and on placement estimates it reached -10.3 ps and
+  the following incremental route crashed (signal 11 in
+  `GlobalRouter::addDirtyNet`, record `groute_f5916e7`). A third attempt, with
+  setup repair keeping existing buffers, was running when this README was
+  written.
 - Timing after the tree: -83.6 ps at SS with propagated clocks, and -533 ps on
   global-route parasitics before repair. The worst paths run from the bank
   slices in the SRAM channels to the tile output, whose wires detour around
