@@ -35,11 +35,11 @@ global_route -end_incremental -congestion_report_file $build_dir/groute_congesti
 # on the first full placement), with or without gate cloning. The placement
 # estimate misses the detours, so the routed timing is repaired again in the
 # ECO stage on extracted parasitics.
-# Buffers are not removed: a net deleted while the router works on
-# placement estimates stays in its dirty list, and the next legalisation
-# crashed in GlobalRouter::addDirtyNet (signal 11).
+# The legalisation inside the incremental route after this repair and the
+# hold repair crashed twice in GlobalRouter::addDirtyNet (signal 11), with
+# and without buffer removal; the cause is open.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_buffer_removal -repair_tns 50 -max_iterations 600
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -repair_tns 50 -max_iterations 600
 report_stage_timing groute_after_setup_repair
 
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.

@@ -55,8 +55,11 @@ The legalisation inside the second incremental route then crashed::
     4# odb::dbInst::setOrient(odb::dbOrientType)
     5# dpl::Opendp::updateDbInstLocations()
 
-The cause was not found. The log of this attempt was overwritten by the next
-one before the repair's buffer-removal line was read, so the fix that
-followed (setup repair with ``-skip_buffer_removal``, on the guess that a net
-deleted under placement estimates stayed in the router's dirty list) is
-untested. A third attempt was started with it at the end of the session.
+The cause was not found. A third attempt added ``-skip_buffer_removal`` to
+the setup repair, on the guess that a net deleted under placement estimates
+stayed in the router's dirty list. It gave the same figures (the repair's own
+table shows no buffer removed, in this attempt as in the second) and crashed
+at the same place, so the guess was wrong and the flag was taken out again.
+The crash follows the hold repair's 228 buffers and the second
+``global_route -start_incremental``; avoiding the second incremental round, or
+repairing hold before the first, are the next things to try.

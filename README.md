@@ -69,8 +69,7 @@ Open:
   minutes and was stopped, and on placement estimates it reached -10.3 ps and
   the following incremental route crashed (signal 11 in
   `GlobalRouter::addDirtyNet`, record `groute_f5916e7`). A third attempt, with
-  setup repair keeping existing buffers, was running when this README was
-  written.
+  setup repair keeping existing buffers, crashed at the same place.
 - Timing after the tree: -83.6 ps at SS with propagated clocks, and -533 ps on
   global-route parasitics before repair. The worst paths run from the bank
   slices in the SRAM channels to the tile output, whose wires detour around
