@@ -21,7 +21,10 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set scan_enable_loads [llength [[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
 puts "eco: scan_en drives $scan_enable_loads pins"
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $scan_enable_loads <= 64} {
+if {$scan_enable_loads > 64} {
+  error "eco: scan_en reaches $scan_enable_loads pins unbuffered; the global route stage buffers it"
+}
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
   puts "eco: nothing to repair"
   write_db $build_dir/eco.odb
   exit
@@ -37,14 +40,6 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental
 repair_design
-
-# Scan enable tree
-# scan_en is held by case analysis in both modes, so no repair has timed it,
-# and it reaches the router as one net of about 13,700 pins. Freed for one
-# repair_design, it gets a buffer tree for its slew and capacitance.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-read_constraints func 1
 
 # Gate cloning is left out, as at global route, where it stalled repair.
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_iterations 600

@@ -1,4 +1,4 @@
-# Global route on M2 to M7, repair on its parasitics, and the overflow that decides whether detailed routing starts
+# Global route on M2 to M7 after the last repairs on placement parasitics, then repair on its parasitics
 source flow/backend_setup.tcl
 
 read_db [stage_database GROUTE_INPUT $build_dir/cts.odb]
@@ -7,6 +7,32 @@ set_backend_rc
 estimate_parasitics -placement
 read_constraints func 1
 set_dont_use $dont_use
+
+# Scan enable tree
+# scan_en is held by case analysis in both modes, so no repair times it, and
+# it would reach the router as one net of about 13,700 pins. Freed for one
+# repair_design, it gets a buffer tree for its slew and capacitance.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints func 1
+puts "groute: scan_en drives [llength [[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]] pins"
+
+# Setup and hold repair on placement parasitics
+# Every repair comes before the router runs. Cells and nets that repair makes
+# on placement parasitics are unknown to a router already started, and the
+# legalisation inside the next incremental route then crashed in
+# GlobalRouter::addDirtyNet (signal 11) twice. With global-route parasitics
+# setup repair printed no iteration in 10 minutes on this design, so the
+# detours are left to the ECO stage on extracted parasitics.
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -repair_tns 50 -max_iterations 600
+# Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the ECO stage.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing groute_placement_repair
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
@@ -23,32 +49,13 @@ write_db $build_dir/groute_initial.odb
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 
-# Repair on global-route parasitics
+# Slew and capacitance repair on global-route parasitics
+# With these parasitics the resizer routes its own changes, so this round's
+# new nets are known to the incremental route.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_design.rpt
-
-# Setup repair on placement parasitics
-# With global-route parasitics every move reroutes its nets, and on this
-# design repair then printed no iteration in 10 minutes (and none in an hour
-# on the first full placement), with or without gate cloning. The placement
-# estimate misses the detours, so the routed timing is repaired again in the
-# ECO stage on extracted parasitics.
-# The legalisation inside the incremental route after this repair and the
-# hold repair crashed twice in GlobalRouter::addDirtyNet (signal 11), with
-# and without buffer removal; the cause is open.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -skip_gate_cloning -repair_tns 50 -max_iterations 600
-report_stage_timing groute_after_setup_repair
-
-# Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
-  puts "hold repair stopped: $message"
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_timing.rpt
 
 global_connect
 check_placement -verbose
