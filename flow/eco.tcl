@@ -19,7 +19,8 @@ report_stage_timing eco_before
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set scan_enable_loads [llength [[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_enable_loads [llength [$scan_enable_net getITerms]]
 puts "eco: scan_en drives $scan_enable_loads pins"
 if {$scan_enable_loads > 64} {
   error "eco: scan_en reaches $scan_enable_loads pins unbuffered; the global route stage buffers it"

@@ -15,7 +15,8 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints func 1
-puts "groute: scan_en drives [llength [[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]] pins"
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+puts "groute: scan_en drives [llength [$scan_enable_net getITerms]] pins"
 
 # Setup and hold repair on placement parasitics
 # Every repair comes before the router runs. Cells and nets that repair makes
