@@ -82,9 +82,10 @@ clean-flow:
 # Full sign-off from a clean checkout: every stage to GDS and the views, then
 # the signoff command and the project's own checks (summary in
 # build/signoff_all/summary.txt). It takes hours and runs outside CI.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: place picture
 	$(MAKE) backend pictures
-	scripts/signoff_all.sh
+	scripts/signoff_all.sh $(SIGNOFF_ARGS)
 
 -include model/model.mk
 -include flow/backend.mk

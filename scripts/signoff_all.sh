@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Full sign-off on the built design: the signoff command and the project's own checks, each run even when another fails
 #
-#   scripts/signoff_all.sh        (from make signoff, after the back end has built build/backend)
+#   scripts/signoff_all.sh [--record]   (from make signoff, after the back end has built build/backend)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,7 +33,7 @@ check floorplan env FLOOR_DB=build/backend/final.odb FLOOR_SETTINGS=flow/setting
 check floorplan_cases make --no-print-directory check-floorplan-cases
 
 # The project's sign-off, every group
-check signoff signoff run signoff/macoma_rast.toml --out build/signoff -j 8
+check signoff signoff run signoff/macoma_rast.toml --out build/signoff -j 8 "$@"
 tail -n 1 "$out/signoff.log" | tee -a "$summary"
 
 exit $status

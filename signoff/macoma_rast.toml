@@ -2,6 +2,10 @@
 include = "signoff/macoma_rast.limits.toml"
 design = "design.json"
 
+# Gate-level runs, equivalence and the decks on about 110,000 placed cells
+# take several times a small block's time.
+patience = 3
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
