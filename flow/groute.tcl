@@ -34,9 +34,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing groute_placement_repair
+write_db $build_dir/groute_pre.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# At 0.25 the router took 78 rip-up rounds (62 minutes) and its detours cost
+# -1.25 ns on global-route parasitics; at 0.15 it took 16 rounds (4 minutes)
+# and -141 ps, on the same placement.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.15
 
 # Global route
 # Any overflow stops the stage here, with the database and the congestion
