@@ -196,3 +196,19 @@ and hold is at FF.
      - 0
      - 
      - 
+   * - groute_e490d7a, adjustment 0.25
+     - global route, before repair (stopped)
+     - -1,248.5
+     - -57.6
+     - -343.9
+     - 0
+     - 
+     - 15,175
+   * - groute_e490d7a
+     - global route at 0.15, design repair
+     - -86.1
+     - -9.29
+     - -36.4
+     - 0
+     - 
+     - 15,202
