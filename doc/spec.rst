@@ -411,6 +411,31 @@ Floorplan
 The outline is 4:1, long east to west, at 54% utilization, counted as standard
 cells, taps and SRAMs over the core. It joins the locked limits at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit aa9e259, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. The frozen outline, for the frozen
+netlist as placed (``scripts/check_floorplan.tcl`` on the placed database,
+run ``place_repair_f5916e7``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Frozen value
+   * - Die
+     - 442.80 x 110.70 um, 4.000:1, 49,018 um2
+   * - Core
+     - 436.32 x 104.22 um, 45,473 um2
+   * - Utilization
+     - 54.48% (standard cells, taps and SRAMs over the core)
+
+The die area stands as a goal in the sign-off configuration until it joins the
+limits.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
