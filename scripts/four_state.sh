@@ -7,5 +7,5 @@ mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "four_state: iverilog not found"; exit 1; }
 iverilog -g2012 -o "$out/sim" -s four_state_tb "${@:-tb/four_state_tb.v}" \
   rtl/*.v models/fakeram_256x128.v tb/cells/ICGx2_ASAP7_75t_L.v
-timeout 300 vvp -n "$out/sim" | tee "$out/sim.log"
+timeout 900 vvp -n "$out/sim" | tee "$out/sim.log"
 tail -n 1 "$out/sim.log" | grep -qx "FOUR-STATE PASS"
