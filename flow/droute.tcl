@@ -7,9 +7,12 @@ if {![grt::have_routes]} {
 }
 
 # The iteration cap ends a run that does not converge; its markers stay in the report.
+# On the first full placement the count fell from 100,186 after the first
+# iteration to 23,241 after the sixth, about 14 minutes each, so the cap is
+# five iterations until the SRAM channels are widened.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
-  -droute_end_iter 64 \
+  -droute_end_iter 5 \
   -output_drc $build_dir/droute_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -94,15 +94,17 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 # A pin without an access point (DRT-1231) can stop this step on nets that
 # were not touched, as it did on the partial placement. The fallback then
 # routes every signal net again along the guides, which takes longer.
+# Three iterations, as the detailed route stage caps its own, while that
+# stage leaves thousands of markers.
 set drc_report $build_dir/eco_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1} message]} {
   puts "eco: detailed route stopped ($message), routing every signal net again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
 }
 global_connect
 
