@@ -212,3 +212,11 @@ and hold is at FF.
      - 0
      - 
      - 15,202
+   * - droute_e490d7a
+     - detailed route, eight iterations (stopped in the ninth)
+     - 
+     - 
+     - 
+     - 0
+     - 21,265
+     - 
