@@ -16,9 +16,12 @@ aa9e259, flow of f5916e7), made by `flow/picture.tcl`: setup in green, the
 coefficient buffer in yellow, walker and lanes in cyan and pink, the bank
 slices in red in the channels between the mirrored SRAM pairs.
 
-**Status: not signed off.** The placed design meets the placement target. The
-clock tree and global route have run on it; detailed routing, GDS and a whole
-`signoff run` have not been made yet, so the RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at aa9e259 with its outline
+(`doc/spec.rst`, section Floorplan). Placement meets its target; the clock tree
+and global route pass without overflow. Detailed routing does not converge
+yet (21,265 markers after eight iterations), so there is no routed database,
+GDS, view or whole `signoff run`. Figures below are from commit 3e8eb97 and
+earlier, each with its run.
 
 ## Targets and results
 
@@ -28,9 +31,10 @@ Figures name the run that made them; records are in `runs/`.
 |---|---|---|---|
 | Placed timing | within about 5% of the period (-47 ps) at SS | WNS -9.5 ps, TNS -0.19 ns, hold +11.4 ps, ideal clocks | `place_repair_f5916e7` |
 | Clock tree | setup at SS, hold at FF | setup -83.6 ps, hold +2.5 ps after 13,348 hold buffers | `cts_f5916e7` |
-| Global route | no overflow | 0 overflow after 29 rip-up iterations; -533 ps before repair on global-route parasitics, -10.3 ps after setup repair on placement estimates; the stage then crashed in the incremental router | `groute_f5916e7` |
-| Size | about 50,000 placed cells | 92,290 synthesized cells at four lanes; 109,102 after the tree and its repairs | `place_repair_f5916e7`, global route stage |
-| Outline | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.48% placed, 57% after the tree | `place_repair_f5916e7`, `cts_f5916e7` |
+| Global route | no overflow | 0 overflow after 16 rip-up rounds (4 minutes) at a layer adjustment of 0.15; setup -86.1 ps, TNS -9.29 ns, hold -36.4 ps on global-route parasitics after repair_design | `groute_e490d7a` |
+| Detailed route | no marker | 21,265 markers after eight iterations, stopped in the ninth | `droute_e490d7a` |
+| Size | about 50,000 placed cells | 92,290 synthesized cells at four lanes; 110,391 placed cells (6,436 taps aside) after the tree, the scan_en tree and the global route repairs | `place_repair_f5916e7`, `groute_e490d7a` |
+| Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.48% placed, 58% after global route repair | `place_repair_f5916e7`, `groute_e490d7a` |
 | Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
 | Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
 | Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
@@ -63,23 +67,31 @@ Closed:
 
 Open:
 
-- Detailed routing, ECO, fill, GDS, views and the whole `signoff run` are not
-  done. The global route stage reached no overflow twice, but its repair did
-  not finish: on global-route parasitics it printed no iteration in 10
-  minutes and was stopped, and on placement estimates it reached -10.3 ps and
-  the following incremental route crashed (signal 11 in
-  `GlobalRouter::addDirtyNet`, record `groute_f5916e7`). A third attempt, with
-  setup repair keeping existing buffers, crashed at the same place.
-- Timing after the tree: -83.6 ps at SS with propagated clocks, and -533 ps on
-  global-route parasitics before repair. The worst paths run from the bank
-  slices in the SRAM channels to the tile output, whose wires detour around
-  the congested channels.
+- Detailed routing does not converge on the first full placement: 100,186
+  markers after the first iteration, 21,265 after the eighth, shorts on M3
+  leading, 15 to 21 minutes an iteration; the ninth printed nothing for two
+  hours and the run was stopped (record `droute_e490d7a`). The stage is now
+  capped at five iterations (the ECO's at three) for a dirty first pass, which
+  has not been run to its end. ECO, fill, GDS, views, gate-level runs on the
+  final netlist, the scan shift and skew checks on the routed design, the
+  whole `signoff run` in both modes and `make signoff` from a clean checkout
+  are therefore not made. A clean clone ran `make signoff` through synthesis,
+  placement, the clock tree and global route with figures equal to the
+  records (CTS -83.6 ps, global route -86.1 ps); its uncapped detailed route
+  was stopped, and the capped one started from it at the end of the session.
+- The SRAM channels are the first suspect for the routing markers, since they
+  were the global route's hot spots; the markers' places were not read.
+- Timing on global-route parasitics: -86.1 ps setup (register read mux, tile
+  output clock gate, coefficient buffer corners) and -36.4 ps hold, left to
+  the ECO stage.
+- The global route stage used to lose a nanosecond to detours at a layer
+  adjustment of 0.25 (78 rip-up rounds); it now uses 0.15 (record
+  `groute_e490d7a`). It also builds the `scan_en` tree (1,294 buffers) and does
+  every repair before the router starts, which ended the incremental router's
+  crash of record `groute_f5916e7`.
 - Hold repair after the tree adds 13,348 buffers, since almost every register
   sits behind a clock gate and the gated branches are balanced by delay
   buffers after the builder.
-- `scan_en` reaches routing as one net of 13,678 pins, because case analysis
-  holds it in both modes and no repair sees it. The ECO stage now buffers it;
-  the place stage should.
 - Three mutants survive (a Booth correction row in setup, one carry bit of
   the buffer's depth compressor, and bank 1's SRAM enable stuck on), and need
   better tests or a proof that they change no output.
