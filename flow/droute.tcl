@@ -8,8 +8,8 @@ if {![grt::have_routes]} {
 
 # The iteration cap ends a run that does not converge; its markers stay in the report.
 # On the first full placement the count fell from 100,186 after the first
-# iteration to 23,241 after the sixth, about 14 minutes each, so the cap is
-# five iterations until the SRAM channels are widened.
+# iteration to 23,241 after the sixth, 15 to 21 minutes each, so the router
+# stops after iteration 5 (six in all) until the cause is mended.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -droute_end_iter 5 \

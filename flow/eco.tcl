@@ -94,8 +94,8 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 # A pin without an access point (DRT-1231) can stop this step on nets that
 # were not touched, as it did on the partial placement. The fallback then
 # routes every signal net again along the guides, which takes longer.
-# Three iterations, as the detailed route stage caps its own, while that
-# stage leaves thousands of markers.
+# Up to iteration 3 (four in all), since the detailed route stage caps its
+# own too while it leaves thousands of markers.
 set drc_report $build_dir/eco_drc.rpt
 if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1} message]} {
   puts "eco: detailed route stopped ($message), routing every signal net again"
