@@ -29,7 +29,7 @@ shorts are local. The hot spots of global route were the SRAM channels
 of each SRAM on M4; the channels are the first suspect, but that is not shown
 by this run.
 
-Decision: the stage is capped at five iterations (and the ECO's at three) so
+Decision: the stage now stops after iteration 5, six in all (the ECO after iteration 3), so
 that a dirty routed database reaches finish, GDS and the first whole sign-off
 run; the markers stay in the report. Not run: the capped stage itself (started
 at 14:36 from the clean clone, not finished in this session), ECO, fill, GDS,

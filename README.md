@@ -71,7 +71,7 @@ Open:
   markers after the first iteration, 21,265 after the eighth, shorts on M3
   leading, 15 to 21 minutes an iteration; the ninth printed nothing for two
   hours and the run was stopped (record `droute_e490d7a`). The stage is now
-  capped at five iterations (the ECO's at three) for a dirty first pass, which
+  capped to stop after iteration 5, six in all (the ECO after iteration 3) for a dirty first pass, which
   has not been run to its end. ECO, fill, GDS, views, gate-level runs on the
   final netlist, the scan shift and skew checks on the routed design, the
   whole `signoff run` in both modes and `make signoff` from a clean checkout
