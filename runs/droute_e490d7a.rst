@@ -29,6 +29,47 @@ shorts are local. The hot spots of global route were the SRAM channels
 of each SRAM on M4; the channels are the first suspect, but that is not shown
 by this run.
 
+Where the markers are
+---------------------
+
+A second run of the same stage, stopped after iteration 1 (49,560 markers,
+as above), wrote its marker report: 29,347 places, binned here by x in 20 um
+steps by ``scripts/drc_markers.py``. The SRAMs stand at x = 208.8 to 225.5, 241.5 to 274.9, 290.9 to 307.6,
+327.6 to 344.4, 360.4 to 393.8 and 409.8 to 426.5 um; the control channel is
+x = 307.6 to 327.6 um::
+
+   markers 29347 {'M3': 14888, 'M2': 7016, 'M7': 42, 'M4': 4086, 'M5': 1230, 'M6': 264, 'M1': 129, 'V3': 899, 'V4': 551, 'V6': 30, 'V5': 73, 'V2': 139}
+      0-20      265 ##
+     20-40     1097 #########
+     40-60     1450 ############
+     60-80     1024 ########
+     80-100    1491 ############
+    100-120    1139 #########
+    120-140    1282 ###########
+    140-160    1039 ########
+    160-180    1217 ##########
+    180-200    1106 #########
+    200-220     675 #####
+    220-240    2130 ##################
+    240-260     242 ##
+    260-280      89 
+    280-300     224 #
+    300-320    6955 ############################################################
+    320-340    2815 ########################
+    340-360    2199 ##################
+    360-380       3 
+    380-400      10 
+    400-420    2894 ########################
+    420-440       1
+
+A third of the markers lie in the two bins around the control channel
+(x = 300 to 340 um, the SRAMs there being nearly clean), then the pair
+channels at 225 to 241, 344 to 360 and 394 to 410 um; the channel at 275 to
+291 um is nearly clean. Setup and the walker (x below 200 um) carry about
+1,000 to 1,500 markers each 20 um, spread evenly. The control channel's
+logic (HiZ control, update queue, tile output) and its crossing buses are
+therefore the first thing to spread before the next run.
+
 Decision: the stage now stops after iteration 5, six in all (the ECO after iteration 3), so
 that a dirty routed database reaches finish, GDS and the first whole sign-off
 run; the markers stay in the report. Not run: the capped stage itself (started

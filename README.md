@@ -79,8 +79,11 @@ Open:
   placement, the clock tree and global route with figures equal to the
   records (CTS -83.6 ps, global route -86.1 ps); its uncapped detailed route
   was stopped, and the capped one started from it at the end of the session.
-- The SRAM channels are the first suspect for the routing markers, since they
-  were the global route's hot spots; the markers' places were not read.
+- Where the markers are: a run stopped after iteration 1 put a third of its
+  29,347 marker places around the 20 um control channel (x = 300 to 340 um),
+  then in three of the four pair channels, and about 1,000 to 1,500 in each
+  20 um of setup and walker (record `droute_e490d7a`). The control channel's
+  logic and buses are the first thing to spread at placement.
 - Timing on global-route parasitics: -86.1 ps setup (register read mux, tile
   output clock gate, coefficient buffer corners) and -36.4 ps hold, left to
   the ECO stage.
