@@ -20,7 +20,7 @@ slices in red in the channels between the mirrored SRAM pairs.
 (`doc/spec.rst`, section Floorplan). Placement meets its target; the clock tree
 and global route pass without overflow. Detailed routing does not converge
 yet (21,265 markers after eight iterations), so there is no routed database,
-GDS, view or whole `signoff run`. Figures below are from commit 3e8eb97 and
+GDS, view or whole `signoff run`. Figures below are from commit 6e5bd4e and
 earlier, each with its run.
 
 ## Targets and results
