@@ -20,12 +20,13 @@ proc overlap {box x0 y0 x1 y1} {
 
 # Density of each planned region: standard cells whose centre lies in it, over
 # its area less SRAMs and hard blockages. Review finding R13 asks for it after
-# global placement.
+# global placement. The peak is the densest band of 40 rows (10.8 um) across
+# the region, so that cells packed into one end of a channel show.
 proc density_report {file} {
   set block [ord::get_db_block]
   set plan [[odb::dbStringProperty_find $block macoma_plan] getValue]
   set out [open $file w]
-  puts $out [format "%-36s %8s %8s %10s %10s %8s" region x0 x1 cells_um2 free_um2 density]
+  puts $out [format "%-36s %8s %8s %10s %10s %8s %8s" region x0 x1 cells_um2 free_um2 density peak]
   set regions [dict create]
   dict for {name box} $plan {
     dict lappend regions $box $name
@@ -37,16 +38,38 @@ proc density_report {file} {
       set bbox [$blockage getBBox]
       set free [expr {$free - [overlap $box [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]}]
     }
+    lassign $box bx0 by0 bx1 by1
+    set band 10.8
+    set bands [expr {max(1, int(ceil(($by1 - $by0) / $band)))}]
+    set band_used [lrepeat $bands 0.0]
     set used 0.0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
       if {[centre_in $inst $box]} {
         set used [expr {$used + [cell_area $inst]}]
+        set bbox [$inst getBBox]
+        set k [expr {min($bands - 1, int(([um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]] - $by0) / $band))}]
+        lset band_used $k [expr {[lindex $band_used $k] + [cell_area $inst]}]
+      }
+    }
+    set peak 0.0
+    for {set k 0} {$k < $bands} {incr k} {
+      set ky0 [expr {$by0 + $k * $band}]
+      set ky1 [expr {min($by1, $ky0 + $band)}]
+      set band_box [list $bx0 $ky0 $bx1 $ky1]
+      set band_free [overlap $band_box {*}$band_box]
+      foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set bbox [$blockage getBBox]
+        set band_free [expr {$band_free - [overlap $band_box [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]}]
+      }
+      if {$band_free > 1.0} {
+        set peak [expr {max($peak, [lindex $band_used $k] / $band_free)}]
       }
     }
     set label [expr {[lindex $names 0] in {entry setup lanes update control} ? [lindex $names 0] : "channel of [join [lmap name $names {lindex [split $name /] end}] {, }]"}]
-    puts $out [format "%-36s %8.2f %8.2f %10.1f %10.1f %7.1f%%" $label [lindex $box 0] [lindex $box 2] $used $free \
-      [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]]
+    puts $out [format "%-36s %8.2f %8.2f %10.1f %10.1f %7.1f%% %7.1f%%" $label [lindex $box 0] [lindex $box 2] $used $free \
+      [expr {$free > 0 ? 100.0 * $used / $free : 0.0}] [expr {100.0 * $peak}]]
   }
   close $out
 }
