@@ -220,3 +220,27 @@ and hold is at FF.
      - 0
      - 21,265
      - 
+   * - groute_1ee5505, placement
+     - detailed placement
+     - -6.5
+     - -0.17
+     - 12.1
+     - 
+     - 
+     - 
+   * - groute_1ee5505, clock tree
+     - clock tree, design and hold repair
+     - -70.2
+     - -16.7
+     - -28.2
+     - 
+     - 
+     - 14,656
+   * - groute_1ee5505
+     - global route, repair_design
+     - -48.9
+     - -6.80
+     - -2.7
+     - 0
+     - 
+     - 15,223
