@@ -244,3 +244,11 @@ and hold is at FF.
      - 0
      - 
      - 15,223
+   * - droute_1ee5505
+     - detailed route (six iterations)
+     - 
+     - 
+     - 
+     - 0
+     - 13
+     - 
