@@ -609,6 +609,7 @@
 
     pass_directions();
     saturated_bounds();
+    boundary_bounds();
   endtask
 
   // Pass direction on one quad whose tiles all hold codes 10000 to 10000.
@@ -745,6 +746,88 @@
     clear_cache();
   endtask
 
+  // Tile bounds on code boundaries. A covered tile whose least or greatest
+  // corner depth lies inside the vertex range and within four units of a code
+  // boundary gets a word one code away from that bound, so that a bound that
+  // moves across the boundary changes the beat. The minimum shows through
+  // culling, and the maximum through the near hint of a tile that culling
+  // keeps.
+  function automatic int boundary_word(triangle t, output logic [13:0] mins[4], output logic [13:0] maxs[4]);
+    int probed;
+    probed = 0;
+    for (int tile = 0; tile < 4; tile++) begin
+      int tx;
+      int ty;
+      wide_t least;
+      wide_t greatest;
+      int low;
+      int high;
+      tx = 2 * t.quads[0].qx + (tile & 1);
+      ty = 2 * t.quads[0].qy + (tile >> 1);
+      for (int c = 0; c < 4; c++) begin
+        wide_t d;
+        d = t.depth_at(128 * tx + ((c & 1) ? 120 : 8), 128 * ty + ((c >> 1) ? 120 : 8));
+        if (c == 0 || d < least) least = d;
+        if (c == 0 || d > greatest) greatest = d;
+      end
+      low = int'(least[9:0]);
+      high = int'(greatest[9:0]);
+      mins[tile] = 0;
+      maxs[tile] = 14'h3fff;
+      if (!t.quads[0].edge_cover[tile]) continue;
+      if (least >= t.z_lo + 4 && least <= t.z_hi - 4 && (low < 4 || low >= 1020)) begin
+        maxs[tile] = (low < 4) ? least[23:10] - 1 : least[23:10];
+        probed++;
+      end else if (greatest >= t.z_lo + 4 && greatest <= t.z_hi - 4 && (high < 4 || high >= 1020)) begin
+        mins[tile] = (high < 4) ? greatest[23:10] : greatest[23:10] + 1;
+        probed++;
+      end
+    end
+    return probed;
+  endfunction
+
+  task automatic boundary_bounds();
+    int probes;
+    int tiles;
+    wait_drained();
+    clear_cache();
+    probes = 0;
+    tiles = 0;
+    for (int batch = 0; batch < 8; batch++) begin
+      triangle chosen[$];
+      for (int k = 0; k < 64; k++) begin
+        int qx;
+        int qy;
+        qy = 2 * (k / 8) + 20;
+        qx = owned_qx(4 * (k % 8), qy, 0);
+        for (int tries = 0; tries < 2000; tries++) begin
+          triangle probe;
+          logic [13:0] mins[4];
+          logic [13:0] maxs[4];
+          int probed;
+          probe = new_triangle(256 * qx + $urandom_range(255), 256 * qy + $urandom_range(255), $urandom_range(24'hffffff),
+                               256 * qx + $urandom_range(255), 256 * qy + $urandom_range(255), $urandom_range(24'hffffff),
+                               256 * qx + $urandom_range(255), 256 * qy + $urandom_range(255), $urandom_range(24'hffffff),
+                               make_state(LESS, 1, 1, 0, 0));
+          probe.evaluate(cfg, PASS_CLEARED);
+          if (probe.drop != DROP_NONE || probe.saturated || probe.quads.size() != 1) continue;
+          probed = boundary_word(probe, mins, maxs);
+          if (probed == 0) continue;
+          for (int tile = 0; tile < 4; tile++) queue_update(make_update(0, qx, qy, tile, mins[tile], maxs[tile]));
+          chosen.push_back(probe);
+          tiles += probed;
+          break;
+        end
+      end
+      wait_drained();
+      foreach (chosen[i]) tri_queue.push_back(chosen[i]);
+      probes += chosen.size();
+      wait_drained();
+    end
+    $display("depth: %0d probes with %0d tile bounds on a code boundary", probes, tiles);
+    clear_cache();
+  endtask
+
   // --------------------------------------------------------------------
   // Setup corners: top-left ties, drops, guard band, gradients, scissor,
   // every cluster
@@ -752,6 +835,78 @@
   function automatic int lattice(int tile);
     return 128 * tile + ($urandom_range(1) ? 8 : 120);
   endfunction
+
+  // Gradients whose exact product N R lies within 512 of a rounding
+  // boundary, so that its lowest bits decide the rounding. Tiny triangles
+  // around one sample keep the step small, and the depths of vertices 1
+  // and 2 are searched for with the vertices fixed.
+  function automatic bit near_tie(wide_t normal, wide_t reciprocal, int n);
+    wide_t step;
+    wide_t rest;
+    step = wide_t'(1) <<< (n + 11);
+    rest = (normal * reciprocal + (wide_t'(1) <<< (n + 10))) & (step - 1);
+    return rest < 512 || rest >= step - 512;
+  endfunction
+
+  task automatic rounding_ties();
+    int ties;
+    triangle t;
+    ties = 0;
+    for (int i = 0; i < 240; i++) begin
+      int qx;
+      int qy;
+      int sx;
+      int sy;
+      int x[3];
+      int y[3];
+      int z[3];
+      triangle shape;
+      wide_t a;
+      int n;
+      bit found;
+      qy = 2 * $urandom_range(60);
+      qx = owned_qx(4 * $urandom_range(60), qy, 0);
+      sx = 16 * (16 * qx + $urandom_range(1, 14)) + 8;
+      sy = 16 * (16 * qy + $urandom_range(1, 14)) + 8;
+      x[0] = sx - $urandom_range(12);
+      x[1] = sx + $urandom_range(12);
+      x[2] = sx + $urandom_range(24) - 12;
+      y[0] = sy + $urandom_range(24) - 12;
+      y[1] = sy - $urandom_range(12);
+      y[2] = sy + $urandom_range(12);
+      shape = new_triangle(x[0], y[0], 0, x[1], y[1], 0, x[2], y[2], 0, 12'h000);
+      shape.evaluate(cfg, PASS_CLEARED);
+      if (shape.drop != DROP_NONE) continue;
+      a = (shape.area2 < 0) ? -shape.area2 : shape.area2;
+      n = 0;
+      while ((wide_t'(1) <<< n) <= a) n++;
+
+      // depths in canonical order, vertex 0 first
+      found = 0;
+      for (int k = 0; k < 20000 && !found; k++) begin
+        wide_t du;
+        wide_t dv;
+        wide_t nx;
+        wide_t ny;
+        z[0] = $urandom_range(24'hfeffff, 24'h010000);
+        du = $urandom_range(8192) - 4096;
+        dv = $urandom_range(8192) - 4096;
+        nx = du * (shape.y[2] - shape.y[0]) - dv * (shape.y[1] - shape.y[0]);
+        ny = (shape.x[1] - shape.x[0]) * dv - (shape.x[2] - shape.x[0]) * du;
+        if (near_tie(nx, shape.reciprocal, n) || near_tie(ny, shape.reciprocal, n)) begin
+          found = 1;
+          z[1] = z[0] + int'((shape.area2 < 0) ? dv : du);
+          z[2] = z[0] + int'((shape.area2 < 0) ? du : dv);
+        end
+      end
+      if (!found) continue;
+      ties++;
+      t = send_triangle(x[0], y[0], z[0], x[1], y[1], z[1], x[2], y[2], z[2],
+                        make_state($urandom_range(7), 0, $urandom_range(1), 0, $urandom_range(1), $urandom_range(15)));
+    end
+    wait_drained();
+    $display("edges: %0d triangles with a gradient within 512 of a rounding boundary", ties);
+  endtask
 
   task automatic test_edges();
     triangle t;
@@ -832,6 +987,8 @@
       else t = send_triangle(y, x, 24'hffffff - high, y + 16 * 50, x + 1 + i, high, y + 16 * 100, x, 24'hffffff - high, 12'h009);
     end
     wait_drained();
+
+    rounding_ties();
 
     // power-of-two areas
     for (int i = 4; i <= 9; i++) begin
