@@ -91,21 +91,18 @@ foreach inst $changed {
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
-# A pin without an access point (DRT-1231) can stop this step on nets that
-# were not touched, as it did on the partial placement. The fallback then
-# routes every signal net again along the guides, which takes longer.
-# Up to iteration 3 (four in all), since the detailed route stage caps its
-# own too while it leaves thousands of markers.
-set drc_report $build_dir/eco_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message), routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Every signal wire is routed again along the new guides. On the full design
+# the incremental detailed route lost track of untouched nets ("pin not
+# visited" on clock and data nets, then "checkConnectivity break" and signal 11
+# in iteration 0); a whole detailed route converges here in about 30 minutes.
+# Same cap as the detailed route stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
 }
+set drc_report $build_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
 global_connect
 
 set violations [detailed_route_num_drvs]
