@@ -115,4 +115,7 @@ backend_cases: | $(BACKEND_DIR)
 	     > $(BACKEND_DIR)/cases_clock_skew.log 2>&1; then \
 	  echo "clock_skew passed on tests/cases/clock_skew_unbalanced"; exit 1; \
 	else grep 'FAIL skew' $(BACKEND_DIR)/cases_clock_skew.log; fi
+	@if tclsh scripts/vt_share.tcl tests/cases/vt_share_slvt/netlist.v > $(BACKEND_DIR)/cases_vt_share.log 2>&1; then \
+	  echo "vt_share passed on tests/cases/vt_share_slvt"; exit 1; \
+	else grep 'FAIL' $(BACKEND_DIR)/cases_vt_share.log; fi
 	@echo "backend_cases: every own check failed its bad case"

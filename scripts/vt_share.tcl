@@ -13,6 +13,8 @@ set file [open $netlist]
 while {[gets $file line] >= 0} {
   if {![regexp {^\s+(\S+_ASAP7_75t_(L|R|SL))\s+\S+\s*\(} $line -> master vt] &&
       ![regexp {^\s*-\s+\S+\s+(\S+_ASAP7_75t_(L|R|SL))\M} $line -> master vt]} continue
+  # Fillers and taps are physical only; fill alone would outnumber the logic six to one
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
   dict incr count $vt
 }
 close $file
