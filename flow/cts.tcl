@@ -153,7 +153,37 @@ report_cts
 # SRAM clock pins onto the register tree
 # Each SRAM takes the net one stage above the leaf that clocks most of the
 # registers capturing its read data, so it is clocked a buffer delay ahead of
-# its slice for the input hold that it needs.
+# its slice for the input hold that it needs. The SRAMs run on the free clock:
+# where that leaf lies behind a clock gate (the bank's write gate clocks most of
+# its read data registers), the SRAM takes the topmost gate's clock input
+# instead. Hung below the write gate, the SRAMs missed every read outside a
+# write, and gate-level runs and equivalence failed on the first routed netlist.
+proc clock_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match BUF* $master] || [string match ICG* $master]} {
+    return $driver
+  }
+  return NULL
+}
+
+proc gate_above {net} {
+  # The clock input net of the topmost clock gate between net and the root, or NULL
+  set gate NULL
+  while {[set driver [clock_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    set is_gate [string match ICG* [[$inst getMaster] getName]]
+    set net [[$inst findITerm [expr {$is_gate ? "CLK" : "A"}]] getNet]
+    if {$is_gate} {
+      set gate $net
+    }
+  }
+  return $gate
+}
+
 foreach pin $sram_pins {
   set inst [$pin getInst]
   set leaves {}
@@ -167,10 +197,18 @@ foreach pin $sram_pins {
     error "[$inst getName]: no register captures its read data"
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set driver [[$block findNet $leaf] getFirstOutput]
-  set upper [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
-  $pin connect [$upper getNet]
-  puts "clock: [$inst getName] on [[$upper getNet] getName], above leaf $leaf"
+  set gate [gate_above [$block findNet $leaf]]
+  if {$gate ne "NULL"} {
+    set target $gate
+  } else {
+    set driver [[$block findNet $leaf] getFirstOutput]
+    set target [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin connect $target
+  if {[gate_above $target] ne "NULL"} {
+    error "clock: [$inst getName] would be clocked behind a clock gate on [$target getName]"
+  }
+  puts "clock: [$inst getName] on [$target getName], leaf $leaf"
 }
 estimate_parasitics -placement
 write_db $build_dir/cts_tree.odb
