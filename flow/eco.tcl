@@ -49,6 +49,14 @@ if {[catch {repair_timing -hold -hold_margin 5} message]} {
   puts "hold repair stopped: $message"
 }
 
+# Shift mode times the reset pins like any input (minimum delay 0), which the
+# functional constraints leave without a hold check. On the first routed
+# layout that left rst_n to its synchronizer 42.8 ps short at SS in shift mode.
+reset_path -hold -from [get_ports {rst_n apb_presetn}]
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  puts "hold repair stopped: $message"
+}
+
 # Only new and resized cells move in legalisation
 set changed {}
 foreach inst [$block getInsts] {
