@@ -52,7 +52,9 @@ if {[catch {repair_timing -hold -hold_margin 5} message]} {
 # Shift mode times the reset pins like any input (minimum delay 0), which the
 # functional constraints leave without a hold check. On the first routed
 # layout that left rst_n to its synchronizer 42.8 ps short at SS in shift mode.
-reset_path -hold -from [get_ports {rst_n apb_presetn}]
+# OpenROAD has no reset_path command, so the timer's own call lifts the functional hold exception.
+set reset_pins [lmap port [get_ports {rst_n apb_presetn}] {sta::get_port_pin $port}]
+sta::reset_path_cmd [sta::make_exception_from $reset_pins {} {} rise_fall] {} NULL min
 if {[catch {repair_timing -hold -hold_margin 5} message]} {
   puts "hold repair stopped: $message"
 }
