@@ -252,3 +252,11 @@ and hold is at FF.
      - 0
      - 13
      - 
+   * - signoff_first_pass
+     - fill and GDS from the detailed route, whole signoff run (FAIL)
+     - -34.7
+     - -1.52
+     - -42.8
+     - 0
+     - 13
+     - 15,035
