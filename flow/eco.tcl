@@ -111,6 +111,16 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The clock trunk's rule keeps double spacing at single width. M6 and M7 allow
+# only the widths of their width table (0.032, 0.16 um and up), and the rule's
+# 0.064 um broke M7.W.3 on wrong-way M7 jogs of the trunk at sign-off's DRC.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  foreach layer {M6 M7} {
+    [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer]] setWidth [expr {round(0.032 * [$block getDbUnitsPerMicron])}]
+  }
+}
+
 set drc_report $build_dir/eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
 global_connect
