@@ -11,17 +11,20 @@ rasterizer.
 
 ![Placed design](doc/figures/placed.png)
 
-The picture is the detailed placement of record `place_repair_f5916e7` (RTL of
-aa9e259, flow of f5916e7), made by `flow/picture.tcl`: setup in green, the
-coefficient buffer in yellow, walker and lanes in cyan and pink, the bank
-slices in red in the channels between the mirrored SRAM pairs.
+The picture is the detailed placement of record `groute_1ee5505` (RTL of
+aa9e259, flow of 1ee5505), made by `flow/picture.tcl`: setup in green, the
+coefficient buffer in yellow, walker and lanes in cyan and pink, the HiZ
+control and bank slices in red in the channels between the mirrored SRAM
+pairs.
 
 **Status: not signed off.** The RTL is frozen at aa9e259 with its outline
-(`doc/spec.rst`, section Floorplan). Placement meets its target; the clock tree
-and global route pass without overflow. Detailed routing does not converge
-yet (21,265 markers after eight iterations), so there is no routed database,
-GDS, view or whole `signoff run`. Figures below are from commit 6e5bd4e and
-earlier, each with its run.
+(`doc/spec.rst`, section Floorplan). The full design now routes: detailed
+route converges to 13 markers in six iterations (record `droute_1ee5505`).
+The first whole `signoff run` on a routed layout (record
+`signoff_first_pass`, layout without ECO) failed with 17 checks passed; its
+SRAM clock hook-up, the reset pins' shift-mode hold and the trunk's M7 width
+are mended in the flow since, and the rebuild with them is the run to read
+next. Figures below are from commit 8bb095a and earlier, each with its run.
 
 ## Targets and results
 
@@ -29,19 +32,21 @@ Figures name the run that made them; records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -9.5 ps, TNS -0.19 ns, hold +11.4 ps, ideal clocks | `place_repair_f5916e7` |
-| Clock tree | setup at SS, hold at FF | setup -83.6 ps, hold +2.5 ps after 13,348 hold buffers | `cts_f5916e7` |
-| Global route | no overflow | 0 overflow after 16 rip-up rounds (4 minutes) at a layer adjustment of 0.15; setup -86.1 ps, TNS -9.29 ns, hold -36.4 ps on global-route parasitics after repair_design | `groute_e490d7a` |
-| Detailed route | no marker | 21,265 markers after eight iterations, stopped in the ninth | `droute_e490d7a` |
-| Size | about 50,000 placed cells | 92,290 synthesized cells at four lanes; 110,391 placed cells (6,436 taps aside) after the tree, the scan_en tree and the global route repairs | `place_repair_f5916e7`, `groute_e490d7a` |
+| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.5 ps, TNS -0.17 ns, hold +12.1 ps, ideal clocks | `groute_1ee5505` |
+| Clock tree | setup at SS, hold at FF | setup -70.3 ps, hold -2.2 ps after the hold buffers | `cts` stage of the rebuild after b9cdcd8 |
+| Global route | no overflow | 0 overflow (19 s); setup -48.7 ps, TNS -6.15 ns, hold -1.2 ps on global-route parasitics (rebuild after b9cdcd8); -48.9 ps and -2.7 ps in record `groute_1ee5505` | `groute_1ee5505` |
+| Detailed route | no marker | 13 markers after six iterations (27,194 after the first), 30 minutes | `droute_1ee5505` |
+| Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 110,813 placed cells (6,436 taps aside) after the tree, the scan_en tree and the global route repairs | `signoff_first_pass`, `groute_1ee5505` |
 | Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.48% placed, 58% after global route repair | `place_repair_f5916e7`, `groute_e490d7a` |
 | Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
 | Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
 | Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2, and in CI |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | `signoff --only mutants` at b167a21 |
-| SLVT share | at most 32% of cells | 20.1% at synthesis | synthesis of aa9e259 |
-| Skew, IR drop, DRC, LVS | as the limits give | not run on the full design | |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `signoff --only mutants` at 89351fd |
+| SLVT share | at most 32% of cells | 20.1% at synthesis, 19.6% of 110,813 routed logic cells | synthesis of aa9e259, `signoff_first_pass` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 passed; failed gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical, record | `signoff_first_pass` |
+| Core clock skew | at most 80 ps | 101.2 ps at SS, 62.1 ps at FF (`scripts/clock_skew.tcl`) | `signoff_first_pass` |
+| IR drop | as the limits give | not run: the workload failed on that netlist | `signoff_first_pass` |
 
 ## What is closed and what is open
 
@@ -61,55 +66,55 @@ Closed:
   coverage at 100% of lines and branches and mutants above both bars.
 - The four-state Icarus run (`scripts/four_state.sh`) passes: the coefficient
   buffer read its entries through functions that Icarus did not re-evaluate.
-- Placement meets its target (record `place_repair_f5916e7`).
+- Placement meets its target (record `groute_1ee5505`: -6.5 ps).
+- Routability: the supply stacks take two cuts a level and the guide regions
+  are spread instead of squeezed; global route has no overflow and detailed
+  route converges (records `groute_1ee5505`, `droute_1ee5505`).
+- Scan shift through all 17 chains of the routed netlist passes
+  (`scripts/scan_shift.sh`, record `signoff_first_pass`).
 - Sign-off configuration for the routed design: on the placed database,
   structure and crossings pass (7 of 7 each).
 
 Open:
 
-- Detailed routing does not converge on the first full placement: 100,186
-  markers after the first iteration, 21,265 after the eighth, shorts on M3
-  leading, 15 to 21 minutes an iteration; the ninth printed nothing for two
-  hours and the run was stopped (record `droute_e490d7a`). The stage is now
-  capped to stop after iteration 5, six in all (the ECO after iteration 3) for a dirty first pass, which
-  has not been run to its end. ECO, fill, GDS, views, gate-level runs on the
-  final netlist, the scan shift and skew checks on the routed design, the
-  whole `signoff run` in both modes and `make signoff` from a clean checkout
-  are therefore not made. A clean clone ran `make signoff` through synthesis,
-  placement, the clock tree and global route with figures equal to the
-  records (CTS -83.6 ps, global route -86.1 ps); its uncapped detailed route
-  was stopped, and the capped one started from it at the end of the session.
-- Where the markers are: a run stopped after iteration 1 put a third of its
-  29,347 marker places around the 20 um control channel (x = 300 to 340 um),
-  then in three of the four pair channels, and about 1,000 to 1,500 in each
-  20 um of setup and walker (record `droute_e490d7a`). The control channel's
-  logic and buses are the first thing to spread at placement.
-- Timing on global-route parasitics: -86.1 ps setup (register read mux, tile
-  output clock gate, coefficient buffer corners) and -36.4 ps hold, left to
-  the ECO stage.
-- The global route stage used to lose a nanosecond to detours at a layer
-  adjustment of 0.25 (78 rip-up rounds); it now uses 0.15 (record
-  `groute_e490d7a`). It also builds the `scan_en` tree (1,294 buffers) and does
-  every repair before the router starts, which ended the incremental router's
-  crash of record `groute_f5916e7`.
-- Hold repair after the tree adds 13,348 buffers, since almost every register
-  sits behind a clock gate and the gated branches are balanced by delay
-  buffers after the builder.
-- Three mutants survive (a Booth correction row in setup, one carry bit of
-  the buffer's depth compressor, and bank 1's SRAM enable stuck on), and need
-  better tests or a proof that they change no output.
+- Sign-off. The first whole `signoff run` on a routed layout (record
+  `signoff_first_pass`: the detailed route taken straight to fill and GDS,
+  since the ECO stage's incremental route crashed) ended SIGNOFF FAIL with 17
+  checks passed. Mended in the flow since, and not yet judged by a whole run:
+  the SRAM clock pins hung behind the banks' write gates (equivalence, every
+  gate-level run, and hence power and IR failed), the reset pins' hold in
+  shift mode (-42.8 ps), the ECO's routing (now a whole reroute along the
+  repaired guides) and the clock trunk's double width on M7 (M7.W.3, two
+  markers). Still open from that run: 13 detailed-route markers (one short of
+  `u_setup/port_entry[2]` to a VDD stack on M3), setup -34.7 ps and scan-input
+  hold before ECO, four slew pins over 0.32 ns, clock-pin slew at TT up to
+  65.5 ps against 60 on 13 pins, clock skew 101.2 ps at SS against 80
+  (`scripts/clock_skew.tcl`), and the rtl check, which finds four setup
+  registers (`record_e0[39]`, `record_e1[39]`, `s2_negative`, `sp_e2[39]`)
+  whose next state differs from the RTL while equivalence of final and
+  synthesized netlists finds none; not yet diagnosed.
+- `make signoff` from a clean checkout has not run to its end: a clean clone
+  reproduced synthesis through global route of the earlier flow; the current
+  flow was run stage by stage in one build folder.
+- Views (netlist, SPEF and SDC of each mode) are written by `flow/views.tcl`
+  in `make signoff`, which has not reached them on the full design yet.
+- Hold repair after the tree adds over 10,000 buffers, since almost every
+  register sits behind a clock gate and the gated branches are balanced by
+  delay buffers after the builder.
+- One mutant survives (bank 1's SRAM enable stuck on). Tracing every output
+  port over all twelve bench tests found no difference from the unchanged
+  RTL, so it looks equivalent, but sign-off's proof did not decide it.
 - The bench check takes 46 to 80 s with its Verilator build, against 40 s; the
-  runs themselves take about 6 s together.
+  runs themselves take about 9 s together.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
   92,000 cells, mostly setup (40,000) and the coefficient buffer (16,000), so
-  LANES stays 4 (`runs/lanes_decision.rst`).
+  LANES stays 4 (`runs/lanes_decision.rst`). 110,813 cells are placed after
+  the tree and repairs (record `groute_1ee5505`).
 - The walker's take path still sums its row steps from the selected buffer
-  entry (-2.3 ps after the place-stage repair); a version with the steps kept
-  in each entry passed the walker unit bench and is not in the RTL.
-- Weaknesses from earlier back-end runs: scan stitching can leave a tie net
-  under a `scan_out` port's name (partial placement only), the clock trunk is
-  not pinned to M6 and M7, and the only routed skew (partial placement) was
-  94.5 ps at SS against 80 ps.
+  entry; a version with the steps kept in each entry passed the walker unit
+  bench and is not in the RTL.
+- Weakness from earlier back-end runs: scan stitching can leave a tie net
+  under a `scan_out` port's name (partial placement only).
 
 ## Use
 
