@@ -38,7 +38,12 @@ fi
 rm -f "$stamp"
 echo "$stage: running, log in $log"
 start=$(date +%s)
-if ! "$@" > "$log" 2>&1; then
+
+# Synthesis once hung with Yosys and its ABC process each waiting on the other
+# (43 minutes, no CPU); a stage that runs past the limit fails instead.
+limit=${STAGE_TIME_LIMIT:-3600}
+if ! timeout --kill-after=30 "$limit" "$@" > "$log" 2>&1; then
+  [[ $(( $(date +%s) - start )) -lt $limit ]] || echo "$stage: stopped after $limit s" >&2
   tail -n 30 "$log" >&2
   echo "$stage: FAILED, see $log" >&2
   exit 1
