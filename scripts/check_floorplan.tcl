@@ -47,6 +47,8 @@ set srams {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill is not utilization; on the final layout it took the figure to 97%
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend srams $inst

@@ -8,4 +8,5 @@ command -v iverilog >/dev/null || { echo "four_state: iverilog not found"; exit 
 iverilog -g2012 -o "$out/sim" -s four_state_tb "${@:-tb/four_state_tb.v}" \
   rtl/*.v models/fakeram_256x128.v tb/cells/ICGx2_ASAP7_75t_L.v
 timeout 900 vvp -n "$out/sim" | tee "$out/sim.log"
-tail -n 1 "$out/sim.log" | grep -qx "FOUR-STATE PASS"
+# Icarus prints its own $finish line after the bench's verdict
+grep -qx "FOUR-STATE PASS" "$out/sim.log" && ! grep -q "FOUR-STATE FAIL" "$out/sim.log"
