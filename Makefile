@@ -11,9 +11,11 @@ SESSION  := flow/settings.tcl flow/common.tcl $(SDC)
 
 all: place picture
 
+# One ABC process at a time: with Yosys's parallel ABC runs, synthesis hung twice
+# in CI clones at the tile output's mapping, Yosys and ABC each waiting on the other.
 synth:
 	$(STAGE) synth $(FLOW)/synth.v $(RTL) flow/synth.tcl flow/unit_cells.tcl flow/settings.tcl -- \
-	  yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl
+	  env YOSYS_MAX_THREADS=1 yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl
 
 floorplan: synth
 	$(STAGE) floorplan $(FLOW)/floorplan.odb $(FLOW)/synth.v flow/floorplan.tcl $(SESSION) -- \
