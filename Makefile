@@ -1,5 +1,10 @@
 # Macoma-RAST build: synthesis through placement, checks, and sign-off entry points
 
+# Yosys's ABC process stalls at the tile output's mapping, with Yosys waiting on
+# it, when TERM is unset or dumb (six runs of clean clones, with one or more
+# threads); with TERM=xterm the same synthesis takes under four minutes.
+export TERM := xterm
+
 FLOW     := build/flow
 STAGE    := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
@@ -11,11 +16,9 @@ SESSION  := flow/settings.tcl flow/common.tcl $(SDC)
 
 all: place picture
 
-# One ABC process at a time: with Yosys's parallel ABC runs, synthesis hung twice
-# in CI clones at the tile output's mapping, Yosys and ABC each waiting on the other.
 synth:
 	$(STAGE) synth $(FLOW)/synth.v $(RTL) flow/synth.tcl flow/unit_cells.tcl flow/settings.tcl -- \
-	  env YOSYS_MAX_THREADS=1 yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl
+	  yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl
 
 floorplan: synth
 	$(STAGE) floorplan $(FLOW)/floorplan.odb $(FLOW)/synth.v flow/floorplan.tcl $(SESSION) -- \
