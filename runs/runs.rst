@@ -260,3 +260,11 @@ and hold is at FF.
      - 0
      - 13
      - 15,035
+   * - signoff_3c93687
+     - ECO with reroute, fill, GDS, views, whole signoff run (FAIL, 23 passed)
+     - -8.6
+     - -0.04
+     - 2.2
+     - 0
+     - 4
+     - 14,830

@@ -17,14 +17,22 @@ coefficient buffer in yellow, walker and lanes in cyan and pink, the HiZ
 control and bank slices in red in the channels between the mirrored SRAM
 pairs.
 
+![Routed layout](doc/figures/routed.png)
+
+The routed layout of record `signoff_3c93687` (flow of 3c93687), made by
+`flow/backend_picture.tcl`; `doc/figures/clock.png` shows its clock tree.
+
 **Status: not signed off.** The RTL is frozen at aa9e259 with its outline
-(`doc/spec.rst`, section Floorplan). The full design now routes: detailed
-route converges to 13 markers in six iterations (record `droute_1ee5505`).
-The first whole `signoff run` on a routed layout (record
-`signoff_first_pass`, layout without ECO) failed with 17 checks passed; its
-SRAM clock hook-up, the reset pins' shift-mode hold and the trunk's M7 width
-are mended in the flow since, and the rebuild with them is the run to read
-next. Figures below are from commit 8bb095a and earlier, each with its run.
+(`doc/spec.rst`, section Floorplan). The full design routes to GDS with views,
+and `make signoff` ran to its verdict in one build folder (record
+`signoff_3c93687`): SIGNOFF FAIL with 23 checks passed, among them
+equivalence, every gate-level run, power, IR drop and DRC; failed are routing
+and LVS (two shorts and one spacing marker against VDD supply stacks on M3,
+and one short between two signals on M2),
+setup at SS (-8.6 ps on 11 endpoints), clock-pin slew at TT (64.8 ps against
+60) and one data pin's slew (0.3229 ns against 0.32). Each stands in
+`signoff/pending`. Figures below are from commit 3c93687 and earlier, each
+with its run.
 
 ## Targets and results
 
@@ -33,20 +41,20 @@ Figures name the run that made them; records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.5 ps, TNS -0.17 ns, hold +12.1 ps, ideal clocks | `groute_1ee5505` |
-| Clock tree | setup at SS, hold at FF | setup -70.3 ps, hold -2.2 ps after the hold buffers | `cts` stage of the rebuild after b9cdcd8 |
-| Global route | no overflow | 0 overflow (19 s); setup -48.7 ps, TNS -6.15 ns, hold -1.2 ps on global-route parasitics (rebuild after b9cdcd8); -48.9 ps and -2.7 ps in record `groute_1ee5505` | `groute_1ee5505` |
-| Detailed route | no marker | 13 markers after six iterations (27,194 after the first), 30 minutes | `droute_1ee5505` |
+| Clock tree | setup at SS, hold at FF | setup -70.3 ps, hold -2.2 ps after 11,125 hold buffers | `signoff_3c93687` |
+| Global route | no overflow | 0 overflow (19 s); setup -48.7 ps, TNS -6.15 ns, hold -1.2 ps on global-route parasitics | `signoff_3c93687`, `groute_1ee5505` |
+| Detailed route | no marker | 5 markers after six iterations, 4 after the ECO reroute, all at supply stacks | `signoff_3c93687`, `droute_1ee5505` |
 | Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 110,813 placed cells (6,436 taps aside) after the tree, the scan_en tree and the global route repairs | `signoff_first_pass`, `groute_1ee5505` |
-| Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.48% placed, 58% after global route repair | `place_repair_f5916e7`, `groute_e490d7a` |
+| Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.51% placed, 57.73% routed | `groute_1ee5505`, `signoff_3c93687` |
 | Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
 | Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
 | Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2, and in CI |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `signoff --only mutants` at 89351fd |
-| SLVT share | at most 32% of cells | 20.1% at synthesis, 19.6% of 110,813 routed logic cells | synthesis of aa9e259, `signoff_first_pass` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 passed; failed gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical, record | `signoff_first_pass` |
-| Core clock skew | at most 80 ps | 101.2 ps at SS, 62.1 ps at FF (`scripts/clock_skew.tcl`) | `signoff_first_pass` |
-| IR drop | as the limits give | not run: the workload failed on that netlist | `signoff_first_pass` |
+| SLVT share | at most 32% of cells | 20.1% at synthesis, 20.0% of 108,077 routed logic cells | synthesis of aa9e259, `signoff_3c93687` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; failed routing, lvs, slack, clocks, electrical | `signoff_3c93687` |
+| Core clock skew | at most 80 ps | 100.7 ps at SS, 62.1 ps at FF (`scripts/clock_skew.tcl`); sign-off's clock skew figure 41.6 ps | `signoff_3c93687` |
+| IR drop, power | as the limits give | 1.45% (10.1 mV); 65.9 mW on the workload | `signoff_3c93687` |
 
 ## What is closed and what is open
 
@@ -77,33 +85,33 @@ Closed:
 
 Open:
 
-- Sign-off. The first whole `signoff run` on a routed layout (record
-  `signoff_first_pass`: the detailed route taken straight to fill and GDS,
-  since the ECO stage's incremental route crashed) ended SIGNOFF FAIL with 17
-  checks passed. Mended in the flow since, and not yet judged by a whole run:
-  the SRAM clock pins hung behind the banks' write gates (equivalence, every
-  gate-level run, and hence power and IR failed), the reset pins' hold in
-  shift mode (-42.8 ps), the ECO's routing (now a whole reroute along the
-  repaired guides) and the clock trunk's double width on M7 (M7.W.3, two
-  markers). Still open from that run: 13 detailed-route markers (one short of
-  `u_setup/port_entry[2]` to a VDD stack on M3), setup -34.7 ps and scan-input
-  hold before ECO, four slew pins over 0.32 ns, clock-pin slew at TT up to
-  65.5 ps against 60 on 13 pins, clock skew 101.2 ps at SS against 80
-  (`scripts/clock_skew.tcl`), and the rtl check, which finds four setup
-  registers (`record_e0[39]`, `record_e1[39]`, `s2_negative`, `sp_e2[39]`)
-  whose next state differs from the RTL while equivalence of final and
-  synthesized netlists finds none; not yet diagnosed.
+- Sign-off (record `signoff_3c93687`): four routing markers, three of them
+  against VDD supply stacks on M3 and one signal short on M2 (the shorts are
+  also seen by LVS), setup -8.6 ps at SS on 11
+  endpoints of the setup unit's plane sum, clock-pin slew at TT up to 64.8 ps
+  on 13 pins, one data pin at 0.3229 ns slew; the own clock skew check reads
+  100.7 ps at SS against 80, and the final utilization is 57.73% against the
+  outline's 54%. The first whole run (record `signoff_first_pass`) showed the
+  SRAM clock, reset hold and M7 width faults that are mended.
+- The four-state run passed in that run but was marked failed, since its
+  script read only the last line; mended in 16a928b and not rerun since.
 - `make signoff` from a clean checkout has not run to its end: a clean clone
-  reproduced synthesis through global route of the earlier flow; the current
-  flow was run stage by stage in one build folder.
-- Views (netlist, SPEF and SDC of each mode) are written by `flow/views.tcl`
-  in `make signoff`, which has not reached them on the full design yet.
+  reproduced synthesis through global route of an earlier flow; the current
+  flow ran `make signoff` in one build folder, stage by stage as it changed.
+- Hand-off views (netlist, abstract LEF, Liberty and SPEF at SS and FF, SDC of
+  func and shift) are built by `flow/views.tcl` into `build/backend/views`
+  and are not committed.
+- Synthesis stalls when TERM is unset or dumb (Yosys waiting on its ABC
+  process); the Makefile sets TERM=xterm. The cause inside the tools is not
+  known.
 - Hold repair after the tree adds over 10,000 buffers, since almost every
   register sits behind a clock gate and the gated branches are balanced by
   delay buffers after the builder.
 - One mutant survives (bank 1's SRAM enable stuck on). Tracing every output
   port over all twelve bench tests found no difference from the unchanged
   RTL, so it looks equivalent, but sign-off's proof did not decide it.
+- CI (`.ci/run`) last passed at 696bfdd; a run on the current commit was
+  started in a clean clone and its result is not recorded here.
 - The bench check takes 46 to 80 s with its Verilator build, against 40 s; the
   runs themselves take about 9 s together.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
