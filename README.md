@@ -94,7 +94,8 @@ Open:
   outline's 54%. The first whole run (record `signoff_first_pass`) showed the
   SRAM clock, reset hold and M7 width faults that are mended.
 - The four-state run passed in that run but was marked failed, since its
-  script read only the last line; mended in 16a928b and not rerun since.
+  script read only the last line; with the script of 16a928b it passes on
+  its own (`scripts/four_state.sh`, 253 s, after 5512bea).
 - `make signoff` from a clean checkout has not run to its end: a clean clone
   reproduced synthesis through global route of an earlier flow; the current
   flow ran `make signoff` in one build folder, stage by stage as it changed.
