@@ -111,8 +111,9 @@ Open:
 - One mutant survives (bank 1's SRAM enable stuck on). Tracing every output
   port over all twelve bench tests found no difference from the unchanged
   RTL, so it looks equivalent, but sign-off's proof did not decide it.
-- CI (`.ci/run`) last passed at 696bfdd; a run on the current commit was
-  started in a clean clone and its result is not recorded here.
+- CI (`.ci/run`) passed on a clean clone of 33a7ff9 with an empty HOME and a
+  bare environment in 43 minutes (global placement 23 of them); later commits
+  change only documents, run records and the pending list.
 - The bench check takes 46 to 80 s with its Verilator build, against 40 s; the
   runs themselves take about 9 s together.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
