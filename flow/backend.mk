@@ -120,4 +120,10 @@ backend_cases: | $(BACKEND_DIR)
 	@if tclsh scripts/vt_share.tcl tests/cases/vt_share_slvt/netlist.v > $(BACKEND_DIR)/cases_vt_share.log 2>&1; then \
 	  echo "vt_share passed on tests/cases/vt_share_slvt"; exit 1; \
 	else grep 'FAIL' $(BACKEND_DIR)/cases_vt_share.log; fi
+	@# The skew check on the final layout with its parasitics left unread
+	@test -f $(BACKEND_DIR)/final.odb || { echo "backend_cases: no $(BACKEND_DIR)/final.odb for the skew check's parasitics case"; exit 1; }
+	@if SKEW_SKIP_SPEF=1 SKEW_CORNERS=SS SKEW_ODB=$(BACKEND_DIR)/final.odb $(OPENROAD) scripts/clock_skew.tcl \
+	     > $(BACKEND_DIR)/cases_clock_skew_parasitics.log 2>&1; then \
+	  echo "clock_skew passed with its parasitics unread"; exit 1; \
+	else grep 'FAIL .* without parasitics' $(BACKEND_DIR)/cases_clock_skew_parasitics.log; fi
 	@echo "backend_cases: every own check failed its bad case"

@@ -59,7 +59,12 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 lassign $utilization_tolerance below above
 set target [expr {100.0 * $target_utilization}]
-if {$utilization < $target - $below || $utilization > $target + $above} {
+# The outline's 54% is set for the frozen netlist as placed (specification,
+# Floorplan). On a later database (FLOOR_UTILIZATION=report) the figure is
+# printed and not judged: the clock tree and hold repair add cells to it.
+if {[info exists ::env(FLOOR_UTILIZATION)] && $::env(FLOOR_UTILIZATION) eq "report"} {
+  puts [format "check_floorplan: utilization %.2f%% (reported, not judged: the target holds for the placed netlist)" $utilization]
+} elseif {$utilization < $target - $below || $utilization > $target + $above} {
   fail [format "utilization %.2f%% outside %.1f%% .. %.1f%%" $utilization [expr {$target - $below}] [expr {$target + $above}]]
 } else {
   pass [format "utilization %.2f%% within %.1f%% .. %.1f%%" $utilization [expr {$target - $below}] [expr {$target + $above}]]

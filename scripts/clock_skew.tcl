@@ -35,9 +35,30 @@ if {[info exists env(SKEW_ODB)]} {
   read_corner $corner
   set_backend_rc
   # Extracted on a routed database, estimated from placement before routing
+  # The extracted figures reach the timer only through a SPEF written and read
+  # back: annotated straight from extraction, every driver stayed unannotated
+  # and the arrivals lacked all wire delay (a mean of 316 ps at SS against the
+  # 491 ps of sign-off's port skew report on the layout of 3c93687).
   if {[design_is_routed]} {
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
+    set spef_file [file join [expr {[info exists env(SKEW_WORK)] ? $env(SKEW_WORK) : "/tmp"}] clock_skew_[pid].spef]
+    write_spef $spef_file
+    # SKEW_SKIP_SPEF leaves the file unread: the bad case of backend_cases.
+    if {![info exists env(SKEW_SKIP_SPEF)]} {
+      read_spef $spef_file
+    }
+    file delete $spef_file
+    # Most drivers must carry parasitics; the few left are constant and unloaded ones.
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      fail "no parasitic annotation report"
+    }
+    set drivers [llength [get_nets -hierarchical *]]
+    puts "clock_skew $corner: $unannotated of $drivers nets without parasitics"
+    if {$unannotated > 0.01 * $drivers} {
+      fail "$unannotated of $drivers nets without parasitics"
+    }
   } else {
     puts "clock_skew $corner: no routing, parasitics estimated from placement"
     estimate_parasitics -placement

@@ -28,7 +28,11 @@ check clock_skew make --no-print-directory clock_skew
 check backend_cases make --no-print-directory backend_cases
 check four_state scripts/four_state.sh
 check vt_share_final tclsh scripts/vt_share.tcl build/backend/final.v
-check floorplan env FLOOR_DB=build/backend/final.odb FLOOR_SETTINGS=flow/settings.tcl \
+# The utilization target holds for the netlist as placed; the final layout is
+# held to the other floorplan targets and its utilization is printed.
+check floorplan_placed env FLOOR_DB=build/flow/place.odb FLOOR_SETTINGS=flow/settings.tcl \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+check floorplan_final env FLOOR_DB=build/backend/final.odb FLOOR_SETTINGS=flow/settings.tcl FLOOR_UTILIZATION=report \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 check floorplan_cases make --no-print-directory check-floorplan-cases
 
