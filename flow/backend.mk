@@ -13,12 +13,13 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco finish gds views scan_shift clock_skew backend backend_cases pictures FORCE
+.PHONY: cts groute droute route eco eco_vt finish gds views scan_shift clock_skew backend backend_cases pictures FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
 droute route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
+eco_vt: $(BACKEND_DIR)/eco_vt.odb
 finish: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/final.gds
 views: $(BACKEND_DIR)/views.stamp
@@ -43,7 +44,8 @@ $(eval $(call inputs_of,cts,flow/cts.tcl $(BACKEND_COMMON) $(PLACE_ODB) $(SCAN_C
 $(eval $(call inputs_of,groute,flow/groute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/cts.odb))
 $(eval $(call inputs_of,droute,flow/droute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/groute.odb))
 $(eval $(call inputs_of,eco,flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/route.odb))
-$(eval $(call inputs_of,finish,flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb))
+$(eval $(call inputs_of,eco_vt,flow/eco_vt.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb))
+$(eval $(call inputs_of,finish,flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco_vt.odb))
 $(eval $(call inputs_of,gds,flow/gds.py $(BACKEND_DIR)/final.odb))
 $(eval $(call inputs_of,views,flow/views.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))
 $(eval $(call inputs_of,scan_shift,scripts/scan_shift.sh $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/scan_chains.txt))
@@ -75,6 +77,9 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/droute.inputs
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 	$(call openroad_stage,flow/eco.tcl,eco,)
+
+$(BACKEND_DIR)/eco_vt.odb: $(BACKEND_DIR)/eco_vt.inputs
+	$(call openroad_stage,flow/eco_vt.tcl,eco_vt,)
 
 # finish also writes final.def and final.v
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.inputs

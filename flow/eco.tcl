@@ -1,4 +1,6 @@
-# Timing ECO on the routed database: the last setup, hold, slew and capacitance misses on extracted parasitics, then incremental routing
+# Timing ECO on the routed database: clock buffers brought to their loads, then
+# the last setup, hold, slew and capacitance misses on extracted parasitics,
+# each step followed by a new detailed route
 source flow/backend_setup.tcl
 
 read_db [stage_database ECO_INPUT $build_dir/route.odb]
@@ -6,135 +8,207 @@ read_corners {SS FF}
 set_backend_rc
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
 define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_before.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco_before.spef
-}
-read_constraints func 1
-report_stage_timing eco_before
 
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-set scan_enable_loads [llength [$scan_enable_net getITerms]]
-puts "eco: scan_en drives $scan_enable_loads pins"
-if {$scan_enable_loads > 64} {
-  error "eco: scan_en reaches $scan_enable_loads pins unbuffered; the global route stage buffers it"
-}
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
-  puts "eco: nothing to repair"
-  write_db $build_dir/eco.odb
-  exit
-}
-
-# Starting point: every cell's master and place
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extracted parasitics reach the timer through a SPEF written and read back;
+# annotated straight from extraction, the drivers stay bare.
+proc extract_and_annotate {name} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build_dir/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::build_dir/$name.spef
+  }
 }
 
-# Repair
-global_route -start_incremental
-repair_design
-
-# Gate cloning is left out, as at global route, where it stalled repair.
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_iterations 600
-# Hold repair that runs out of buffers (RSZ-0060) keeps what it has done.
-if {[catch {repair_timing -hold -hold_margin 5} message]} {
-  puts "hold repair stopped: $message"
+# Every cell's master and place
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
 
-# Shift mode times the reset pins like any input (minimum delay 0), which the
-# functional constraints leave without a hold check. On the first routed
-# layout that left rst_n to its synchronizer 42.8 ps short at SS in shift mode.
-# OpenROAD has no reset_path command, so the timer's own call lifts the functional hold exception.
-set reset_pins [lmap port [get_ports {rst_n apb_presetn}] {sta::get_port_pin $port}]
-sta::reset_path_cmd [sta::make_exception_from $reset_pins {} {} rise_fall] {} NULL min
-if {[catch {repair_timing -hold -hold_margin 5} message]} {
-  puts "hold repair stopped: $message"
-}
-
-# Only new and resized cells move in legalisation
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+# Only new, resized and moved cells move in legalisation; the wires of every
+# net on them are dropped, so that the incremental global route guides them again.
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
     }
-  } else {
-    lappend changed $inst
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-
-# The wires of every net on a new, resized or moved cell are routed again.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set rerouted {}
-foreach inst $changed {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  set rerouted {}
+  foreach inst $changed {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
     }
   }
+  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
 }
-puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
-# Every signal wire is routed again along the new guides. On the full design
-# the incremental detailed route lost track of untouched nets ("pin not
-# visited" on clock and data nets, then "checkConnectivity break" and signal 11
-# in iteration 0); a whole detailed route converges here in about 30 minutes.
-# Same cap as the detailed route stage.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Every signal wire is routed again along the guides. On the full design the
+# incremental detailed route lost track of untouched nets ("pin not visited" on
+# clock and data nets, then "checkConnectivity break" and signal 11 in
+# iteration 0); a whole detailed route converges here in about 30 minutes.
+# Up to sixteen iterations: on the layout of 3c93687 the count went 71, 8, 4
+# in iterations 3 to 5, one to three seconds each, and four markers against
+# the supply stacks were left when the router stopped after iteration 5; with
+# more iterations the first run of this stage ended at none.
+proc reroute_all {drc_report} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
+  global_connect
+  return [detailed_route_num_drvs]
 }
+
 # The clock trunk's rule keeps double spacing at single width. M6 and M7 allow
 # only the widths of their width table (0.032, 0.16 um and up), and the rule's
 # 0.064 um broke M7.W.3 on wrong-way M7 jogs of the trunk at sign-off's DRC.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule ne "NULL"} {
   foreach layer {M6 M7} {
-    [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer]] setWidth [expr {round(0.032 * [$block getDbUnitsPerMicron])}]
+    [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer]] setWidth [expr {round(0.032 * $dbu)}]
   }
 }
 
-set drc_report $build_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
-global_connect
+# Step 1: clock buffers far from their loads
+# The skew balancing of the tree stage puts its delay buffers at the root of
+# the net they delay, and legalisation moved a few of the builder's buffers
+# away from their clusters. On the layout of 3c93687 the last delay buffer of
+# the walker's lane_id registers stood 67.6 um from its twelve loads, and those
+# clock pins saw 64.8 ps of slew at TT against sign-off's 60. A clock buffer
+# below the trunk whose loads lie on average more than 20 um away goes to its
+# loads' centroid. The layout is routed again before any timing repair, since
+# the repair must see these clock wires as they are: when the moves went in
+# with the repair, the hold repair worked on the old wires and hold ended at
+# -22.0 ps on the update queue's merge registers.
+set before [snapshot]
+global_route -start_incremental
+set moved_clock 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match clock_delay_* $name]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach pin [[$output getNet] getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {!$loads} continue
+  lassign [$inst getLocation] x y
+  set to_x [expr {$sum_x / $loads}]
+  set to_y [expr {$sum_y / $loads}]
+  set distance [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+  if {$distance > 20.0} {
+    puts [format "eco: clock buffer %s moved %.1f um to its %d loads" $name $distance $loads]
+    $inst setLocation $to_x $to_y
+    $inst setPlacementStatus PLACED
+    incr moved_clock
+  }
+}
+puts "eco: $moved_clock clock buffers moved to their loads"
+if {$moved_clock} {
+  legalize_changed $before
+}
+global_route -end_incremental -congestion_report_file $build_dir/eco_clock_congestion.rpt
+if {$moved_clock} {
+  set violations [reroute_all $build_dir/eco_clock_drc.rpt]
+  puts "eco: clock step routed with $violations violations"
+}
 
-set violations [detailed_route_num_drvs]
+# Step 2: timing repair on the extracted wires
+extract_and_annotate eco_before
+read_constraints func 1
+report_stage_timing eco_before
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [llength [$scan_enable_net getITerms]]
+puts "eco: scan_en drives $scan_enable_loads pins"
+if {$scan_enable_loads > 64} {
+  error "eco: scan_en reaches $scan_enable_loads pins unbuffered; the global route stage buffers it"
+}
+
+# Shift mode times the reset pins like any input (minimum delay 0), which the
+# functional constraints leave without a hold check. On the first routed
+# layout that left rst_n to its synchronizer 42.8 ps short at SS in shift mode.
+# OpenROAD has no reset_path command, so the timer's own call lifts the
+# functional hold exception for a second hold repair.
+proc repair_reset_hold {} {
+  set reset_pins [lmap port [get_ports {rst_n apb_presetn}] {sta::get_port_pin $port}]
+  sta::reset_path_cmd [sta::make_exception_from $reset_pins {} {} rise_fall] {} NULL min
+  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
+
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && !$moved_clock} {
+  puts "eco: nothing to repair"
+  # The routes are the detailed route stage's; so are its markers.
+  set violations [llength [regexp -all -inline -line {^violation type} [read [open $build_dir/droute_drc.rpt]]]]
+} else {
+  set before [snapshot]
+  global_route -start_incremental
+  # A margin on slew, so that the reroute below does not leave a pin just over
+  # the limit (one pin at 0.3229 ns against 0.32 on the layout of 3c93687).
+  repair_design -slew_margin 10
+  # Gate cloning is left out, as at global route, where it stalled repair.
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_iterations 600
+  # Hold repair that runs out of buffers (RSZ-0060) keeps what it has done.
+  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    puts "hold repair stopped: $message"
+  }
+  repair_reset_hold
+  legalize_changed $before
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  set violations [reroute_all $build_dir/eco_drc.rpt]
+}
 write_db $build_dir/eco.odb
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_after.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco_after.spef
-}
+extract_and_annotate eco_after
+read_constraints func 1
 report_stage_timing eco
+
+# The threshold voltage touches that follow the reroute are the eco_vt stage's.
+# The resizer's own pass (repair_timing -sequence vt_swap) was tried here and
+# dropped: it left 241 nets of the 36 cells that it swapped without wires.
+
 # Violations left here stand in the report and in sign-off's DRC of the final layout.
 if {$violations > 0} {
-  puts "eco: WARNING detailed route ended with $violations violations, see $drc_report"
+  puts "eco: WARNING detailed route ended with $violations violations, see $build_dir/eco_drc.rpt"
 }

@@ -1,7 +1,7 @@
 # Fill, final checks and the final database, DEF and netlist
 source flow/backend_setup.tcl
 
-read_db [stage_database FINISH_INPUT $build_dir/eco.odb]
+read_db [stage_database FINISH_INPUT $build_dir/eco_vt.odb]
 read_corners {SS FF}
 set_backend_rc
 

@@ -1,0 +1,169 @@
+# Last timing touches on the routed database by threshold voltage alone
+#
+# Every full reroute of the ECO stage moves setup and hold by some picoseconds
+# either way: on the layout of 3c93687 the repair's +5.0 ps setup became
+# -8.6 ps on the new wires, and on the next ECO hold ended at -3.1 ps on a scan
+# input behind an LVT register. A cell and its LVT, RVT and SLVT variants share
+# one footprint and the same pin shapes in the kit, so a swap changes no wire.
+# This stage:
+#   - for each endpoint that misses hold at FF, slows the cells of its data path
+#     one step at a time (SLVT to LVT to RVT), launch register included, and
+#     keeps a swap only if that endpoint gains and setup at SS gets no worse
+#     than it was (or than zero, when it was met);
+#   - for each endpoint that misses setup at SS, speeds its capture register,
+#     launch register and path cells one step (RVT to LVT to SLVT), and keeps a
+#     swap only if that endpoint gains and hold gets no worse than it was (or
+#     than zero);
+#   - stops if any cell was added, took another footprint or lost a wire.
+# Swaps go through replace_cell, which keeps the wires; the resizer's own
+# threshold voltage pass (repair_timing -sequence vt_swap) left the nets of the
+# cells that it swapped unrouted.
+source flow/backend_setup.tcl
+
+read_db [stage_database ECO_VT_INPUT $build_dir/eco.odb]
+read_corners {SS FF}
+set_backend_rc
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco_vt.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco_vt.spef
+}
+read_constraints func 1
+report_stage_timing eco_vt_before
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc wired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set wired [wired_nets]
+
+# The variant of a cell one step slower (dir -1) or faster (dir 1), or ""
+proc vt_step {master dir} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set order {R L SL}
+  set next [expr {[lsearch $order $vt] + $dir}]
+  if {$next < 0 || $next >= [llength $order]} {
+    return ""
+  }
+  set name $stem[lindex $order $next]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# The cells of a path's data part (timer instances), endpoint first, launch
+# register last. Objects, not names: names hold brackets that a search reads
+# as a pattern.
+proc data_cells {path_end} {
+  set cells {}
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[lsearch -exact $names $name] < 0} {
+      lappend names $name
+      lappend cells $inst
+    }
+    if {[string match */CLK [get_full_name $pin]]} {
+      break
+    }
+  }
+  # the endpoint's own register is judged apart
+  return [lrange $cells 1 end]
+}
+
+proc endpoint_slack {pin kind} {
+  set ends [find_timing_paths -path_delay $kind -to $pin -group_path_count 1]
+  if {![llength $ends]} {
+    error "eco_vt: no $kind path to [get_full_name $pin]"
+  }
+  return [[lindex $ends 0] slack]
+}
+
+proc try_swap {cell dir pin kind other} {
+  set inst [sta::sta_to_db_inst $cell]
+  set old [[$inst getMaster] getName]
+  set new [vt_step $old $dir]
+  if {$new eq ""} {
+    return 0
+  }
+  set before [endpoint_slack $pin $kind]
+  set other_before [sta::worst_slack_cmd $other]
+  replace_cell $cell $new
+  set after [endpoint_slack $pin $kind]
+  set other_after [sta::worst_slack_cmd $other]
+  if {$after > $before && $other_after >= min(0.0, $other_before)} {
+    puts [format "eco_vt: %s %s -> %s, %s slack at %s %.1f -> %.1f ps" [get_full_name $cell] $old $new \
+            $kind [get_full_name $pin] [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+    return 1
+  }
+  replace_cell $cell $old
+  return 0
+}
+
+# Endpoints and their cells are taken before any swap: a swap clears the
+# timer's paths, and a path object kept across one crashed the session.
+proc misses {kind} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path_end pin]
+    set cells [data_cells $path_end]
+    if {$kind eq "max"} {
+      set cells [concat [list [$pin instance]] [lreverse $cells]]
+    }
+    lappend found [list $pin $cells]
+  }
+  return $found
+}
+
+set swaps 0
+# Hold first, so that the setup pass below guards what it gained
+foreach {kind dir other} {min -1 max max 1 min} {
+  foreach round {1 2} {
+    foreach miss [misses $kind] {
+      lassign $miss pin cells
+      foreach cell $cells {
+        if {[endpoint_slack $pin $kind] >= 0} break
+        incr swaps [try_swap $cell $dir $pin $kind $other]
+      }
+    }
+  }
+}
+
+# No wire may change
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco_vt: a cell was added: $name"
+  }
+  set old [dict get $masters $name]
+  set new [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_cell
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_cell
+  if {$old_cell ne $new_cell} {
+    error "eco_vt: $name changed from $old to $new"
+  }
+}
+if {[dict size $masters] != [llength [$block getInsts]]} {
+  error "eco_vt: the cell count changed"
+}
+if {[wired_nets] != $wired} {
+  error "eco_vt: [expr {$wired - [wired_nets]}] nets lost their wires"
+}
+puts "eco_vt: $swaps cells took another threshold voltage; $wired nets keep their wires"
+write_db $build_dir/eco_vt.odb
+report_stage_timing eco_vt
