@@ -44,7 +44,7 @@ $(eval $(call inputs_of,cts,flow/cts.tcl $(BACKEND_COMMON) $(PLACE_ODB) $(SCAN_C
 $(eval $(call inputs_of,groute,flow/groute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/cts.odb))
 $(eval $(call inputs_of,droute,flow/droute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/groute.odb))
 $(eval $(call inputs_of,eco,flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/route.odb))
-$(eval $(call inputs_of,eco_vt,flow/eco_vt.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb))
+$(eval $(call inputs_of,eco_vt,flow/eco_vt.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco_after.spef))
 $(eval $(call inputs_of,finish,flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco_vt.odb))
 $(eval $(call inputs_of,gds,flow/gds.py $(BACKEND_DIR)/final.odb))
 $(eval $(call inputs_of,views,flow/views.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))

@@ -23,11 +23,16 @@ source flow/backend_setup.tcl
 read_db [stage_database ECO_VT_INPUT $build_dir/eco.odb]
 read_corners {SS FF}
 set_backend_rc
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_vt.spef
+# The ECO stage's extraction of these very wires. Extracting here would drop
+# the router's patches from the database that this stage writes: on the first
+# run that did, sign-off's DRC found 32,952 V1 enclosure and 2,442 M3 corner
+# spacing markers.
+set spef [stage_database ECO_VT_SPEF $build_dir/eco_after.spef]
+if {![file exists $spef]} {
+  error "eco_vt: no $spef from the ECO stage"
+}
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco_vt.spef
+  read_spef -corner $corner $spef
 }
 read_constraints func 1
 report_stage_timing eco_vt_before
@@ -143,6 +148,52 @@ foreach {kind dir other} {min -1 max max 1 min} {
     }
   }
 }
+
+# Slew: the driver of each pin over its limit at SS, one step faster at a
+# time, kept if the pin's slew falls and neither setup nor hold gets worse
+# than it was (or than zero). On the layout of a0436d2 three pins ended
+# between 0.322 and 0.341 ns against 0.32 after the ECO's reroute.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+      set port [string range $name [expr {[string last / $name] + 1}] end]
+      set pin [get_pins -quiet [string map {/ \\/ [ \\[ ] \\]} $cell]/$port]
+      if {![llength $pin]} {
+        error "eco_vt: slew report names $name, which the timer cannot find"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+foreach pin [slew_violators] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  foreach step {1 2} {
+    set inst [sta::sta_to_db_inst $cell]
+    set old [[$inst getMaster] getName]
+    set new [vt_step $old 1]
+    if {$new eq ""} break
+    set before [get_property $pin slew_max]
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $cell $new
+    set after [get_property $pin slew_max]
+    if {$after < $before && [sta::worst_slack_cmd max] >= min(0.0, $setup_before) \
+          && [sta::worst_slack_cmd min] >= min(0.0, $hold_before)} {
+      puts [format "eco_vt: %s %s -> %s, slew at %s %.1f -> %.1f ps" [get_full_name $cell] $old $new \
+              [get_full_name $pin] $before $after]
+      incr swaps
+    } else {
+      replace_cell $cell $old
+      break
+    }
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
 
 # No wire may change
 foreach inst [$block getInsts] {
