@@ -268,3 +268,19 @@ and hold is at FF.
      - 0
      - 4
      - 14,830
+   * - clean_09e710c
+     - make signoff from a clean checkout, every stage to the views and the whole signoff run (OPEN, 22 passed; lock not beside the clone)
+     - -8.6
+     - -0.04
+     - 2.2
+     - 0
+     - 4
+     - 14,830
+   * - signoff_62092e2 (first try, flow of a0436d2)
+     - ECO in two steps and eco_vt extracting its own wires, whole signoff run: DRC failed on the router's patches lost in extraction
+     - 0.0
+     - 0.0
+     - 0.8
+     - 0
+     - 0 (router); 35,769 (sign-off DRC)
+     - 14,857

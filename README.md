@@ -19,20 +19,22 @@ pairs.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed layout of record `signoff_3c93687` (flow of 3c93687), made by
-`flow/backend_picture.tcl`; `doc/figures/clock.png` shows its clock tree.
+The routed layout of record `signoff_62092e2` (flow of 62092e2), made by
+`flow/backend_picture.tcl`; `doc/figures/clock.png` shows the clock tree of
+record `signoff_3c93687`, whose tree stage is unchanged.
 
 **Status: not signed off.** The RTL is frozen at aa9e259 with its outline
-(`doc/spec.rst`, section Floorplan). The full design routes to GDS with views,
-and `make signoff` ran to its verdict in one build folder (record
-`signoff_3c93687`): SIGNOFF FAIL with 23 checks passed, among them
-equivalence, every gate-level run, power, IR drop and DRC; failed are routing
-and LVS (two shorts and one spacing marker against VDD supply stacks on M3,
-and one short between two signals on M2),
-setup at SS (-8.6 ps on 11 endpoints), clock-pin slew at TT (64.8 ps against
-60) and one data pin's slew (0.3229 ns against 0.32). Each stands in
-`signoff/pending`. Figures below are from commit 3c93687 and earlier, each
-with its run.
+(`doc/spec.rst`, section Floorplan). `make signoff` ran from a clean checkout
+of 09e710c (record `clean_09e710c`, 3 h 56 min): SIGNOFF OPEN with 22 checks
+passed, open routing, LVS, slack, clocks and electrical, the same figures as
+record `signoff_3c93687`. The flow of 62092e2 (ECO in two steps and a
+threshold-voltage stage, eco_vt) then ran in the work tree's build folder from
+that detailed route (record `signoff_62092e2`): its whole `signoff run` was
+under way at this commit; the own checks all pass, and sign-off's lock, size,
+structure, design, bench, equiv, coverage, crossings, placement, mutants,
+gatesim, rtl, drc and power checks pass and LVS has nothing left under its
+pending row.
+Figures below are from 62092e2 and earlier commits, each with its run.
 
 ## Targets and results
 
@@ -43,18 +45,18 @@ Figures name the run that made them; records are in `runs/`.
 | Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.5 ps, TNS -0.17 ns, hold +12.1 ps, ideal clocks | `groute_1ee5505` |
 | Clock tree | setup at SS, hold at FF | setup -70.3 ps, hold -2.2 ps after 11,125 hold buffers | `signoff_3c93687` |
 | Global route | no overflow | 0 overflow (19 s); setup -48.7 ps, TNS -6.15 ns, hold -1.2 ps on global-route parasitics | `signoff_3c93687`, `groute_1ee5505` |
-| Detailed route | no marker | 5 markers after six iterations, 4 after the ECO reroute, all at supply stacks | `signoff_3c93687`, `droute_1ee5505` |
+| Detailed route | no marker | 5 markers after six iterations; 0 after the ECO's two reroutes of up to 16 iterations | `droute_1ee5505`, `signoff_62092e2` |
 | Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 110,813 placed cells (6,436 taps aside) after the tree, the scan_en tree and the global route repairs | `signoff_first_pass`, `groute_1ee5505` |
-| Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.51% placed, 57.73% routed | `groute_1ee5505`, `signoff_3c93687` |
+| Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.51% placed (`scripts/check_floorplan.tcl`, judged); 57.79% on the final layout (printed, not judged) | `groute_1ee5505`, `signoff_62092e2` |
 | Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
 | Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
 | Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2, and in CI |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `signoff --only mutants` at 89351fd |
-| SLVT share | at most 32% of cells | 20.1% at synthesis, 20.0% of 108,077 routed logic cells | synthesis of aa9e259, `signoff_3c93687` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; failed routing, lvs, slack, clocks, electrical | `signoff_3c93687` |
-| Core clock skew | at most 80 ps | 100.7 ps at SS, 62.1 ps at FF (`scripts/clock_skew.tcl`); sign-off's clock skew figure 41.6 ps | `signoff_3c93687` |
-| IR drop, power | as the limits give | 1.45% (10.1 mV); 65.9 mW on the workload | `signoff_3c93687` |
+| SLVT share | at most 32% of cells | 20.1% at synthesis, 19.9% of 108,438 routed logic cells | synthesis of aa9e259, `signoff_62092e2` |
+| Sign-off | SIGNOFF PASS | run under way at this commit | `signoff_62092e2` (`clean_09e710c`: OPEN, 22 passed) |
+| Core clock skew | at most 80 ps | 57.7 ps at SS, 51.2 ps at FF (`scripts/clock_skew.tcl`, mended in 01319ff); 41.6 and 30.3 ps on the layout of 3c93687 | `signoff_62092e2` |
+| IR drop, power | as the limits give | 65.9 mW on the workload (first try of this record); IR under way | `signoff_62092e2` |
 
 ## What is closed and what is open
 
@@ -85,20 +87,21 @@ Closed:
 
 Open:
 
-- Sign-off (record `signoff_3c93687`): four routing markers, three of them
-  against VDD supply stacks on M3 and one signal short on M2 (the shorts are
-  also seen by LVS), setup -8.6 ps at SS on 11
-  endpoints of the setup unit's plane sum, clock-pin slew at TT up to 64.8 ps
-  on 13 pins, one data pin at 0.3229 ns slew; the own clock skew check reads
-  100.7 ps at SS against 80, and the final utilization is 57.73% against the
-  outline's 54%. The first whole run (record `signoff_first_pass`) showed the
-  SRAM clock, reset hold and M7 width faults that are mended.
-- The four-state run passed in that run but was marked failed, since its
-  script read only the last line; with the script of 16a928b it passes on
-  its own (`scripts/four_state.sh`, 253 s, after 5512bea).
-- `make signoff` from a clean checkout has not run to its end: a clean clone
-  reproduced synthesis through global route of an earlier flow; the current
-  flow ran `make signoff` in one build folder, stage by stage as it changed.
+- Sign-off: the verdict of record `signoff_62092e2` was not in at this commit.
+- The flow of 62092e2 has not run `make signoff` from a clean checkout: the
+  clean-checkout run is of 09e710c (record `clean_09e710c`). Record
+  `signoff_62092e2` reran from that flow's detailed route in the work tree,
+  and its ECO database is the one written before the resizer's
+  threshold-voltage pass by the ECO script of a0436d2, which is what the ECO
+  script of 62092e2 writes; the ECO stage itself was not rerun with the final
+  script.
+- The clock tree stage still puts its skew-balancing delay buffers at the root
+  of the nets that they delay; the ECO moves the 26 that end far from their
+  loads, and core skew rose from 41.6 to 57.7 ps at SS with it (within 80).
+- CI (`.ci/run`) passed on a clean clone of 33a7ff9 with an empty HOME and a
+  bare environment in 43 minutes. Later commits change the back end, the own
+  back-end checks and documents; `make -n ci` parses on a clean clone of
+  62092e2, and `.ci/run` was not run again on it.
 - Hand-off views (netlist, abstract LEF, Liberty and SPEF at SS and FF, SDC of
   func and shift) are built by `flow/views.tcl` into `build/backend/views`
   and are not committed.
@@ -111,9 +114,6 @@ Open:
 - One mutant survives (bank 1's SRAM enable stuck on). Tracing every output
   port over all twelve bench tests found no difference from the unchanged
   RTL, so it looks equivalent, but sign-off's proof did not decide it.
-- CI (`.ci/run`) passed on a clean clone of 33a7ff9 with an empty HOME and a
-  bare environment in 43 minutes (global placement 23 of them); later commits
-  change only documents, run records and the pending list.
 - The bench check takes 46 to 80 s with its Verilator build, against 40 s; the
   runs themselves take about 9 s together.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
