@@ -284,3 +284,11 @@ and hold is at FF.
      - 0
      - 0 (router); 35,769 (sign-off DRC)
      - 14,857
+   * - signoff_62092e2
+     - ECO in two steps, eco_vt reading the ECO's SPEF, fill, GDS, views, whole signoff run (FAIL, 23 passed; only the stale pending rows fail)
+     - 0.0
+     - 0.0
+     - 0.8
+     - 0
+     - 0
+     - 14,857

@@ -58,8 +58,31 @@ Stages::
 
 Own checks (``build/signoff_all/summary.txt``)::
 
-   RESULTS_OWN
+   scan_shift             PASS      17 chains
+   clock_skew             PASS      57.7 ps at SS, 51.2 ps at FF (41.6 and 30.3 ps on the layout of 3c93687)
+   backend_cases          PASS      each own check fails its bad case, the skew check's unread parasitics too
+   four_state             PASS
+   vt_share_final         PASS      19.9% SLVT of 108,438 logic cells
+   floorplan_placed       PASS      utilization 54.51% within 53.0% .. 56.0%
+   floorplan_final        PASS      utilization 57.79% printed, not judged
+   floorplan_cases        PASS
 
 Sign-off (``build/signoff``)::
 
-   RESULTS_SIGNOFF
+   PASS  lock, size, structure, design, bench (16/16), equiv, coverage, crossings, placement,
+         mutants, gatesim (24/24), rtl, drc (3/3), power, grid, ir, macros, parasitics,
+         corners, exceptions, constrained, sdc, goals
+   FAIL  lvs          7 of 8: nothing fails under the pending row macoma_rast:lvs: remove the row
+   FAIL  electrical   13 of 14: the same, for macoma_rast:electrical
+   FAIL  slack        36 of 37: the same, for macoma_rast:slack
+   FAIL  clocks       16 of 17: the same, for macoma_rast:clocks (slew/func/TT 48.808 ps, at most 60)
+   FAIL  routing      6 of 7: the same, for macoma_rast:routing (0 violations, 0 shorts, 0 opens)
+   SIGNOFF FAIL macoma_rast (not signed off): 23 passed; failed: routing, lvs, slack, clocks, electrical
+
+Figures (runs/signoff.csv): setup slack +0.000007 ns (SS func), hold
++0.000828 ns, power 65.9 mW, IR drop 1.45% on VDD (10.1 mV) and 1.18% on VSS,
+wire 601,324 um, cell area 14,857 um2. The whole run took 53 minutes after the
+own checks' 10.
+
+The five pending rows were removed after this run. The run that gives the
+verdict with the emptied list was not made in this session.

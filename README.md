@@ -29,11 +29,13 @@ of 09e710c (record `clean_09e710c`, 3 h 56 min): SIGNOFF OPEN with 22 checks
 passed, open routing, LVS, slack, clocks and electrical, the same figures as
 record `signoff_3c93687`. The flow of 62092e2 (ECO in two steps and a
 threshold-voltage stage, eco_vt) then ran in the work tree's build folder from
-that detailed route (record `signoff_62092e2`): its whole `signoff run` was
-under way at this commit; the own checks all pass, and sign-off's lock, size,
-structure, design, bench, equiv, coverage, crossings, placement, mutants,
-gatesim, rtl, drc and power checks pass and LVS has nothing left under its
-pending row.
+that detailed route (record `signoff_62092e2`): SIGNOFF FAIL with 23 checks
+passed, and every item of the five failed checks (routing, LVS, slack, clocks,
+electrical) passes except one each: "nothing fails under the pending row:
+remove the row". Routing has 0 violations and 0 shorts, LVS traces clean,
+setup at SS is +0.007 ps, hold +0.8 ps, clock-pin slew at TT 48.8 ps, no pin
+over its slew limit. The five rows are now out of `signoff/pending`; the run
+that gives the verdict with the emptied list has not been made.
 Figures below are from 62092e2 and earlier commits, each with its run.
 
 ## Targets and results
@@ -54,9 +56,9 @@ Figures name the run that made them; records are in `runs/`.
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2, and in CI |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `signoff --only mutants` at 89351fd |
 | SLVT share | at most 32% of cells | 20.1% at synthesis, 19.9% of 108,438 routed logic cells | synthesis of aa9e259, `signoff_62092e2` |
-| Sign-off | SIGNOFF PASS | run under way at this commit | `signoff_62092e2` (`clean_09e710c`: OPEN, 22 passed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; the five failed checks fail only on their stale pending rows (since removed), every design item in them passes; not rerun | `signoff_62092e2` (`clean_09e710c`: OPEN, 22 passed) |
 | Core clock skew | at most 80 ps | 57.7 ps at SS, 51.2 ps at FF (`scripts/clock_skew.tcl`, mended in 01319ff); 41.6 and 30.3 ps on the layout of 3c93687 | `signoff_62092e2` |
-| IR drop, power | as the limits give | 65.9 mW on the workload (first try of this record); IR under way | `signoff_62092e2` |
+| IR drop, power | as the limits give | IR drop 1.45% (10.1 mV) on VDD, 1.18% on VSS; 65.9 mW on the workload | `signoff_62092e2` |
 
 ## What is closed and what is open
 
@@ -87,7 +89,10 @@ Closed:
 
 Open:
 
-- Sign-off: the verdict of record `signoff_62092e2` was not in at this commit.
+- Sign-off: SIGNOFF PASS is not reached on record. Record `signoff_62092e2`
+  failed only on the pending rows that its own results made stale; with those
+  rows removed the whole `signoff run` has not been run again. Setup at SS
+  is met by 0.007 ps, hold at FF by 0.8 ps: the margins are thin.
 - The flow of 62092e2 has not run `make signoff` from a clean checkout: the
   clean-checkout run is of 09e710c (record `clean_09e710c`). Record
   `signoff_62092e2` reran from that flow's detailed route in the work tree,
