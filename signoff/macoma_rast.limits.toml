@@ -92,3 +92,8 @@ max = 7
 [[goal]]
 figure = "bench_max_update_visibility_cycles"
 max = 6
+
+# outline frozen at RTL freeze: 4:1 die of 442.80 x 110.70 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49018

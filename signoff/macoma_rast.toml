@@ -80,8 +80,3 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_error_reg", "u_apb_bridge.response_data[*]_reg"]
 to = ["u_apb_bridge.apb_pslverr_reg", "u_apb_bridge.apb_prdata[*]_reg"]
 reason = "the response is held in the core domain while the acknowledge is high, and the APB side takes it only on the synchronised acknowledge"
-
-# Frozen outline at RTL freeze (specification, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 49018
