@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco eco_vt finish gds views scan_shift clock_skew backend backend_cases pictures FORCE
+.PHONY: cts groute droute route eco eco_vt finish gds views scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
@@ -132,3 +132,21 @@ backend_cases: | $(BACKEND_DIR)
 	  echo "clock_skew passed with its parasitics unread"; exit 1; \
 	else grep 'FAIL .* without parasitics' $(BACKEND_DIR)/cases_clock_skew_parasitics.log; fi
 	@echo "backend_cases: every own check failed its bad case"
+
+# Hold buffers of the tree stage by the class of their endpoints, and the hold
+# of those endpoints before repair; then the placed database, which has no hold
+# buffers, where the script must fail. Reads the tree stage's databases as they
+# are and rebuilds nothing.
+hold_classes hold-classes: | $(BACKEND_DIR)
+	@test -f $(BACKEND_DIR)/cts.odb -a -f $(BACKEND_DIR)/cts_balanced.odb || \
+	  { echo "hold_classes: no $(BACKEND_DIR)/cts.odb or $(BACKEND_DIR)/cts_balanced.odb"; exit 1; }
+	@HOLD_ODB=$(BACKEND_DIR)/cts.odb HOLD_OUT=$(BACKEND_DIR)/hold_endpoints.txt $(OPENROAD) scripts/hold_classes.tcl \
+	  > $(BACKEND_DIR)/hold_classes.log 2>&1 || { tail -5 $(BACKEND_DIR)/hold_classes.log; exit 1; }
+	@sed -n '/^hold_classes: endpoints by class/,/^hold_classes: largest/p' $(BACKEND_DIR)/hold_classes.log
+	@HOLD_ODB=$(BACKEND_DIR)/cts_balanced.odb HOLD_ENDPOINTS=$(BACKEND_DIR)/hold_endpoints.txt $(OPENROAD) scripts/hold_classes.tcl \
+	  > $(BACKEND_DIR)/hold_classes_before.log 2>&1 || { tail -5 $(BACKEND_DIR)/hold_classes_before.log; exit 1; }
+	@sed -n '/^hold_classes: endpoints by class/,/^hold_classes: largest class without/p' $(BACKEND_DIR)/hold_classes_before.log
+	@if HOLD_ODB=$(PLACE_ODB) HOLD_OUT=$(BACKEND_DIR)/cases_hold_endpoints.txt $(OPENROAD) scripts/hold_classes.tcl \
+	     > $(BACKEND_DIR)/cases_hold_classes.log 2>&1; then \
+	  echo "hold_classes passed on $(PLACE_ODB), which has no hold buffers"; exit 1; \
+	else grep 'hold_classes: FAIL no hold buffers' $(BACKEND_DIR)/cases_hold_classes.log; fi

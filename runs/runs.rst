@@ -292,3 +292,11 @@ and hold is at FF.
      - 0
      - 0
      - 14,857
+   * - hold_repair_classes
+     - the tree stage's databases of signoff_62092e2, read only: hold buffers by endpoint class
+     - -70.3
+     - -16.74
+     - -2.2
+     - 
+     - 
+     - 14,672
