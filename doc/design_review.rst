@@ -43,7 +43,10 @@ specification or the reason for none, and the test or run that covers it.
        for 20 cycles under steady updates), the bank slice's assertion that no
        bank edge carries a lookup and an update, the bank-pipeline model
        (``make model``), and gate-level bench runs at sign-off (gatesim)
-     - bench run and bank-pipeline model pass; gate-level runs not yet made
+     - bench run and bank-pipeline model pass; ``test=updates`` passes at
+       gate level on the synthesized and final netlists from three random
+       starts and all ones (gatesim 24/24, record signoff_62092e2). The
+       bank slice's assertion is in the RTL only.
    * - R3
      - Twelve owned quads, of which only quad 2 survives. Its beat is ready at
        cycle 8 but is known to be the last survivor only when quad 11 is
@@ -77,7 +80,9 @@ specification or the reason for none, and the test or run that covers it.
      - ``test=apb``, with the clear request moved across each cycle of an
        update's read and write and the words probed by triangles, the
        bank-pipeline model (``make model``), and gatesim at sign-off
-     - bench run and bank-pipeline model pass; gate-level runs not yet made
+     - bench run and bank-pipeline model pass; ``test=apb`` passes at gate
+       level on the synthesized and final netlists (gatesim 24/24, record
+       signoff_62092e2)
    * - R6
      - A vertex at z = 0xFFFFFF, a common clear value, gives a rounded-up
        maximum of ceil(16777215 / 1024) = 16384, which overflows 14 bits.
@@ -110,7 +115,14 @@ specification or the reason for none, and the test or run that covers it.
      - the placement report (cell counts and the LANES decision, recorded in
        runs/), and ``quads_per_cycle`` from ``test=workload`` at the chosen
        LANES
-     - synthesized counts recorded (runs, lanes_decision); placed count after hold repair not yet made
+     - synthesized counts recorded (lanes_decision). Placed counts of the
+       62092e2 layout are 93,833 logic cells after placement, 106,395 after
+       the tree stage's hold repair (record hold_repair_classes) and 108,438
+       on the final layout, with 0.9689 quads a cycle at four lanes (record
+       signoff_62092e2). The SRAM clocks arrive with the registers that
+       drive the SRAM inputs (median skew -0.6 ps at FF), not ahead of them,
+       so those inputs take 710 hold buffers of their own (record
+       hold_repair_classes).
    * - R9
      - The plan had power straps on M5, where the requirements allow power
        only on M8 and M9.
@@ -120,7 +132,9 @@ specification or the reason for none, and the test or run that covers it.
        about 40 uA and drops a few millivolts against 21 mV.
      - the supply-layer check of the floorplan script (flow/pdn.tcl), and
        IR drop at sign-off (``signoff run``, group layout)
-     - layer check passes in the power-grid stage; IR drop not yet run
+     - layer check passes in the power-grid stage; sign-off's IR drop passes
+       at 1.45% on VDD (10.1 mV) and 1.18% on VSS against 3% (record
+       signoff_62092e2)
    * - R10
      - The cache index used lqx[6:5], which left three quarters of the cache
        unused for targets up to 2048 pixels wide.
@@ -149,7 +163,8 @@ specification or the reason for none, and the test or run that covers it.
      - every simulation, through the project's SRAM model, and the four-state
        run (a short Icarus simulation, scripts/four_state.sh) with a triangle
        after the clear
-     - model used in every simulation; the four-state run fails (signoff/pending)
+     - model used in every simulation; the four-state run passes, with its
+       triangle after the clear (records clean_09e710c and signoff_62092e2)
    * - R13
      - The lane cluster was about 70% full before scan and repair, and the
        coefficient pins needed 50 um of edge under a 35 um region.
@@ -205,7 +220,9 @@ specification or the reason for none, and the test or run that covers it.
      - the statement in Macoma-RAST specification, section Power grid and IR
        drop, and the power report's macro figure with the IR figure at the
        first full sign-off pass
-     - stated, power figure planned
+     - stated; in the sign-off run of record signoff_62092e2 the power check
+       reports 47.9 mW for the eight SRAMs (about 6.0 mW each) within 65.9
+       mW, and IR drop passes at 1.45% on VDD
 
 Second review
 -------------
