@@ -10,10 +10,12 @@ PLACE_ODB ?= $(FLOW_DIR)/place.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 OPENROAD ?= openroad -no_init -no_splash -exit
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+VIEWS_DIR ?= $(BACKEND_DIR)/views
+SIGNOFF_DIR ?= build/signoff
 
 BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco eco_vt finish gds views scan_shift clock_skew backend backend_cases pictures FORCE
+.PHONY: cts groute droute route eco eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
@@ -89,8 +91,10 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/gds.inputs
 	$(KLAYOUT_PYTHON) flow/gds.py $(BACKEND_DIR)/final.def $@ > $(BACKEND_DIR)/gds.log 2>&1 || { cat $(BACKEND_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(BACKEND_DIR)/gds.log
 
-$(BACKEND_DIR)/views.stamp: $(BACKEND_DIR)/views.inputs
+# The views folder points to the GDS, which the gds stage writes with fill.
+$(BACKEND_DIR)/views.stamp: $(BACKEND_DIR)/views.inputs | $(BACKEND_DIR)/final.gds
 	$(call openroad_stage,flow/views.tcl,views,)
+	ln -sf ../final.gds $(BACKEND_DIR)/views/macoma_rast.gds
 	@cp $< $@
 
 # Pictures: the clock tree over the placement, and the routed layout
@@ -132,3 +136,34 @@ backend_cases: | $(BACKEND_DIR)
 	  echo "clock_skew passed with its parasitics unread"; exit 1; \
 	else grep 'FAIL .* without parasitics' $(BACKEND_DIR)/cases_clock_skew_parasitics.log; fi
 	@echo "backend_cases: every own check failed its bad case"
+
+# Read-back of the views: the GDS against the LEF, then at SS and FF the LEF and
+# Liberty in a small top and the netlist with its SPEF, each under the hand-off
+# func SDC, with port slacks held to sign-off's of the same layout. It runs after
+# the signoff command, whose timing tables it reads.
+check-views:
+	$(KLAYOUT_PYTHON) scripts/check_views_gds.py $(VIEWS_DIR)/macoma_rast.lef $(VIEWS_DIR)/macoma_rast.gds
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAMP=$(BACKEND_DIR)/views.stamp SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  VIEWS_CHECK_DIR=$(BACKEND_DIR)/views_check/$(notdir $(VIEWS_DIR)) $(OPENROAD) scripts/check_views.tcl
+
+# The read-back on two bad views, which it must fail: the LEF with one pin
+# renamed, and the FF Liberty cut short. Each case is the built views with the
+# one file replaced.
+check-views-cases:
+	@rm -rf $(BACKEND_DIR)/cases/views_pin_renamed $(BACKEND_DIR)/cases/views_liberty_cut
+	@for case in views_pin_renamed views_liberty_cut; do \
+	  mkdir -p $(BACKEND_DIR)/cases/$$case; \
+	  for file in $(abspath $(VIEWS_DIR))/*; do ln -s $$file $(BACKEND_DIR)/cases/$$case/; done; \
+	done
+	@test -s $(VIEWS_DIR)/macoma_rast.lef && test -s $(VIEWS_DIR)/macoma_rast_FF.lib
+	rm $(BACKEND_DIR)/cases/views_pin_renamed/macoma_rast.lef
+	sed -e 's/^  PIN tri_valid$$/  PIN tri_valid_b/' -e 's/^  END tri_valid$$/  END tri_valid_b/' \
+	  $(VIEWS_DIR)/macoma_rast.lef > $(BACKEND_DIR)/cases/views_pin_renamed/macoma_rast.lef
+	rm $(BACKEND_DIR)/cases/views_liberty_cut/macoma_rast_FF.lib
+	head -c 300000 $(VIEWS_DIR)/macoma_rast_FF.lib > $(BACKEND_DIR)/cases/views_liberty_cut/macoma_rast_FF.lib
+	@for case in views_pin_renamed views_liberty_cut; do \
+	  if $(MAKE) --no-print-directory check-views VIEWS_DIR=$(BACKEND_DIR)/cases/$$case > $(BACKEND_DIR)/cases_$$case.log 2>&1; then \
+	    echo "check-views passed on $$case"; exit 1; \
+	  else grep '^FAIL' $(BACKEND_DIR)/cases_$$case.log; fi; \
+	done
+	@echo "check-views-cases: the read-back failed both bad views"

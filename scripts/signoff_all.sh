@@ -40,4 +40,8 @@ check floorplan_cases make --no-print-directory check-floorplan-cases
 check signoff signoff run signoff/macoma_rast.toml --out build/signoff -j 8 "$@"
 tail -n 1 "$out/signoff.log" | tee -a "$summary"
 
+# The hand-off views read back, with port slacks against the signoff run's
+check check_views make --no-print-directory check-views
+check check_views_cases make --no-print-directory check-views-cases
+
 exit $status
