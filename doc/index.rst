@@ -9,5 +9,6 @@ graphics processing cluster, built as a hard macro on ASAP7.
 
    spec
    interface
+   integration
    model_checking
    design_review

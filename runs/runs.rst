@@ -292,3 +292,11 @@ and hold is at FF.
      - 0
      - 0
      - 14,857
+   * - views_62092e2
+     - hand-off views of the signoff_62092e2 layout, SDC counted from the clock pins, and their read-back (PASS)
+     - 0.0
+     - 0.0
+     - 0.8
+     - 
+     - 
+     - 14,857

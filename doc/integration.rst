@@ -1,0 +1,501 @@
+Macoma-RAST integration notes
+=============================
+
+Macoma-RAST is delivered as one flat hard macro, ``macoma_rast``, for the strip
+between the primitive engine and the fine rasterizer of each graphics processing
+cluster. These notes give what the cluster needs to place, power, clock, reset,
+test and time it. Unless a figure names another run, it comes from record
+``signoff_62092e2`` (the layout of 62092e2) or from the views that ``make views``
+builds from that layout's final database. The block is not signed off: that
+record ended SIGNOFF FAIL with 23 checks passed, and the five checks that
+failed did so only on pending rows that its own results had made stale. The
+rerun with those rows removed has not been made. Pin orders and the timing
+closure will be redone on that rerun's layout, and the figures here will be
+brought up to date from it.
+
+Macro
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Size
+     - 442.80 x 110.70 um (49,018 um2), the outline frozen at RTL freeze
+   * - Origin
+     - lower-left corner at (0, 0); the LEF's FOREIGN point is the origin
+   * - Orientation
+     - R0. The pin edges face their neighbours only in R0 (triangle pins north,
+       coefficient and tile pins south, update pins east), and the eight SRAMs
+       inside stand upright with their M4 supply stripes vertical.
+   * - Core
+     - 436.32 x 104.22 um, 3.24 um inside the die on every side
+   * - Signal layers
+     - M1 to M7 (M1 inside the cells only). Pins are on M4 (east and west) and
+       M5 (north and south).
+   * - Supply layers
+     - M8 (ring in the die margin) and M9 (ring and stripes)
+   * - Blockages
+     - The abstract obstructs every layer from M1 to M9 over the whole outline
+       (``write_abstract_lef -bloat_occupied_layers``), with the pins cut out.
+   * - Contents
+     - 108,438 logic cells, 6,436 taps, filler cells, and eight
+       ``fakeram_256x128`` SRAMs
+
+Nothing may route over the macro. M1 to M7 carry the block's own wiring over
+the whole area (601,324 um of signal wire), and M8 and M9 carry its supply
+mesh. The cluster's grid reaches the block only through its M9 supply pins
+(next section). A cluster that needs to cross the strip must go around it, or
+a later abstract must open M8 between the via stacks, which the present one
+does not.
+
+Pins
+----
+
+The block has 721 signal pins and two supply pins. Every input is registered
+next to its pins and every output leaves a register, except ``coef_ready`` and
+``tile_ready``, which also gate their port registers. Signal pins are
+0.024 x 0.084 um, placed on a 0.192 um pitch (four tracks) within each group.
+The pin order of each edge is in the pin order files in ``pins/``. The table
+gives where each group sits on the layout of record ``signoff_62092e2``.
+Positions along the north and south edges are x, along the east and west edges
+y, in um from the origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 8 20 26
+
+   * - Edge
+     - Group
+     - Layer
+     - Pins
+     - Position (um)
+     - Budget in func mode
+   * - North
+     - triangle: ``tri_valid``, ``tri_ready``, ``tri_data[207:0]``
+     - M5
+     - 210
+     - x 20.12 to 60.25
+     - 376 ps in, 376 ps out
+   * - South
+     - coefficient: ``coef_valid``, ``coef_ready``, ``coef_data[255:0]``
+     - M5
+     - 258
+     - x 113.82 to 163.16
+     - 376 ps in, 376 ps out
+   * - South
+     - tile: ``tile_valid``, ``tile_ready``, ``tile_data[63:0]``
+     - M5
+     - 66
+     - x 307.74 to 320.22
+     - 376 ps in, 376 ps out
+   * - East
+     - update: ``upd_valid``, ``upd_data[63:0]``, ``upd_credit``
+     - M4
+     - 66
+     - y 45.47 to 60.25
+     - 518 ps in, 376 ps out
+   * - West
+     - APB: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``
+     - M4
+     - 81
+     - y 46.43 to 109.79
+     - 2.5 ns in, 2.5 ns out, on ``apb_pclk``
+   * - West
+     - clocks: ``clk`` at y 55.84, ``apb_pclk`` at y 47.00
+     - M4
+     - 2
+     - 
+     - 941.18 ps and 5 ns
+   * - West
+     - resets: ``rst_n`` at y 51.61, ``apb_presetn`` at y 61.60
+     - M4
+     - 2
+     - 
+     - asynchronous, 800 ps from the pin to the first synchronizer stage
+   * - West
+     - scan: ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - M4
+     - 36
+     - y 46.24 to 108.25
+     - 376 ps on ``clk`` (chains 0 to 15), 2.5 ns on ``apb_pclk`` (chain 16)
+
+The budgets are the specification's. A budget of 376 ps in means that the
+neighbour's data reaches the pin at most 376 ps after the clock edge at the
+block's registers, and a budget of 376 ps out means that the neighbour needs
+the data 376 ps before the next edge. Every minimum is 0 ps, so the
+neighbour's hold margin is counted from the same edge. Inputs are timed with a
+``BUFx2_ASAP7_75t_R`` driving them and outputs with 4 fF of load. In shift mode
+every port has 3 ns (30% of the 10 ns period) each way on its chain's clock.
+
+Reserved bits are given in Macoma-RAST interface, sections Tile beat, Update
+word and APB registers. ``tile_data[63:47]`` are driven low.
+``upd_data[63:50]``, ``apb_paddr[1:0]``, ``apb_pwdata[15:13]`` and
+``apb_pwdata[31:29]`` are not read inside the block and carry no arc in the
+Liberty model.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Supply pins
+     - ``VDD`` and ``VSS``, each a ring on M8 and M9 in the die margin and
+       vertical M9 stripes
+   * - M9 stripes
+     - 1.6 um wide, 10 um pitch for each net, ``VDD`` and ``VSS`` alternating
+       5 um apart, first ``VDD`` stripe at x 9.44 um
+   * - M8
+     - the ring only (0.8 um); an M8 strap over the rows would stand in the way
+       of the via stacks from the rails
+   * - Below M8
+     - the cells' M1 and M2 rails, joined to every M9 stripe by via stacks of
+       two cuts a level, and the SRAMs' M4 stripes joined to M9 the same way;
+       no supply metal on M3 to M7
+   * - Power at the workload
+     - 65.9 mW at TT, including 3 mW added to each SRAM's own Liberty power
+       (47.9 mW of SRAM in all), so about 94 mA on each rail at 0.7 V
+   * - Static IR drop
+     - 1.45% on ``VDD`` (10.1 mV) and 1.18% on ``VSS`` (8.3 mV), against 3% per
+       rail
+
+The drop was computed with every M9 stripe held at the ideal supply along its
+whole length, so it is the block's own share only. The cluster's grid adds its
+own drop at the stripes, and the two add. Of the 3% per rail (21 mV at the
+0.7 V typical supply) we take 1.5% for the block, which it meets with a little
+to spare, and leave 1.5% (10.5 mV) for the cluster's grid, measured at the
+block's M9 stripes at the current above. The cluster must therefore feed every
+M9 stripe of both nets, as the block's figure assumes; a stripe fed at one end
+only would add the stripe's own drop, which was not computed.
+
+Clocks
+------
+
+``clk`` (1.0625 GHz, 941.18 ps) runs the datapath and enters at the middle of
+the west edge. ``apb_pclk`` (200 MHz, 5 ns) is asynchronous to ``clk`` and runs
+only the APB side of the bridge. Neither needs a phase relation to the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Clock arrival at the registers
+     - SS
+     - FF
+     - Source
+   * - ``clk``, from the pin (early / late, OCV)
+     - 444.2 / 509.1 ps
+     - 286.1 / 326.3 ps
+     - hand-off SDC, reference register
+   * - ``clk``, mean, pin driven by a ``BUFx2_ASAP7_75t_R``
+     - 492.6 ps
+     - 313.5 ps
+     - sign-off, all registers
+   * - ``apb_pclk``, from the pin (early / late)
+     - 50.9 / 59.8 ps
+     - 31.8 / 36.9 ps
+     - hand-off SDC, reference register
+   * - ``apb_pclk``, mean, pin driven by a ``BUFx2_ASAP7_75t_R``
+     - 72.2 ps
+     - 41.4 ps
+     - sign-off, all registers
+
+The core clock's skew is 57.7 ps at SS and 51.2 ps at FF against 80 ps (the
+project's own skew check). The registers on port paths sit within 14.4 ps (SS)
+and 9.9 ps (FF) of the mean, against 47 ps.
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the cluster's tree must deliver ``clk`` to the pin one insertion delay ahead
+of the neighbours' registers. The hand-off SDC names no pin inside the block:
+it counts every budget from the clock pin instead. Each input delay is the
+budget plus the reference register's late arrival for ``-max`` and its early
+arrival for ``-min``, and each output delay is the budget less the same
+arrivals (for example ``set_output_delay -133.1 -max`` on ``tile_valid`` at
+SS). The reference register is the one nearest the mean, and its name and
+arrivals head each SDC file. The views are written without a driving cell on
+the clock pins, because the cluster's tree drives them. Sign-off drove them
+from a ``BUFx2_ASAP7_75t_R``, which accounts for the 16 ps between its mean
+and the hand-off figures at SS.
+
+Resets
+------
+
+Both resets are active low, asserted and released asynchronously, and pass a
+two-flop synchronizer of their own clock inside the block. The specification
+sets no order between them: each may be asserted and released alone, and
+together they act as a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect at the ports, asserted alone
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - From the sixth ``clk`` edge after ``rst_n`` falls until after it rises,
+       ``tri_ready``, ``coef_valid``, ``tile_valid`` and ``upd_credit`` are low.
+       Everything in flight is dropped and the registers and counters return
+       to their reset values. An APB access meanwhile completes with
+       ``apb_pslverr`` and has no effect. After the release the clear sweeps
+       the cache (256 cycles after the drain), and then eight credits are
+       returned on ``upd_credit``.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles
+     - ``apb_pready`` and ``apb_pslverr`` are low while it is held.
+       Configuration, counters and traffic are untouched. An access cut off by
+       it may or may not take effect.
+   * - both
+     - both lengths
+     - as ``rst_n``
+
+The render backends must clear their credit count, and the fine rasterizer its
+coefficient store, on the same core reset, since the block returns no credit
+and forgets every packet that it has sent. The reset pins have no clocked
+timing in func mode. Each must reach its synchronizer's first stage within
+800 ps of switching at the pin, which holds inside the block with 99.6 ps to
+spare at SS (``rst_n``). In shift mode ``test_mode`` passes the raw pins to the
+registers, and they are timed as data on their clocks.
+
+Scan
+----
+
+The block has full scan with 17 chains, stitched by placement. Each flop is an
+``SDFHx1`` cell, which has only an inverted output, so a chain shifts out the
+complement of its input when it holds an odd number of inverting stages. Clock
+gates are ICG cells whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 30
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops
+     - Output
+   * - 0, 2, 4, 6, 10, 12, 14
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 844
+     - as shifted in
+   * - 1, 3, 5, 7, 11, 13, 15
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 845
+     - complement
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``clk``
+     - 845
+     - complement
+   * - 9
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - ``clk``
+     - 846
+     - as shifted in
+   * - 16
+     - ``scan_in[16]`` to ``scan_out[16]``
+     - ``apb_pclk``
+     - 83
+     - complement
+
+That is 13,597 flops. No chain mixes clocks, so no lockup latch is needed, and
+each chain starts and ends at the west edge. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), with 3 ns on every
+port each way. In func mode both are held at 0. Shifting every chain through
+the routed netlist in simulation passes (``scripts/scan_shift.sh``, record
+``signoff_62092e2``). No test patterns are delivered.
+
+Views
+-----
+
+``make views`` builds the views from the final database into
+``build/backend/views``. Each corner and mode is written by OpenROAD in a
+session of its own (``flow/views.tcl``), because with both corners loaded the
+fast model would take the slow clock-to-output. The views are built, not
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - How it is built
+   * - GDS
+     - ``macoma_rast.gds`` (a link to ``build/backend/final.gds``)
+     - the routed DEF with fill streamed by KLayout (``flow/gds.py``), the
+       kit's cell layouts merged; the SRAM is an empty cell, because the kit
+       has no layout for ``fakeram_256x128``
+   * - LEF
+     - ``macoma_rast.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Liberty
+     - ``macoma_rast_SS.lib``, ``macoma_rast_FF.lib``
+     - ``write_timing_model`` on the extracted layout with the func SDC and no
+       driving cell; the header notes the SRAM estimate, and the area is the
+       die's
+   * - Netlist
+     - ``macoma_rast.v``
+     - ``write_verilog`` of the final database, taps and fillers included
+   * - SPEF
+     - ``macoma_rast_SS.spef``, ``macoma_rast_FF.spef``
+     - OpenRCX with the kit's extraction rules; ASAP7 has one set, so both
+       files hold the same parasitics
+   * - SDC
+     - ``macoma_rast_func_SS.sdc``, ``_func_FF``, ``_shift_SS``, ``_shift_FF``
+     - the project's constraints of the mode as OpenROAD writes them, with
+       each budget counted from the clock pin at that corner
+
+``make check-views`` reads the views back after sign-off
+(``scripts/check_views_gds.py`` and ``scripts/check_views.tcl``). KLayout reads
+the GDS and finds the top cell, a die outline and extent equal to the LEF's
+size, and a label and pin shape for each of the 723 LEF pins at its place and
+on its layer. OpenROAD then reads, at SS and at FF, the LEF and the Liberty
+model inside a small top whose ports take the hand-off func SDC, and the
+netlist with its SPEF under the same SDC. The LEF and Liberty must agree pin
+for pin, and every port's setup and hold slack must agree between the model,
+the netlist and sign-off's timing tables of the same layout.
+``make check-views-cases`` runs the read-back on a LEF with one pin renamed
+and on an FF Liberty cut short, and passes only when both fail.
+
+.. list-table:: Port slacks of the netlist under the hand-off func SDC, worst of each group (ps)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - Group
+     - In setup SS
+     - In hold SS
+     - Out setup SS
+     - Out hold SS
+     - In setup FF
+     - In hold FF
+     - Out setup FF
+     - Out hold FF
+   * - triangle
+     - 66.8
+     - 64.7
+     - 281.8
+     - 202.1
+     - 299.6
+     - 14.0
+     - 409.1
+     - 103.8
+   * - coefficient
+     - 41.6
+     - 71.7
+     - 288.2
+     - 88.7
+     - 264.6
+     - 20.8
+     - 412.6
+     - 36.4
+   * - tile
+     - 62.4
+     - 97.7
+     - 269.7
+     - 81.7
+     - 262.8
+     - 33.9
+     - 405.3
+     - 39.9
+   * - update
+     - 87.9
+     - 57.0
+     - 336.0
+     - 163.4
+     - 242.0
+     - 29.0
+     - 426.9
+     - 87.7
+   * - APB
+     - 2085.6
+     - 35.6
+     - 2206.9
+     - 95.6
+     - 2208.0
+     - 10.3
+     - 2278.2
+     - 45.1
+   * - scan
+     - 240.6
+     - 24.5
+     - 313.9
+     - 81.6
+     - 375.8
+     - 4.3
+     - 419.3
+     - 40.6
+
+These figures come from ``make check-views`` on the views of the layout of
+record ``signoff_62092e2``, compared with that record's sign-off tables. Of the
+port slacks that sign-off's tables hold for a port of its own, 1,309 at SS and
+1,310 at FF agree within 5 ps. Outputs agree within 0.1 ps. Inputs read about
+4 ps better at SS and 2 ps better at FF than in sign-off, which drove ``clk``
+from a ``BUFx2_ASAP7_75t_R`` that the views leave out. The 43 (SS) and 42 (FF)
+input figures whose worst path ends where another path is worse are not in
+sign-off's tables and were compared with the model only.
+
+The Liberty model is an estimate at the ports. ``write_timing_model`` leaves
+the 5% derates out of its arcs, and a top's derates then reach the
+clock-to-output arcs but not the setup and hold arcs. The model therefore
+reads input setup and hold and output hold up to 49.4 ps better than the
+netlist at SS (26.9 ps at FF), and output setup 6 to 14 ps worse. The
+read-back holds it to 10% of the clock's insertion delay (51.9 ps at SS,
+34.8 ps at FF). Cluster timing that depends on these margins should use the
+netlist with its SPEF. The Liberty header also marks the SRAM estimate: the
+SRAMs have only a typical view, derated by 10%, so the block's internal paths
+through them are estimates, although no arc of the model passes through an
+SRAM.
+
+What was not read back: the GDS's contents beyond the pins and outline (DRC
+and LVS of the layout are sign-off's), the shift-mode SDCs (written in the same
+way as the func ones, but not timed again), the resets' and clocks' own port
+slacks, and inputs whose worst path ends at a register where another path is
+worse (sign-off's tables keep one path for each endpoint).
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Weakness
+     - Figure and state
+   * - Surviving mutant
+     - One mutant survives: bank 1's SRAM enable stuck on. Tracing every output
+       port over all twelve bench tests found no difference from the unchanged
+       RTL, so it looks equivalent, but sign-off's proof did not decide it
+       (19 of 20 control mutants caught).
+   * - Thin timing margins
+     - Setup at SS is met by 0.007 ps and hold at FF by 0.8 ps (record
+       ``signoff_62092e2``), and the views repeat both figures. The closure
+       rerun will change them.
+   * - Hold buffers
+     - About 11,000 hold buffers (11,125 after the clock tree of record
+       ``signoff_3c93687``, whose tree stage is unchanged, and 376 more in the
+       ECO of record ``signoff_62092e2``). Almost every register sits behind a
+       clock gate, and the gated branches are balanced by delay buffers after
+       the tree is built.
+   * - Synthesis stall
+     - Yosys's ABC process stalls at the tile output's mapping when TERM is
+       unset or ``dumb``; the Makefile sets ``TERM=xterm``. The cause inside the
+       tools is not known.
+   * - Bench time
+     - The bench check takes 46 to 80 s with its Verilator build, against
+       40 s. The runs themselves take about 9 s together.
+   * - Size
+     - 92,282 synthesized cells at four lanes against the plan's 50,000
+       placed cells (108,438 logic cells placed and routed), mostly setup and
+       the coefficient buffer. LANES stays 4, and no function was cut.

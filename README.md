@@ -107,9 +107,11 @@ Open:
   bare environment in 43 minutes. Later commits change the back end, the own
   back-end checks and documents; `make -n ci` parses on a clean clone of
   62092e2, and `.ci/run` was not run again on it.
-- Hand-off views (netlist, abstract LEF, Liberty and SPEF at SS and FF, SDC of
-  func and shift) are built by `flow/views.tcl` into `build/backend/views`
-  and are not committed.
+- Hand-off views (GDS, netlist, abstract LEF, Liberty and SPEF at SS and FF,
+  SDC of func and shift at each corner) are built by `flow/views.tcl` into
+  `build/backend/views` and are not committed. `make check-views` reads them
+  back against sign-off's port slacks (`doc/integration.rst`); the Liberty
+  models leave OCV out of their arcs and are estimates at the ports.
 - Synthesis stalls when TERM is unset or dumb (Yosys waiting on its ABC
   process); the Makefile sets TERM=xterm. The cause inside the tools is not
   known.
@@ -140,7 +142,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with check_setup, constraint, floorplan and SLVT checks, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS and the views (`flow/backend.mk`), then `scripts/signoff_all.sh`: the whole `signoff run` and the own checks (scan shift, clock skew, four-state run, SLVT share, floorplan, and each check on its bad case), summed up in `build/signoff_all/summary.txt`; hours, outside CI |
+| `make signoff` | every stage to GDS and the views (`flow/backend.mk`), then `scripts/signoff_all.sh`: the whole `signoff run` and the own checks (scan shift, clock skew, four-state run, SLVT share, floorplan, the views' read-back, and each check on its bad case), summed up in `build/signoff_all/summary.txt`; hours, outside CI |
 | `make place` | synthesis through detailed placement into `build/flow/` |
 | `make model` | the Murphi models (rumur from Debian) |
 | `signoff run signoff/macoma_rast.toml --only lock,design,bench --out build/signoff_bench` | the bench under sign-off |
