@@ -11,8 +11,9 @@ OPENROAD := openroad -no_init -no_splash -exit -threads 8
 RTL      := $(sort $(wildcard rtl/*.v))
 SDC      := constraints/macoma_rast.sdc constraints/macoma_rast.func.sdc constraints/macoma_rast.shift.sdc
 SESSION  := flow/settings.tcl flow/common.tcl $(SDC)
+PINS     := pins/macoma_rast.north.csv pins/macoma_rast.south.csv pins/macoma_rast.east.csv pins/macoma_rast.west.csv
 
-.PHONY: all synth floorplan scan pdn global-place place picture early check-floorplan check-floorplan-cases vt-share ci-flow clean-flow signoff
+.PHONY: all synth pin-order floorplan scan pdn global-place place picture early check-floorplan check-floorplan-cases vt-share ci-flow clean-flow signoff
 
 all: place picture
 
@@ -21,7 +22,7 @@ synth:
 	  yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl
 
 floorplan: synth
-	$(STAGE) floorplan $(FLOW)/floorplan.odb $(FLOW)/synth.v flow/floorplan.tcl $(SESSION) -- \
+	$(STAGE) floorplan $(FLOW)/floorplan.odb $(FLOW)/synth.v flow/floorplan.tcl $(PINS) $(SESSION) -- \
 	  $(OPENROAD) flow/floorplan.tcl
 
 scan: floorplan
@@ -63,6 +64,10 @@ check-floorplan-cases: place
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW)/logs/case_r90_sram.log 2>&1; then \
 	  echo "floorplan_r90_sram: the check passed an R90 SRAM"; exit 1; fi
 	grep "has orientation R90" $(FLOW)/logs/case_r90_sram.log
+
+# The pin order files are committed; this rewrites them from their generator.
+pin-order:
+	tclsh scripts/pin_order.tcl
 
 vt-share: synth
 	tclsh scripts/vt_share.tcl $(FLOW)/synth.v

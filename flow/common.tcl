@@ -52,6 +52,45 @@ proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# Rows of the pin order files, each a dict of pin, group, edge, layer, offset,
+# width and depth (um)
+proc read_pin_order {files} {
+  set rows {}
+  set seen {}
+  foreach file $files {
+    set in [open $file]
+    set header ""
+    set number 0
+    while {[gets $in line] >= 0} {
+      incr number
+      if {[string match #* $line] || [string trim $line] eq ""} continue
+      if {$header eq ""} {
+        set header $line
+        if {$header ne "pin,group,edge,layer,offset_um,width_um,depth_um"} {
+          error "$file:$number: unexpected header $header"
+        }
+        continue
+      }
+      set fields [split $line ,]
+      lassign $fields pin group edge layer offset width depth
+      if {[llength $fields] != 7 || $edge ni {north south east west}
+          || ![string is double -strict $offset] || ![string is double -strict $width] || ![string is double -strict $depth]} {
+        error "$file:$number: unreadable row $line"
+      }
+      if {$pin in $seen} {
+        error "$file:$number: second row for $pin"
+      }
+      lappend seen $pin
+      lappend rows [dict create pin $pin group $group edge $edge layer $layer offset $offset width $width depth $depth]
+    }
+    close $in
+    if {$header eq ""} {
+      error "$file: no header"
+    }
+  }
+  return $rows
+}
+
 # The floorplan region of a cell, by the top-level instance above it
 proc unit_of {path} {
   set top [lindex [split $path /] 0]

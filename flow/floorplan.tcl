@@ -226,24 +226,31 @@ guide update [dict get $plan update] $update_registers
 odb::dbStringProperty_create $block macoma_plan $plan
 
 # Pins
-# clk sits at the middle of the west edge. Triangle pins run along the north
-# edge over setup's input stage, coefficient pins along the south edge under
-# the coefficient buffer at setup's east end, tile pins under the control
-# channel, update pins in the middle of the east edge.
-set middle [expr {$die_height / 2}]
-lassign [dict get $plan setup] setup_x0 - setup_x1 -
-lassign [dict get $plan control] control_x0 - control_x1 -
-proc ports_of {group} {
-  global pin_groups
-  get_ports [dict get $pin_groups $group ports]
+# Every pin goes where the pin order files put it, since the neighbours line
+# their own pins up with those files.
+set placed {}
+foreach row [read_pin_order $pin_files] {
+  dict with row {
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "floorplan: pin order row $pin names no port"
+    }
+    switch $edge {
+      north { set location [list $offset [expr {$die_height - $depth / 2}]]; set size [list $width $depth] }
+      south { set location [list $offset [expr {$depth / 2}]]; set size [list $width $depth] }
+      east  { set location [list [expr {$die_width - $depth / 2}] $offset]; set size [list $depth $width] }
+      west  { set location [list [expr {$depth / 2}] $offset]; set size [list $depth $width] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+    lappend placed $pin
+  }
 }
-set_io_pin_constraint -pin_names [get_ports clk] -region left:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-set_io_pin_constraint -pin_names [concat [ports_of apb] [ports_of scan] [get_ports rst_n]] -region left:*
-set_io_pin_constraint -pin_names [ports_of triangle] -region top:$setup_x0-[expr {$setup_x0 + 50}]
-set_io_pin_constraint -pin_names [ports_of coefficient] -region bottom:[expr {$setup_x1 - 60}]-$setup_x1
-set_io_pin_constraint -pin_names [ports_of tile] -region bottom:$control_x0-$control_x1
-set_io_pin_constraint -pin_names [ports_of update] -region right:[expr {$middle - 10}]-[expr {$middle + 10}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed} {
+    error "floorplan: port [$bterm getName] has no row in the pin order"
+  }
+}
+puts "floorplan: [llength $placed] pins placed from $pin_files"
 
 # Taps, with rows cut around the SRAMs
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -62,6 +62,9 @@ set update_column 13.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Pin order of each edge, written by scripts/pin_order.tcl
+set pin_files {pins/macoma_rast.north.csv pins/macoma_rast.south.csv pins/macoma_rast.east.csv pins/macoma_rast.west.csv}
+
 # Pin groups: side, layer and the ports they carry
 set pin_groups {
   triangle    {side north layer M5 ports {tri_valid tri_ready tri_data[*]}}
