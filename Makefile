@@ -53,7 +53,8 @@ check-floorplan: place
 	FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 # The floorplan check seen failing on its bad inputs: a settings file with a
-# wrong pin side, and the placed design with an R90 SRAM
+# wrong pin side, the placed design with an R90 SRAM, and the placed design
+# with one pin a track off its written place
 check-floorplan-cases: place
 	@if FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=tests/cases/floorplan_pin_side/settings.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/case_pin_side.log 2>&1; then \
@@ -64,6 +65,11 @@ check-floorplan-cases: place
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW)/logs/case_r90_sram.log 2>&1; then \
 	  echo "floorplan_r90_sram: the check passed an R90 SRAM"; exit 1; fi
 	grep "has orientation R90" $(FLOW)/logs/case_r90_sram.log
+	$(OPENROAD) tests/cases/floorplan_pin_moved/move_pin.tcl > $(FLOW)/logs/case_pin_moved.log 2>&1
+	@if FLOOR_DB=$(FLOW)/cases/floorplan_pin_moved.def FLOOR_SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW)/logs/case_pin_moved.log 2>&1; then \
+	  echo "floorplan_pin_moved: the check passed a pin off its written place"; exit 1; fi
+	grep -F "FAIL pin tri_data[100] off its row" $(FLOW)/logs/case_pin_moved.log
 
 # The pin order files are committed; this rewrites them from their generator.
 pin-order:

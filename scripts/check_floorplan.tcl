@@ -201,6 +201,51 @@ if {abs(($cy0 + $cy1) / 2 - $middle) > 1.0} {
   pass [format "clk at the middle of the west edge (%.2f um)" [expr {($cy0 + $cy1) / 2}]]
 }
 
+# Pins on their written places: layer, edge and offset of each row's pin centre,
+# and a row for every port
+set rows [read_pin_order $pin_files]
+set written {}
+set off 0
+foreach row $rows {
+  dict with row {
+    lappend written $pin
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      fail "pin order row $pin names no port"
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+      fail "pin $pin has [llength $boxes] shapes, its row one"
+      incr off
+      continue
+    }
+    set box [lindex $boxes 0]
+    lassign [box_um $box] x0 y0 x1 y1
+    set side [side_of [list $x0 $y0 $x1 $y1]]
+    set at [expr {$side in {north south} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    set placed_layer [[$box getTechLayer] getName]
+    if {$side ne $edge || $placed_layer ne $layer || abs($at - $offset) > 0.001} {
+      fail [format "pin %s off its row: %s edge at %.3f um on %s, written %s edge at %.3f um on %s" \
+        $pin $side $at $placed_layer $edge $offset $layer]
+      incr off
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $written} {
+    fail "port [$bterm getName] has no row in the pin order"
+    incr off
+  }
+}
+if {$off == 0} {
+  pass "pins: all [llength $rows] on their written edge, layer and offset ([join $pin_files {, }])"
+}
+
 # Routing layers: signals within the settings' layers, supplies on the rails and M8/M9
 set tech [[ord::get_db] getTech]
 set top_signal [$tech findLayer $max_signal_layer]
