@@ -522,6 +522,113 @@ That is 721 pins. The south edge carries the most, and its 324 pins at four
 tracks each (0.192 um) take 62 um of a 368 um edge, so pin density is not a
 constraint anywhere.
 
+Pin order
+~~~~~~~~~
+
+The primitive engine and the fine rasterizer line their own pins up with ours,
+so the place of every pin is written down rather than left to the pin placer.
+``scripts/pin_order.tcl`` writes one file for each edge
+(``pins/macoma_rast.north.csv``, ``.south.csv``, ``.east.csv`` and
+``.west.csv``), and these files are the contract with the neighbours. Each row
+gives a pin's name, group, edge, layer, offset, width along the edge and depth
+into the die. Offsets are to the pin centre, measured from the die's west
+corner on the north and south edges and from its south corner on the east and
+west edges. The floorplan places every pin from the files and stops on a port
+without a row or a row without a port. The floorplan check holds each placed
+pin to its row to within 1 nm.
+
+The M5 tracks (north and south) and the M4 tracks (east and west) both lie at
+0.012 + 0.048 k um from the die's corner, and every pin centre is on one of
+them. A pin is 0.024 um wide, the layer's minimum width, and 0.084 um deep,
+which meets the minimum area of 0.002 um2. Pins are four tracks apart
+(0.192 um), so three free tracks lie between neighbours, as before with the
+pin placer. A group of n pins then spans (n - 1) x 0.192 um. The 258
+coefficient pins take 49.34 um of the 60 um under the coefficient buffer,
+which is the tightest fit. Each group starts with its handshake pins (valid,
+then ready or credit) and continues with its data bus from bit 0 up. It is
+centred on the nearest track in its region, which comes from the floorplan of
+the frozen netlist (setup from x = 10.26 to 163.35 um, control channel from
+307.64 to 327.64 um, die 442.80 x 110.70 um).
+
+On the west edge ``clk`` takes the track nearest the middle (55.356 um against
+55.35 um). ``rst_n`` sits five pitches (0.96 um) below it, the APB group ends
+five pitches below ``rst_n``, and the scan group starts five pitches above
+``clk``. The APB group runs ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, then
+``apb_paddr``, ``apb_pwdata`` and ``apb_prdata`` in bit order. The scan group
+runs ``scan_en``, ``test_mode``, then ``scan_in`` and ``scan_out`` in bit
+order. Every west pin thus lies within 18 um of ``clk``, next to the entry
+region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 7 6 8 20 20 19
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins
+     - Pitch (um)
+     - First pin, offset (um)
+     - Last pin, offset (um)
+     - Region (um)
+   * - Triangle
+     - north
+     - M5
+     - 210
+     - 0.192
+     - ``tri_valid``, 15.180
+     - ``tri_data[207]``, 55.308
+     - 10.26 to 60.26 (setup's first 50 um)
+   * - Coefficient
+     - south
+     - M5
+     - 258
+     - 0.192
+     - ``coef_valid``, 108.684
+     - ``coef_data[255]``, 158.028
+     - 103.35 to 163.35 (setup's last 60 um)
+   * - Tile
+     - south
+     - M5
+     - 66
+     - 0.192
+     - ``tile_valid``, 311.388
+     - ``tile_data[63]``, 323.868
+     - 307.64 to 327.64 (control channel)
+   * - Update
+     - east
+     - M4
+     - 66
+     - 0.192
+     - ``upd_valid``, 49.116
+     - ``upd_data[63]``, 61.596
+     - 45.35 to 65.35 (middle, 10 um each way)
+   * - APB
+     - west
+     - M4
+     - 83
+     - 0.192
+     - ``apb_pclk``, 37.692
+     - ``apb_prdata[31]``, 53.436
+     - west edge
+   * - Clock and reset
+     - west
+     - M4
+     - 2
+     - 0.960
+     - ``rst_n``, 54.396
+     - ``clk``, 55.356
+     - ``clk`` within 0.5 of the middle (55.35)
+   * - Scan
+     - west
+     - M4
+     - 36
+     - 0.192
+     - ``scan_en``, 56.316
+     - ``scan_out[16]``, 63.036
+     - west edge
+
 Clock tree
 ----------
 
@@ -744,7 +851,7 @@ across resets. Each counterexample becomes a directed test of the bench.
 
 A short four-state simulation in Icarus checks that no control output is
 unknown after reset. The flow checks the supply layers in the floorplan script,
-the per-region density and pin sides after placement, and the placed cell count
-that decides LANES. Sign-off adds gate-level runs of the bench, IR drop and
-power. The review findings and what covers each of them are listed in
+the per-region density, pin sides and the written pin order after placement,
+and the placed cell count that decides LANES. Sign-off adds gate-level runs of
+the bench, IR drop and power. The review findings and what covers each of them are listed in
 Macoma-RAST design review.
