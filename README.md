@@ -111,8 +111,8 @@ Open:
   func and shift) are built by `flow/views.tcl` into `build/backend/views`
   and are not committed.
 - The pin orders for the neighbours are committed in `pins/`, one CSV file for
-  each edge, written by `scripts/pin_order.tcl` (`doc/spec.rst`, section Pin
-  order). The floorplan places every pin from them, and the floorplan check
+  each edge, written by `scripts/pin_order.tcl` (Macoma-RAST specification,
+  section Pin order). The floorplan places every pin from them, and the floorplan check
   holds the placed pins to them.
 - Synthesis stalls when TERM is unset or dumb (Yosys waiting on its ABC
   process); the Makefile sets TERM=xterm. The cause inside the tools is not
