@@ -292,3 +292,11 @@ and hold is at FF.
      - 0
      - 0
      - 14,857
+   * - place_pins_87ca847
+     - detailed placement with the written pin order
+     - -6.0
+     - -0.18
+     - 13.1
+     - 
+     - 
+     - 13,372
