@@ -112,6 +112,10 @@ Open:
   `build/backend/views` and are not committed. `make check-views` reads them
   back against sign-off's port slacks (`doc/integration.rst`); the Liberty
   models leave OCV out of their arcs and are estimates at the ports.
+- The pin orders for the neighbours are committed in `pins/`, one CSV file for
+  each edge, written by `scripts/pin_order.tcl` (Macoma-RAST specification,
+  section Pin order). The floorplan places every pin from them, and the floorplan check
+  holds the placed pins to them.
 - Synthesis stalls when TERM is unset or dumb (Yosys waiting on its ABC
   process); the Makefile sets TERM=xterm. The cause inside the tools is not
   known.
