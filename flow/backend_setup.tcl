@@ -84,3 +84,60 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -digits 1
   report_design_area
 }
+
+# Delay buffers, and clock buffers that drive only registers, go to their
+# loads' centroid when it lies more than limit um away. The builder's other
+# buffers stay where it put them: moving those that drive clock gates and
+# SRAMs too raised the latest arrival by 36 ps, since a gate's whole branch
+# then waits on the slower edge at its clock input. A chain of delay buffers
+# needs one pass a link, since each buffer's centroid is the next one's place.
+proc is_clock_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match clock_delay_* $name]}]
+}
+
+proc move_clock_buffers_to_loads {stage limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} continue
+      set name [$inst getName]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      set registers 0
+      foreach pin [[$output getNet] getITerms] {
+        set load [$pin getInst]
+        if {$load eq $inst} continue
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+        set master [$load getMaster]
+        if {![is_clock_buffer $load] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+          incr registers
+        }
+      }
+      if {!$loads || ($registers < $loads && ![string match clock_delay_* $name])} continue
+      lassign [$inst getLocation] x y
+      set to_x [expr {$sum_x / $loads}]
+      set to_y [expr {$sum_y / $loads}]
+      set distance [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+      if {$distance > $limit} {
+        puts [format "%s: clock buffer %s moved %.1f um to its %d loads" $stage $name $distance $loads]
+        $inst setLocation $to_x $to_y
+        $inst setPlacementStatus PLACED
+        incr moved_now
+      }
+    }
+    incr moved $moved_now
+    if {!$moved_now} break
+  }
+  puts "$stage: $moved clock buffers moved to their loads"
+  return $moved
+}

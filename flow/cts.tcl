@@ -210,6 +210,11 @@ foreach pin $sram_pins {
   }
   puts "clock: [$inst getName] on [$target getName], leaf $leaf"
 }
+
+# Builder's buffers to their loads
+# The builder places a branch's buffer at the branch point of its own tree,
+# which for a small cluster can lie 30 to 67 um from the registers it drives.
+move_clock_buffers_to_loads cts 20.0
 estimate_parasitics -placement
 write_db $build_dir/cts_tree.odb
 
@@ -217,9 +222,11 @@ write_db $build_dir/cts_tree.odb
 # The builder does not balance the gated branches against the free ones, so
 # we add delay from the top down: a clock net whose registers all arrive more
 # than 20 ps before the latest register of the first tree gets a chain of
-# buffers at its root, one for each 30 ps short and four at most a round, and
-# a net that holds late registers is searched further down. The target stays
-# that of the first tree, so a chain that overshoots does not drag the rest.
+# buffers, one for each 30 ps short and four at most a round, and a net that
+# holds late registers is searched further down. The target stays that of the
+# first tree, so a chain that overshoots does not drag the rest. insert_buffer
+# puts a chain at the root of its net, so each round moves it to the loads
+# before the arrivals are measured again.
 proc clock_children {net} {
   set children {}
   foreach pin [$net getITerms] {
@@ -299,11 +306,14 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts [format "clock balance round %d: target %.1f ps, %d delay buffers added" $round $target $added]
   if {!$added} break
+  move_clock_buffers_to_loads cts 20.0
   estimate_parasitics -placement
 }
 
-# Trunk wires at double width and spacing on M6 and M7
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Trunk wires at double spacing on M6 and M7
+# The width stays single: these layers allow only the widths of their width
+# table (0.032, then 0.16 um and up), and 0.064 um broke M7.W.3 on wrong-way jogs.
+create_ndr -name clock_trunk -width {M6 0.032 M7 0.032} -spacing {M6 0.064 M7 0.064}
 foreach net $trunk_names {
   assign_ndr -ndr clock_trunk -net $net
 }
@@ -325,6 +335,9 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]
   puts "hold repair stopped: $message"
 }
 detailed_placement
+if {[move_clock_buffers_to_loads cts 20.0]} {
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing cts

@@ -88,58 +88,18 @@ proc reroute_all {drc_report} {
   return [detailed_route_num_drvs]
 }
 
-# The clock trunk's rule keeps double spacing at single width. M6 and M7 allow
-# only the widths of their width table (0.032, 0.16 um and up), and the rule's
-# 0.064 um broke M7.W.3 on wrong-way M7 jogs of the trunk at sign-off's DRC.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule ne "NULL"} {
-  foreach layer {M6 M7} {
-    [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer]] setWidth [expr {round(0.032 * $dbu)}]
-  }
-}
-
 # Step 1: clock buffers far from their loads
-# The skew balancing of the tree stage puts its delay buffers at the root of
-# the net they delay, and legalisation moved a few of the builder's buffers
-# away from their clusters. On the layout of 3c93687 the last delay buffer of
-# the walker's lane_id registers stood 67.6 um from its twelve loads, and those
-# clock pins saw 64.8 ps of slew at TT against sign-off's 60. A clock buffer
-# below the trunk whose loads lie on average more than 20 um away goes to its
-# loads' centroid. The layout is routed again before any timing repair, since
-# the repair must see these clock wires as they are: when the moves went in
-# with the repair, the hold repair worked on the old wires and hold ended at
-# -22.0 ps on the update queue's merge registers.
+# The tree stage brings its clock buffers to their loads, so this step should
+# find none; it catches any that repair or legalisation took away since. Before
+# the tree stage did so, 26 were moved here on the layout of 3c93687 (the
+# walker's lane_id leaf 67.6 um away, which gave 64.8 ps of clock-pin slew at
+# TT against sign-off's 60). The layout is routed again before any timing
+# repair, since the repair must see these clock wires as they are: when the
+# moves went in with the repair, the hold repair worked on the old wires and
+# hold ended at -22.0 ps on the update queue's merge registers.
 set before [snapshot]
 global_route -start_incremental
-set moved_clock 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_* $name] && ![string match clock_delay_* $name]} continue
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach pin [[$output getNet] getITerms] {
-    if {[$pin getInst] eq $inst} continue
-    lassign [[$pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr loads
-  }
-  if {!$loads} continue
-  lassign [$inst getLocation] x y
-  set to_x [expr {$sum_x / $loads}]
-  set to_y [expr {$sum_y / $loads}]
-  set distance [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
-  if {$distance > 20.0} {
-    puts [format "eco: clock buffer %s moved %.1f um to its %d loads" $name $distance $loads]
-    $inst setLocation $to_x $to_y
-    $inst setPlacementStatus PLACED
-    incr moved_clock
-  }
-}
-puts "eco: $moved_clock clock buffers moved to their loads"
+set moved_clock [move_clock_buffers_to_loads eco 20.0]
 if {$moved_clock} {
   legalize_changed $before
 }
