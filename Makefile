@@ -67,13 +67,25 @@ check-floorplan-cases: place
 vt-share: synth
 	tclsh scripts/vt_share.tcl $(FLOW)/synth.v
 
-# CI: synthesis through detailed placement, so that the floorplan check sees
-# legal cells. Fails on an unconstrained endpoint or
-# any other check_setup finding, on a constraint that matches nothing, and
-# through the floorplan check on an illegal macro placement; the pdn and
-# global placement stages stop on an unconnected supply.
-ci-flow: place vt-share
-	FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+# CI: synthesis through global placement. Fails on an unconstrained endpoint or
+# any other check_setup finding, on a constraint that matches nothing, on an
+# unconnected supply, and through the floorplan check on an illegal macro, a
+# pin, layer or chain off its target, or the utilization. The pdn stage stops on
+# an open grid or an SRAM or tap off it (check_power_grid);
+# scripts/check_supply.tcl, seen failing on an SRAM taken off VDD, finds any
+# cell's supply pin off its net. The floorplan check runs whole on the globally
+# placed database. Its utilization there is that of the netlist which the
+# floorplan was sized for, before placement's port buffers and repair, and is
+# judged against the same band. The cells are not legalized yet, so the keep-out
+# test finds cells on an SRAM rather than in its halo; make check-floorplan
+# holds the detailed placement to the halo.
+ci-flow: global-place vt-share
+	FLOOR_DB=$(FLOW)/global_place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	SUPPLY_DB=$(FLOW)/global_place.odb $(OPENROAD) scripts/check_supply.tcl
+	SUPPLY_DB=$(FLOW)/global_place.odb $(OPENROAD) tests/cases/supply_open/open_sram_supply.tcl > $(FLOW)/logs/case_supply_open.log 2>&1
+	@if SUPPLY_DB=$(FLOW)/cases/supply_open.odb $(OPENROAD) scripts/check_supply.tcl >> $(FLOW)/logs/case_supply_open.log 2>&1; then \
+	  echo "supply_open: the check passed an SRAM off VDD"; exit 1; fi
+	grep "FAIL .*/VDD is on no net" $(FLOW)/logs/case_supply_open.log
 	test -f $(FLOW)/reports/global_place_check_setup.txt
 	@if [ -s $(FLOW)/reports/global_place_check_setup.txt ]; then cat $(FLOW)/reports/global_place_check_setup.txt; \
 	  echo "ci-flow: check_setup is not clean"; exit 1; fi
