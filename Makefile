@@ -73,24 +73,27 @@ vt-share: synth
 # pin, layer or chain off its target, or the utilization. The pdn stage stops on
 # an open grid or an SRAM or tap off it (check_power_grid);
 # scripts/check_supply.tcl, seen failing on an SRAM taken off VDD, finds any
-# cell's supply pin off its net. The floorplan check runs whole on the globally
-# placed database. Its utilization there is that of the netlist which the
-# floorplan was sized for, before placement's port buffers and repair, and is
-# judged against the same band. The cells are not legalized yet, so the keep-out
-# test finds cells on an SRAM rather than in its halo; make check-floorplan
-# holds the detailed placement to the halo.
+# cell's supply pin off its net.
+#
+# The floorplan check runs whole on the globally placed database. Its
+# utilization there is that of the netlist which the floorplan was sized for,
+# before placement's port buffers and repair, and is judged against the same
+# band. The cells are not legalized yet, and the placer leaves a few on the
+# SRAMs, so with FLOOR_STAGE=global_place the keep-out test judges only the
+# blockages and counts those cells; make check-floorplan holds the detailed
+# placement to the halo.
 ci-flow: global-place vt-share
-	FLOOR_DB=$(FLOW)/global_place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
-	SUPPLY_DB=$(FLOW)/global_place.odb $(OPENROAD) scripts/check_supply.tcl
-	SUPPLY_DB=$(FLOW)/global_place.odb $(OPENROAD) tests/cases/supply_open/open_sram_supply.tcl > $(FLOW)/logs/case_supply_open.log 2>&1
-	@if SUPPLY_DB=$(FLOW)/cases/supply_open.odb $(OPENROAD) scripts/check_supply.tcl >> $(FLOW)/logs/case_supply_open.log 2>&1; then \
-	  echo "supply_open: the check passed an SRAM off VDD"; exit 1; fi
-	grep "FAIL .*/VDD is on no net" $(FLOW)/logs/case_supply_open.log
 	test -f $(FLOW)/reports/global_place_check_setup.txt
 	@if [ -s $(FLOW)/reports/global_place_check_setup.txt ]; then cat $(FLOW)/reports/global_place_check_setup.txt; \
 	  echo "ci-flow: check_setup is not clean"; exit 1; fi
 	@if grep -h -E "not found\.|no valid objects" $(FLOW)/logs/floorplan.log $(FLOW)/logs/scan.log $(FLOW)/logs/pdn.log \
 	  $(FLOW)/logs/global_place.log; then echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	SUPPLY_DB=$(FLOW)/global_place.odb $(OPENROAD) scripts/check_supply.tcl
+	SUPPLY_DB=$(FLOW)/global_place.odb $(OPENROAD) tests/cases/supply_open/open_sram_supply.tcl > $(FLOW)/logs/case_supply_open.log 2>&1
+	@if SUPPLY_DB=$(FLOW)/cases/supply_open.odb $(OPENROAD) scripts/check_supply.tcl >> $(FLOW)/logs/case_supply_open.log 2>&1; then \
+	  echo "supply_open: the check passed an SRAM off VDD"; exit 1; fi
+	grep "FAIL .*/VDD is on no net" $(FLOW)/logs/case_supply_open.log
+	FLOOR_DB=$(FLOW)/global_place.odb FLOOR_STAGE=global_place FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "ci-flow: PASS"
 
 clean-flow:

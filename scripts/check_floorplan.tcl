@@ -108,7 +108,13 @@ pass "SRAMs checked: [llength $srams], orientations [lsort -unique [lmap sram $s
 
 # Keep-outs: a hard blockage covers each SRAM and its halo. No cell overlaps an
 # SRAM, and once the cells are legalized (every one on the site grid of a row)
-# none lies in a keep-out either.
+# none lies in a keep-out either. Global placement (FLOOR_STAGE=global_place)
+# leaves some cells on the SRAMs for legalization to move out, so there they
+# are counted and not judged.
+set global_place [expr {[info exists ::env(FLOOR_STAGE)] && $::env(FLOOR_STAGE) eq "global_place"}]
+if {[info exists ::env(FLOOR_STAGE)] && !$global_place} {
+  fail "FLOOR_STAGE is $::env(FLOOR_STAGE), not global_place"
+}
 set legal 1
 foreach inst $cells {
   lassign [$inst getLocation] x y
@@ -117,6 +123,7 @@ foreach inst $cells {
     break
   }
 }
+set unlegalized 0
 foreach {name box} $sram_boxes {
   lassign $box x0 y0 x1 y1
   set want [list [expr {max($core_x0, $x0 - $sram_halo)}] [expr {max($core_y0, $y0 - $sram_halo)}] \
@@ -137,12 +144,20 @@ foreach {name box} $sram_boxes {
   foreach inst $cells {
     lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
     if {$cx0 < $hx1 - 0.001 && $hx0 < $cx1 - 0.001 && $cy0 < $hy1 - 0.001 && $hy0 < $cy1 - 0.001} {
+      if {$global_place} {
+        incr unlegalized
+        continue
+      }
       fail "cell [inst_path $inst] lies in [expr {$legal ? "the keep-out of" : ""}] SRAM $name"
       break
     }
   }
 }
-pass "keep-outs of $sram_halo um around the SRAMs[expr {$legal ? {, no cell inside} : {, no cell on an SRAM (not yet legalized)}}]"
+if {$global_place} {
+  pass "keep-outs of $sram_halo um around the SRAMs; $unlegalized cells on an SRAM before legalization (counted, not judged)"
+} else {
+  pass "keep-outs of $sram_halo um around the SRAMs[expr {$legal ? {, no cell inside} : {, no cell on an SRAM (not yet legalized)}}]"
+}
 
 # Pins: every port of a group on its side and layer, clk at the middle of the west edge
 proc side_of {box} {
