@@ -292,3 +292,11 @@ and hold is at FF.
      - 0
      - 0
      - 14,857
+   * - ci_65a5145
+     - make ci from a clean clone: function checks beside the flow through global placement, its checks and the early checks (PASS, 28 min 45 s on a shared machine)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
