@@ -58,10 +58,12 @@ The block has 721 signal pins and two supply pins. Every input is registered
 next to its pins and every output leaves a register, except ``coef_ready`` and
 ``tile_ready``, which also gate their port registers. Signal pins are
 0.024 x 0.084 um, placed on a 0.192 um pitch (four tracks) within each group.
-The pin order of each edge is in the pin order files in ``pins/``. The table
-gives where each group sits on the layout of record ``signoff_62092e2``.
-Positions along the north and south edges are x, along the east and west edges
-y, in um from the origin.
+The pin order of each edge is written in ``pins/macoma_rast.<edge>.csv`` (name,
+group, edge, layer, and the pin centre's offset along the edge), and the
+floorplan places every pin from these files. Each group starts with its
+handshake pins and then runs in bit order from bit 0. The table gives each
+group's first and last centre. Positions along the north and south edges are x,
+along the east and west edges y, in um from the origin.
 
 .. list-table::
    :header-rows: 1
@@ -77,25 +79,25 @@ y, in um from the origin.
      - triangle: ``tri_valid``, ``tri_ready``, ``tri_data[207:0]``
      - M5
      - 210
-     - x 20.12 to 60.25
+     - x 15.180 to 55.308
      - 376 ps in, 376 ps out
    * - South
      - coefficient: ``coef_valid``, ``coef_ready``, ``coef_data[255:0]``
      - M5
      - 258
-     - x 113.82 to 163.16
+     - x 108.684 to 158.028
      - 376 ps in, 376 ps out
    * - South
      - tile: ``tile_valid``, ``tile_ready``, ``tile_data[63:0]``
      - M5
      - 66
-     - x 307.74 to 320.22
+     - x 311.388 to 323.868
      - 376 ps in, 376 ps out
    * - East
      - update: ``upd_valid``, ``upd_data[63:0]``, ``upd_credit``
      - M4
      - 66
-     - y 45.47 to 60.25
+     - y 49.116 to 61.596
      - 518 ps in, 376 ps out
    * - West
      - APB: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
@@ -103,16 +105,16 @@ y, in um from the origin.
        ``apb_pslverr``
      - M4
      - 81
-     - y 46.43 to 109.79
+     - y 38.076 to 53.436
      - 2.5 ns in, 2.5 ns out, on ``apb_pclk``
    * - West
-     - clocks: ``clk`` at y 55.84, ``apb_pclk`` at y 47.00
+     - clocks: ``clk`` at y 55.356, ``apb_pclk`` at y 37.692
      - M4
      - 2
      - 
      - 941.18 ps and 5 ns
    * - West
-     - resets: ``rst_n`` at y 51.61, ``apb_presetn`` at y 61.60
+     - resets: ``rst_n`` at y 54.396, ``apb_presetn`` at y 37.884
      - M4
      - 2
      - 
@@ -121,7 +123,7 @@ y, in um from the origin.
      - scan: ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - M4
      - 36
-     - y 46.24 to 108.25
+     - y 56.316 to 63.036
      - 376 ps on ``clk`` (chains 0 to 15), 2.5 ns on ``apb_pclk`` (chain 16)
 
 The budgets are the specification's. A budget of 376 ps in means that the
