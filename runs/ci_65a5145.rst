@@ -94,7 +94,25 @@ check of that run passed, with the same figures as above.
      - global placement
      - beside the flow
      - 28 min 45 s
+   * - 20ed6e5 (with the written pin orders)
+     - global placement
+     - beside the flow
+     - 30 min 04 s
 
 ``make place``, ``make check-floorplan`` and ``make signoff`` give the same
 commands as before (``make -n``). Of these only ``make check-floorplan`` was run
 after the change, as above; ``make signoff`` was not run.
+
+Run on 20ed6e5
+--------------
+
+The same command on a fresh clone of 20ed6e5, which adds the written pin
+orders and their check, passed in 30 min 04 s (``ci: 1804 s``). Two 8-thread
+flows from synthesis to sign-off shared the machine, with a load average of 15
+to 17 on 15 cores. Function checks took 222 s beside the flow, synthesis 284 s,
+global placement 1,344 s and the flow and early checks 70 s::
+
+   check_floorplan: PASS
+   ci-flow: PASS
+   PASS  sdc          23 of 23 items passed, 70 s
+   ci: PASS
