@@ -324,3 +324,11 @@ and hold is at FF.
      - 
      - 
      - 
+   * - ci_20ed6e5
+     - make ci from a clean clone with the written pin orders (PASS, 30 min 04 s beside two 8-thread flows; record ci_65a5145)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
