@@ -80,6 +80,12 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/droute.inputs
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 	$(call openroad_stage,flow/eco.tcl,eco,)
 
+# The ECO also writes the SPEF that eco_vt reads. Without a rule of its own,
+# make took the file's absence from before the ECO ran and stopped ("No rule
+# to make target") in both clean-checkout runs of this flow.
+$(BACKEND_DIR)/eco_after.spef: $(BACKEND_DIR)/eco.odb
+	@test -s $@
+
 $(BACKEND_DIR)/eco_vt.odb: $(BACKEND_DIR)/eco_vt.inputs
 	$(call openroad_stage,flow/eco_vt.tcl,eco_vt,)
 
