@@ -4,14 +4,12 @@ Macoma-RAST integration notes
 Macoma-RAST is delivered as one flat hard macro, ``macoma_rast``, for the strip
 between the primitive engine and the fine rasterizer of each graphics processing
 cluster. These notes give what the cluster needs to place, power, clock, reset,
-test and time it. Unless a figure names another run, it comes from record
-``signoff_62092e2`` (the layout of 62092e2) or from the views that ``make views``
-builds from that layout's final database. The block is not signed off: that
-record ended SIGNOFF FAIL with 23 checks passed, and the five checks that
-failed did so only on pending rows that its own results had made stale. The
-rerun with those rows removed has not been made. Pin orders and the timing
-closure will be redone on that rerun's layout, and the figures here will be
-brought up to date from it.
+test and time it. The block signs off: ``make signoff`` from a clean checkout
+of 833f17e ended SIGNOFF PASS with 28 checks passed (record
+``clean_833f17e``). Unless a figure names another run, it comes from that
+record or from the views that ``make views`` built from its final database.
+The read-back tables in the Views section come from the views of the earlier
+layout of record ``signoff_62092e2`` (record ``views_62092e2``), and say so.
 
 Macro
 -----
@@ -41,11 +39,11 @@ Macro
      - The abstract obstructs every layer from M1 to M9 over the whole outline
        (``write_abstract_lef -bloat_occupied_layers``), with the pins cut out.
    * - Contents
-     - 108,438 logic cells, 6,436 taps, filler cells, and eight
+     - 107,379 logic cells, 6,436 taps, filler cells, and eight
        ``fakeram_256x128`` SRAMs
 
 Nothing may route over the macro. M1 to M7 carry the block's own wiring over
-the whole area (601,324 um of signal wire), and M8 and M9 carry its supply
+the whole area (603,497 um of signal wire), and M8 and M9 carry its supply
 mesh. The cluster's grid reaches the block only through its M9 supply pins
 (next section). A cluster that needs to cross the strip must go around it, or
 a later abstract must open M8 between the via stacks, which the present one
@@ -166,7 +164,7 @@ Supply
      - 65.9 mW at TT, including 3 mW added to each SRAM's own Liberty power
        (47.9 mW of SRAM in all), so about 94 mA on each rail at 0.7 V
    * - Static IR drop
-     - 1.45% on ``VDD`` (10.1 mV) and 1.18% on ``VSS`` (8.3 mV), against 3% per
+     - 1.41% on ``VDD`` (9.9 mV) and 1.36% on ``VSS`` (9.5 mV), against 3% per
        rail
 
 The drop was computed with every M9 stripe held at the ideal supply along its
@@ -194,25 +192,25 @@ only the APB side of the bridge. Neither needs a phase relation to the other.
      - FF
      - Source
    * - ``clk``, from the pin (early / late, OCV)
-     - 444.2 / 509.1 ps
-     - 286.1 / 326.3 ps
+     - 424.0 / 482.8 ps
+     - 270.7 / 308.9 ps
      - hand-off SDC, reference register
    * - ``clk``, mean, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 492.6 ps
-     - 313.5 ps
+     - 468.5 ps
+     - 296.7 ps
      - sign-off, all registers
    * - ``apb_pclk``, from the pin (early / late)
-     - 50.9 / 59.8 ps
-     - 31.8 / 36.9 ps
+     - 50.4 / 59.1 ps
+     - 31.3 / 36.4 ps
      - hand-off SDC, reference register
    * - ``apb_pclk``, mean, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 72.2 ps
-     - 41.4 ps
+     - 70.6 ps
+     - 40.6 ps
      - sign-off, all registers
 
-The core clock's skew is 57.7 ps at SS and 51.2 ps at FF against 80 ps (the
-project's own skew check). The registers on port paths sit within 14.4 ps (SS)
-and 9.9 ps (FF) of the mean, against 47 ps.
+The core clock's skew is 61.3 ps at SS and 41.3 ps at FF against 80 ps (the
+project's own skew check). The registers on port paths sit within 23.2 ps (SS)
+and 13.0 ps (FF) of the mean, against 47 ps.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the cluster's tree must deliver ``clk`` to the pin one insertion delay ahead
@@ -220,12 +218,11 @@ of the neighbours' registers. The hand-off SDC names no pin inside the block:
 it counts every budget from the clock pin instead. Each input delay is the
 budget plus the reference register's late arrival for ``-max`` and its early
 arrival for ``-min``, and each output delay is the budget less the same
-arrivals (for example ``set_output_delay -133.1 -max`` on ``tile_valid`` at
+arrivals (for example ``set_output_delay -106.8 -max`` on ``tile_valid`` at
 SS). The reference register is the one nearest the mean, and its name and
 arrivals head each SDC file. The views are written without a driving cell on
 the clock pins, because the cluster's tree drives them. Sign-off drove them
-from a ``BUFx2_ASAP7_75t_R``, which accounts for the 16 ps between its mean
-and the hand-off figures at SS.
+from a ``BUFx2_ASAP7_75t_R``, which the hand-off figures leave out.
 
 Resets
 ------
@@ -264,8 +261,8 @@ The render backends must clear their credit count, and the fine rasterizer its
 coefficient store, on the same core reset, since the block returns no credit
 and forgets every packet that it has sent. The reset pins have no clocked
 timing in func mode. Each must reach its synchronizer's first stage within
-800 ps of switching at the pin, which holds inside the block with 99.6 ps to
-spare at SS (``rst_n``). In shift mode ``test_mode`` passes the raw pins to the
+800 ps of switching at the pin, which held inside the block with 99.6 ps to
+spare at SS (``rst_n``) on the layout of record ``signoff_62092e2``. In shift mode ``test_mode`` passes the raw pins to the
 registers, and they are timed as data on their clocks.
 
 Scan
@@ -285,26 +282,21 @@ gates are ICG cells whose test enable is ``scan_en``.
      - Clock
      - Flops
      - Output
-   * - 0, 2, 4, 6, 10, 12, 14
+   * - 0, 2, 4, 6, 8, 10, 12, 14
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
      - 844
      - as shifted in
-   * - 1, 3, 5, 7, 11, 13, 15
+   * - 1, 3, 5, 9, 11, 13, 15
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
      - 845
      - complement
-   * - 8
-     - ``scan_in[8]`` to ``scan_out[8]``
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
-     - 845
+     - 847
      - complement
-   * - 9
-     - ``scan_in[9]`` to ``scan_out[9]``
-     - ``clk``
-     - 846
-     - as shifted in
    * - 16
      - ``scan_in[16]`` to ``scan_out[16]``
      - ``apb_pclk``
@@ -316,7 +308,7 @@ each chain starts and ends at the west edge. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), with 3 ns on every
 port each way. In func mode both are held at 0. Shifting every chain through
 the routed netlist in simulation passes (``scripts/scan_shift.sh``, record
-``signoff_62092e2``). No test patterns are delivered.
+``clean_833f17e``). No test patterns are delivered.
 
 Views
 -----
@@ -481,15 +473,15 @@ Known weaknesses
        RTL, so it looks equivalent, but sign-off's proof did not decide it
        (19 of 20 control mutants caught).
    * - Thin timing margins
-     - Setup at SS is met by 0.007 ps and hold at FF by 0.8 ps (record
-       ``signoff_62092e2``), and the views repeat both figures. The closure
-       rerun will change them.
+     - Setup at SS is met by 0.007 ps and hold at FF by 4.1 ps (record
+       ``clean_833f17e``). Hold inside the cluster's flat timing can come out
+       a few ps worse than the block alone.
    * - Hold buffers
-     - About 11,000 hold buffers (11,125 after the clock tree of record
-       ``signoff_3c93687``, whose tree stage is unchanged, and 376 more in the
-       ECO of record ``signoff_62092e2``). Almost every register sits behind a
-       clock gate, and the gated branches are balanced by delay buffers after
-       the tree is built.
+     - 10,643 hold buffers (10,452 after the clock tree, 157 at global route
+       and 34 in the ECO, record ``clean_833f17e``). Two thirds serve scan
+       links between neighbouring flops behind different clock gates, where
+       the derate on the unshared clock path gives about 15 ps of skew against
+       a 31 ps link (record ``hold_repair_classes``).
    * - Synthesis stall
      - Yosys's ABC process stalls at the tile output's mapping when TERM is
        unset or ``dumb``; the Makefile sets ``TERM=xterm``. The cause inside the
@@ -499,5 +491,5 @@ Known weaknesses
        40 s. The runs themselves take about 9 s together.
    * - Size
      - 92,282 synthesized cells at four lanes against the plan's 50,000
-       placed cells (108,438 logic cells placed and routed), mostly setup and
+       placed cells (107,379 logic cells placed and routed), mostly setup and
        the coefficient buffer. LANES stays 4, and no function was cut.

@@ -332,3 +332,19 @@ and hold is at FF.
      - 
      - 
      - 
+   * - clean_d2b10f3
+     - make signoff from a clean checkout of the flow before the pin orders (with the ECO SPEF's make rule): SIGNOFF PASS, 28 passed
+     - 0.007
+     - 0.0
+     - 0.8
+     - 0
+     - 0
+     - 14,857
+   * - clean_833f17e
+     - make signoff from a clean checkout with the written pin orders and the tree fixes: SIGNOFF PASS, 28 passed
+     - 0.007
+     - 0.0
+     - 4.1
+     - 0
+     - 0
+     - 14,784
