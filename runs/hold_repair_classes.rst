@@ -245,3 +245,26 @@ What was not run
   route and 376 from the ECO stage (370 and 6).
 - The endpoint list (``build/backend/hold_endpoints.txt``) and the logs stay in
   the build folder. ``make hold_classes`` writes them again on a new layout.
+
+On the layout of record clean_833f17e
+-------------------------------------
+
+``make hold_classes`` on the tree stage's databases of record ``clean_833f17e``
+(written pin orders, clock buffers brought to their loads), at FF::
+
+   mode   kind               clock           buffers endpoints
+   func   SRAM input         clk free            493       321
+   func   clock gate enable  clk free              0        10
+   func   flop D             apb_pclk free        38        38
+   func   flop D             clk free              2        24
+   func   flop D             clk gated          2090      2721
+   shift  scan flop SI       apb_pclk free         2         1
+   shift  scan flop SI       clk free            201       130
+   shift  scan flop SI       clk gated          6383      6295
+   shared by several classes                  1243
+   total                                      10452      9540
+   largest class without derates: skew median 3.9 ps, p90 12.0 ps; slack median 14.8 ps
+
+The classes and the cause of the largest are as above: 6,227 of the 6,295
+scan links join flops behind different clock gates. The bad case on that
+run's placed database failed as it should ("no hold buffers").

@@ -9,34 +9,25 @@ macro on ASAP7 with eight `fakeram_256x128` SRAMs, timed at 1.0625 GHz at SS
 with 5% OCV, in a 4:1 strip between the primitive engine and the fine
 rasterizer.
 
-![Placed design](doc/figures/placed.png)
-
-The picture is the detailed placement of record `groute_1ee5505` (RTL of
-aa9e259, flow of 1ee5505), made by `flow/picture.tcl`: setup in green, the
-coefficient buffer in yellow, walker and lanes in cyan and pink, the HiZ
-control and bank slices in red in the channels between the mirrored SRAM
-pairs.
-
 ![Routed layout](doc/figures/routed.png)
 
-The routed layout of record `signoff_62092e2` (flow of 62092e2), made by
-`flow/backend_picture.tcl`; `doc/figures/clock.png` shows the clock tree of
-record `signoff_3c93687`, whose tree stage is unchanged.
+The routed layout of record `clean_833f17e`, made by
+`flow/backend_picture.tcl`. Setup's logic fills the west half, the eight
+SRAMs stand in mirrored pairs to the east with the HiZ bank slices in the
+channels between them, and the update pins sit on the east edge. The same
+run's placement and clock tree are in `doc/figures/placed.png` and
+`doc/figures/clock.png`.
 
-**Status: not signed off.** The RTL is frozen at aa9e259 with its outline
-(`doc/spec.rst`, section Floorplan). `make signoff` ran from a clean checkout
-of 09e710c (record `clean_09e710c`, 3 h 56 min): SIGNOFF OPEN with 22 checks
-passed, open routing, LVS, slack, clocks and electrical, the same figures as
-record `signoff_3c93687`. The flow of 62092e2 (ECO in two steps and a
-threshold-voltage stage, eco_vt) then ran in the work tree's build folder from
-that detailed route (record `signoff_62092e2`): SIGNOFF FAIL with 23 checks
-passed, and every item of the five failed checks (routing, LVS, slack, clocks,
-electrical) passes except one each: "nothing fails under the pending row:
-remove the row". Routing has 0 violations and 0 shorts, LVS traces clean,
-setup at SS is +0.007 ps, hold +0.8 ps, clock-pin slew at TT 48.8 ps, no pin
-over its slew limit. The five rows are now out of `signoff/pending`; the run
-that gives the verdict with the emptied list has not been made.
-Figures below are from 62092e2 and earlier commits, each with its run.
+**Status: SIGNOFF PASS at 833f17e.** `make signoff` from a clean checkout
+(record `clean_833f17e`) built every stage from synthesis to GDS and the
+hand-off views, with the pins placed from the written pin orders in `pins/`,
+and `signoff run` ended `SIGNOFF PASS macoma_rast: 28 passed`, with
+`signoff/pending` empty and every own check passing. The checkout was cloned
+at 03217a4 and moved to 833f17e after its first `make signoff` stopped on a
+missing make rule; the commits in between change no flow stage's input, and
+every stage up to the ECO was taken as built (the record gives the details).
+The RTL is frozen at aa9e259 with its outline (`doc/spec.rst`, section
+Floorplan). Figures below come from that run unless a row names another.
 
 ## Targets and results
 
@@ -44,84 +35,81 @@ Figures name the run that made them; records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.5 ps, TNS -0.17 ns, hold +12.1 ps, ideal clocks | `groute_1ee5505` |
-| Clock tree | setup at SS, hold at FF | setup -70.3 ps, hold -2.2 ps after 11,125 hold buffers | `signoff_3c93687` |
-| Global route | no overflow | 0 overflow (19 s); setup -48.7 ps, TNS -6.15 ns, hold -1.2 ps on global-route parasitics | `signoff_3c93687`, `groute_1ee5505` |
-| Detailed route | no marker | 5 markers after six iterations; 0 after the ECO's two reroutes of up to 16 iterations | `droute_1ee5505`, `signoff_62092e2` |
-| Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 110,813 placed cells (6,436 taps aside) after the tree, the scan_en tree and the global route repairs | `signoff_first_pass`, `groute_1ee5505` |
-| Outline (frozen) | 4:1, 54% utilization | core 436.32 x 104.22 um, die 442.80 x 110.70 um, 54.51% placed (`scripts/check_floorplan.tcl`, judged); 57.79% on the final layout (printed, not judged) | `groute_1ee5505`, `signoff_62092e2` |
-| Throughput | at least 0.85 quads a cycle | 0.9689 | bench `test=workload` at b167a21 |
-| Quad latency | at most 7 cycles | 6 | bench `test=latency` at b167a21 |
-| Update visibility | at most 6 cycles | 4 | bench `test=visibility` at b167a21 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 40a31f2, and in CI |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `signoff --only mutants` at 89351fd |
-| SLVT share | at most 32% of cells | 20.1% at synthesis, 19.9% of 108,438 routed logic cells | synthesis of aa9e259, `signoff_62092e2` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; the five failed checks fail only on their stale pending rows (since removed), every design item in them passes; not rerun | `signoff_62092e2` (`clean_09e710c`: OPEN, 22 passed) |
-| Core clock skew | at most 80 ps | 57.7 ps at SS, 51.2 ps at FF (`scripts/clock_skew.tcl`, mended in 01319ff); 41.6 and 30.3 ps on the layout of 3c93687 | `signoff_62092e2` |
-| IR drop, power | as the limits give | IR drop 1.45% (10.1 mV) on VDD, 1.18% on VSS; 65.9 mW on the workload | `signoff_62092e2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty | `clean_833f17e` (also `clean_d2b10f3`, the flow before the pin orders) |
+| Setup at SS, hold at FF | met at 1.0625 GHz with 5% OCV | setup +0.007 ps, hold +4.1 ps (hold +16.1 ps at SS) | `clean_833f17e` |
+| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.0 ps, TNS -0.18 ns, hold +13.1 ps, ideal clocks | `clean_833f17e` |
+| Clock tree | setup at SS, hold at FF | setup -72.7 ps, hold +3.7 ps after 10,452 hold buffers | `clean_833f17e` |
+| Global route | no overflow | 0 overflow; setup -36.7 ps, TNS -3.82 ns, hold -2.2 ps | `clean_833f17e` |
+| Detailed route | no marker | 3 markers after six iterations; 0 after the ECO's reroute; sign-off routing 0 violations, 0 shorts, 0 opens | `clean_833f17e` |
+| Core clock skew | at most 80 ps | 61.3 ps at SS, 41.3 ps at FF (`scripts/clock_skew.tcl`, and sign-off's own figure); clock-pin slew 50.1 ps at TT against 60 | `clean_833f17e` |
+| Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 107,379 logic cells on the final layout | `clean_833f17e` |
+| Outline (frozen) | 4:1, 54% utilization, die at most 49,018 um2 | die 442.80 x 110.70 um (49,018 um2), core 436.32 x 104.22 um, 54.53% placed (judged); 57.63% on the final layout (printed, not judged) | `clean_833f17e` |
+| SLVT share | at most 32% of cells | 20.1% at synthesis, 20.2% of the final logic cells | `clean_833f17e` |
+| IR drop, power | at most 3% a rail | 1.41% (9.9 mV) on VDD, 1.36% on VSS; 65.9 mW on the workload, 47.9 mW of it SRAM | `clean_833f17e` |
+| Throughput | at least 0.85 quads a cycle | 0.9689 | `clean_833f17e` (bench) |
+| Quad latency | at most 7 cycles | 6 | `clean_833f17e` (bench) |
+| Update visibility | at most 6 cycles | 4 | `clean_833f17e` (bench) |
+| Coverage | 90% of lines and branches | 100% and 100% | `clean_833f17e`, and in CI |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `clean_833f17e`, and in CI |
+| CI time | well inside 180 min, aim at 20 | 30 min 04 s on a clean clone of 20ed6e5 with an empty HOME, beside two 8-thread flows; global placement alone takes 22 min | `ci_65a5145` |
 
 ## What is closed and what is open
 
 Closed:
 
+- Sign-off from a clean checkout with the written pin orders, as above. A
+  second clean-checkout run of the flow before the pin orders and the tree
+  fixes (d2b10f3, record `clean_d2b10f3`) also ended SIGNOFF PASS, with the
+  figures of record `signoff_62092e2`.
+- Pin orders for both neighbours: `pins/macoma_rast.<edge>.csv`, written by
+  `scripts/pin_order.tcl`, give every pin's edge, layer and offset
+  (Macoma-RAST specification, section Pin order). The floorplan places every
+  pin from them, and `scripts/check_floorplan.tcl` holds the placed pins to
+  them in CI and in `make signoff`; a pin moved one track is its bad case.
+- Clock tree fixes at their cause: the tree stage brings delay buffers and
+  register-only leaf buffers to their loads, and the trunk's rule is legal on
+  M6 and M7 from the start. The ECO's move step now finds no buffer to move
+  (26 in record `signoff_62092e2`); before-and-after figures are in record
+  `clean_833f17e`.
+- Hold repair by class (record `hold_repair_classes`): two thirds of the hold
+  buffers serve scan links between neighbouring flops behind different clock
+  gates, where the derate on 90 to 150 ps of unshared clock path gives about
+  15 ps of skew against a 31 ps link.
+- CI stops its flow at global placement and runs beside the function checks
+  (record `ci_65a5145`).
+- Hand-off views: `make views` builds the GDS, abstract LEF, Liberty and SPEF
+  at SS and FF, the netlist, and stand-alone SDC of both modes; `make
+  check-views` reads them back and fails on its two bad views. Integration
+  notes are in `doc/integration.rst`.
 - Specification (`doc/spec.rst`), interface contract (`doc/interface.rst`),
-  review table with the second review's five cases (`doc/design_review.rst`)
-  and model checking (`doc/model_checking.rst`).
-- The second review's cases: the clear drains queued updates before its sweep,
-  culling keeps to one depth direction per pass, saturated gradients give the
-  whole vertex range, and the contract states the configuration sampling and
-  the eight initial credits. Each has a directed bench case.
-- Murphi models of the update credits, the APB handshake and the bank pipeline
-  (with the draining clear), passing in four settings under `make model`.
-- The full RTL at four lanes, with unit benches under `tb/unit/`.
-- The top-level testbench and reference model: all 16 bench items pass, with
-  coverage at 100% of lines and branches and mutants above both bars.
-- The four-state Icarus run (`scripts/four_state.sh`) passes: the coefficient
-  buffer read its entries through functions that Icarus did not re-evaluate.
-- Placement meets its target (record `groute_1ee5505`: -6.5 ps).
-- Routability: the supply stacks take two cuts a level and the guide regions
-  are spread instead of squeezed; global route has no overflow and detailed
-  route converges (records `groute_1ee5505`, `droute_1ee5505`).
-- Scan shift through all 17 chains of the routed netlist passes
-  (`scripts/scan_shift.sh`, record `signoff_first_pass`).
-- Sign-off configuration for the routed design: on the placed database,
-  structure and crossings pass (7 of 7 each).
+  review table (`doc/design_review.rst`) and model checking
+  (`doc/model_checking.rst`, `make model`).
+- The full RTL at four lanes with unit benches, the top-level testbench and
+  reference model (16 of 16 bench items), the four-state Icarus run, and scan
+  shift through all 17 chains of the routed netlist.
 
 Open:
 
-- Sign-off: SIGNOFF PASS is not reached on record. Record `signoff_62092e2`
-  failed only on the pending rows that its own results made stale; with those
-  rows removed the whole `signoff run` has not been run again. Setup at SS
-  is met by 0.007 ps, hold at FF by 0.8 ps: the margins are thin.
-- The flow of 62092e2 has not run `make signoff` from a clean checkout: the
-  clean-checkout run is of 09e710c (record `clean_09e710c`). Record
-  `signoff_62092e2` reran from that flow's detailed route in the work tree,
-  and its ECO database is the one written before the resizer's
-  threshold-voltage pass by the ECO script of a0436d2, which is what the ECO
-  script of 62092e2 writes; the ECO stage itself was not rerun with the final
-  script.
-- The clock tree stage still puts its skew-balancing delay buffers at the root
-  of the nets that they delay; the ECO moves the 26 that end far from their
-  loads, and core skew rose from 41.6 to 57.7 ps at SS with it (within 80).
-- CI (`.ci/run`) passed on a clean clone of 33a7ff9 with an empty HOME and a
-  bare environment in 43 minutes. Later commits change the back end, the own
-  back-end checks and documents; `make -n ci` parses on a clean clone of
-  62092e2, and `.ci/run` was not run again on it.
-- Hand-off views (GDS, netlist, abstract LEF, Liberty and SPEF at SS and FF,
-  SDC of func and shift at each corner) are built by `flow/views.tcl` into
-  `build/backend/views` and are not committed. `make check-views` reads them
-  back against sign-off's port slacks (`doc/integration.rst`); the Liberty
-  models leave OCV out of their arcs and are estimates at the ports.
-- The pin orders for the neighbours are committed in `pins/`, one CSV file for
-  each edge, written by `scripts/pin_order.tcl` (Macoma-RAST specification,
-  section Pin order). The floorplan places every pin from them, and the floorplan check
-  holds the placed pins to them.
+- Release 1.0 is not declared here: the release bars (`signoff run --release`)
+  have not been run on record. RELEASE_LINE
+- CI takes 30 minutes against the aim of 20. Global placement takes 22 of
+  them; a shorter placement for CI alone was not tried, since CI then would
+  not run the flow that signs off.
+- Margins are thin: setup at SS by 0.007 ps and hold at FF by 4.1 ps. Hold
+  inside a cluster's flat timing may come out a few ps worse than the block
+  alone.
+- The Liberty models leave OCV out of their arcs and rest on the SRAM's
+  typical-only view, so they are estimates at the ports (up to 49 ps off the
+  netlist at SS, record `views_62092e2`); chip integration should time the
+  ports with the netlist and SPEF where margins matter.
+- Hold repair adds 10,643 buffers. Stitching scan chains within each clock
+  gate's branch would remove most of the largest class; it was not tried.
+- The pin order generator holds the regions' numbers as typed from the frozen
+  floorplan, and the floorplan does not check that the regions still agree
+  with them.
 - Synthesis stalls when TERM is unset or dumb (Yosys waiting on its ABC
   process); the Makefile sets TERM=xterm. The cause inside the tools is not
   known.
-- Hold repair after the tree adds over 10,000 buffers, since almost every
-  register sits behind a clock gate and the gated branches are balanced by
-  delay buffers after the builder.
 - One mutant survives (bank 1's SRAM enable stuck on). Tracing every output
   port over all twelve bench tests found no difference from the unchanged
   RTL, so it looks equivalent, but sign-off's proof did not decide it.
@@ -129,8 +117,7 @@ Open:
   runs themselves take about 9 s together.
 - The planned size of 50,000 cells is too low: four lanes synthesize to about
   92,000 cells, mostly setup (40,000) and the coefficient buffer (16,000), so
-  LANES stays 4 (`runs/lanes_decision.rst`). 110,813 cells are placed after
-  the tree and repairs (record `groute_1ee5505`).
+  LANES stays 4 (`runs/lanes_decision.rst`).
 - The walker's take path still sums its row steps from the selected buffer
   entry; a version with the steps kept in each entry passed the walker unit
   bench and is not in the RTL.
@@ -145,9 +132,11 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with check_setup, constraint, floorplan and SLVT checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement with its check_setup, constraint, supply, floorplan, pin order, scan and SLVT checks, then `signoff run --early` on the globally placed database |
 | `make signoff` | every stage to GDS and the views (`flow/backend.mk`), then `scripts/signoff_all.sh`: the whole `signoff run` and the own checks (scan shift, clock skew, four-state run, SLVT share, floorplan, the views' read-back, and each check on its bad case), summed up in `build/signoff_all/summary.txt`; hours, outside CI |
 | `make place` | synthesis through detailed placement into `build/flow/` |
+| `make views`, `make check-views` | the hand-off views from the final database, and their read-back |
+| `make hold_classes` | hold buffers of the tree stage by endpoint class |
 | `make model` | the Murphi models (rumur from Debian) |
 | `signoff run signoff/macoma_rast.toml --only lock,design,bench --out build/signoff_bench` | the bench under sign-off |
 
