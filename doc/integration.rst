@@ -8,8 +8,6 @@ test and time it. The block signs off: ``make signoff`` from a clean checkout
 of 833f17e ended SIGNOFF PASS with 28 checks passed (record
 ``clean_833f17e``). Unless a figure names another run, it comes from that
 record or from the views that ``make views`` built from its final database.
-The read-back tables in the Views section come from the views of the earlier
-layout of record ``signoff_62092e2`` (record ``views_62092e2``), and say so.
 
 Macro
 -----
@@ -377,76 +375,75 @@ and on an FF Liberty cut short, and passes only when both fail.
      - Out setup FF
      - Out hold FF
    * - triangle
-     - 66.8
-     - 64.7
-     - 281.8
-     - 202.1
-     - 299.6
-     - 14.0
-     - 409.1
-     - 103.8
+     - 131.4
+     - 41.0
+     - 289.6
+     - 203.2
+     - 328.0
+     - 7.4
+     - 404.4
+     - 107.5
    * - coefficient
-     - 41.6
-     - 71.7
-     - 288.2
-     - 88.7
-     - 264.6
-     - 20.8
-     - 412.6
-     - 36.4
+     - 67.4
+     - 49.5
+     - 266.5
+     - 84.1
+     - 281.3
+     - 12.9
+     - 403.9
+     - 38.8
    * - tile
-     - 62.4
-     - 97.7
-     - 269.7
-     - 81.7
-     - 262.8
-     - 33.9
-     - 405.3
-     - 39.9
-   * - update
-     - 87.9
-     - 57.0
-     - 336.0
-     - 163.4
-     - 242.0
-     - 29.0
-     - 426.9
-     - 87.7
-   * - APB
-     - 2085.6
+     - 72.6
+     - 90.1
+     - 267.3
+     - 82.0
+     - 271.8
      - 35.6
-     - 2206.9
-     - 95.6
-     - 2208.0
-     - 10.3
-     - 2278.2
-     - 45.1
+     - 403.5
+     - 38.8
+   * - update
+     - 112.7
+     - 67.9
+     - 293.3
+     - 199.2
+     - 245.1
+     - 25.6
+     - 410.3
+     - 104.2
+   * - APB
+     - 2098.1
+     - 42.5
+     - 2179.0
+     - 96.8
+     - 2213.7
+     - 13.8
+     - 2265.7
+     - 45.6
    * - scan
-     - 240.6
-     - 24.5
-     - 313.9
-     - 81.6
-     - 375.8
-     - 4.3
-     - 419.3
-     - 40.6
+     - 266.3
+     - 43.3
+     - 310.5
+     - 92.8
+     - 394.7
+     - 5.7
+     - 416.8
+     - 43.5
 
-These figures come from ``make check-views`` on the views of the layout of
-record ``signoff_62092e2``, compared with that record's sign-off tables. Of the
-port slacks that sign-off's tables hold for a port of its own, 1,309 at SS and
-1,310 at FF agree within 5 ps. Outputs agree within 0.1 ps. Inputs read about
-4 ps better at SS and 2 ps better at FF than in sign-off, which drove ``clk``
-from a ``BUFx2_ASAP7_75t_R`` that the views leave out. The 43 (SS) and 42 (FF)
-input figures whose worst path ends where another path is worse are not in
+These figures come from ``make check-views`` in record ``clean_833f17e``,
+compared with that run's sign-off tables. Of the port slacks that sign-off's
+tables hold for a port of its own, 1,310 at SS and 1,311 at FF agree within
+5 ps. Inputs read a few ps better than in sign-off, which drove ``clk`` from a
+``BUFx2_ASAP7_75t_R`` that the views leave out. The 42 (SS) and 41 (FF) input
+figures whose worst path ends where another path is worse are not in
 sign-off's tables and were compared with the model only.
 
 The Liberty model is an estimate at the ports. ``write_timing_model`` leaves
 the 5% derates out of its arcs, and a top's derates then reach the
 clock-to-output arcs but not the setup and hold arcs. The model therefore
-reads input setup and hold and output hold up to 49.4 ps better than the
-netlist at SS (26.9 ps at FF), and output setup 6 to 14 ps worse. The
-read-back holds it to 10% of the clock's insertion delay (51.9 ps at SS,
-34.8 ps at FF). Cluster timing that depends on these margins should use the
+stands up to 43.6 ps off the netlist at SS and 24.7 ps at FF, reading input
+setup and hold and output hold better and output setup a few ps worse. The
+read-back holds it to 10% of the clock's insertion delay (49.9 ps at SS,
+32.1 ps at FF). Cluster timing that depends on these margins should use the
 netlist with its SPEF. The Liberty header also marks the SRAM estimate: the
 SRAMs have only a typical view, derated by 10%, so the block's internal paths
 through them are estimates, although no arc of the model passes through an

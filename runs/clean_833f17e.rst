@@ -115,3 +115,13 @@ Sign-off (``build/signoff``, ``signoff run signoff/macoma_rast.toml --out build/
 The lock comparison ran (the clone lay beside the locked limits) and passed.
 ``runs/signoff.csv`` is this run's ``--record``. The whole signoff run took
 60 minutes after the own checks' 9, beside record ``clean_d2b10f3``'s.
+
+The views' read-back, after the signoff run::
+
+   check_views_gds: PASS, macoma_rast 442.8 x 110.7 um, 723 pins labelled on their layers
+   SS: the model stands at most 43.6 ps off the netlist (tolerance 49.9 ps)
+   SS: 1310 port slacks agree with sign-off's within 5.0 ps; 42 have no sign-off figure of their own
+   FF: the model stands at most 24.7 ps off the netlist (tolerance 32.1 ps)
+   FF: 1311 port slacks agree with sign-off's within 5.0 ps; 41 have no sign-off figure of their own
+   check_views            PASS
+   check_views_cases      PASS      the renamed LEF pin and the cut Liberty fail
