@@ -91,7 +91,7 @@ Closed:
 Open:
 
 - Release 1.0 is not declared here: the release bars (`signoff run --release`)
-  have not been run on record. RELEASE_LINE
+  have not been run on record.
 - CI takes 30 minutes against the aim of 20. Global placement takes 22 of
   them; a shorter placement for CI alone was not tried, since CI then would
   not run the flow that signs off.
@@ -99,8 +99,8 @@ Open:
   inside a cluster's flat timing may come out a few ps worse than the block
   alone.
 - The Liberty models leave OCV out of their arcs and rest on the SRAM's
-  typical-only view, so they are estimates at the ports (up to 49 ps off the
-  netlist at SS, record `views_62092e2`); chip integration should time the
+  typical-only view, so they are estimates at the ports (up to 43.6 ps off the
+  netlist at SS, record `clean_833f17e`); chip integration should time the
   ports with the netlist and SPEF where margins matter.
 - Hold repair adds 10,643 buffers. Stitching scan chains within each clock
   gate's branch would remove most of the largest class; it was not tried.
