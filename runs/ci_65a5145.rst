@@ -98,6 +98,10 @@ check of that run passed, with the same figures as above.
      - global placement
      - beside the flow
      - 30 min 04 s
+   * - 833f17e (the signed-off commit)
+     - global placement
+     - beside the flow
+     - 40 min 07 s, beside a whole signoff run
 
 ``make place``, ``make check-floorplan`` and ``make signoff`` give the same
 commands as before (``make -n``). Of these only ``make check-floorplan`` was run
@@ -115,4 +119,17 @@ global placement 1,344 s and the flow and early checks 70 s::
    check_floorplan: PASS
    ci-flow: PASS
    PASS  sdc          23 of 23 items passed, 70 s
+   ci: PASS
+
+Run on 833f17e
+--------------
+
+On a fresh clone of 833f17e, the commit of record ``clean_833f17e``, the same
+command passed in 40 min 07 s (``ci: 2406 s``). A whole ``signoff run
+--release`` at eight jobs ran beside it all the time, and global placement
+took 1,855 s against 1,308 and 1,344 s in the runs above. Function checks took
+252 s, synthesis 302 s and the early checks 117 s::
+
+   check_floorplan: PASS
+   ci-flow: PASS
    ci: PASS

@@ -348,3 +348,11 @@ and hold is at FF.
      - 0
      - 0
      - 14,784
+   * - ci_833f17e
+     - make ci from a clean clone of the signed-off commit (PASS, 40 min 07 s beside a whole signoff run; record ci_65a5145)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
