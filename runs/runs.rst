@@ -356,3 +356,11 @@ and hold is at FF.
      - 
      - 
      - 
+   * - release_833f17e
+     - signoff run --release on the checkout of record clean_833f17e: SIGNOFF PASS, 29 passed, release 1.0
+     - 0.007
+     - 0.0
+     - 4.1
+     - 0
+     - 0
+     - 14,784

@@ -18,16 +18,19 @@ channels between them, and the update pins sit on the east edge. The same
 run's placement and clock tree are in `doc/figures/placed.png` and
 `doc/figures/clock.png`.
 
-**Status: SIGNOFF PASS at 833f17e.** `make signoff` from a clean checkout
-(record `clean_833f17e`) built every stage from synthesis to GDS and the
-hand-off views, with the pins placed from the written pin orders in `pins/`,
-and `signoff run` ended `SIGNOFF PASS macoma_rast: 28 passed`, with
-`signoff/pending` empty and every own check passing. The checkout was cloned
-at 03217a4 and moved to 833f17e after its first `make signoff` stopped on a
-missing make rule; the commits in between change no flow stage's input, and
-every stage up to the ECO was taken as built (the record gives the details).
-The RTL is frozen at aa9e259 with its outline (`doc/spec.rst`, section
-Floorplan). Figures below come from that run unless a row names another.
+**Status: release 1.0 at 833f17e, SIGNOFF PASS.** `make signoff` from a
+clean checkout (record `clean_833f17e`) built every stage from synthesis to
+GDS and the hand-off views, with the pins placed from the written pin orders
+in `pins/`, and `signoff run` ended `SIGNOFF PASS macoma_rast: 28 passed`,
+with `signoff/pending` empty and every own check passing. In the same
+checkout, `signoff run --release` ended `SIGNOFF PASS macoma_rast: 29 passed`
+(record `release_833f17e`), and `.ci/run` passed on a clean clone of 833f17e.
+The checkout was cloned at 03217a4 and moved to 833f17e after its first `make
+signoff` stopped on a missing make rule; the commits in between change no
+flow stage's input, and every stage up to the ECO was taken as built (the
+record gives the details). The RTL is frozen at aa9e259 with its outline
+(`doc/spec.rst`, section Floorplan). Figures below come from record
+`clean_833f17e` unless a row names another run.
 
 ## Targets and results
 
@@ -35,7 +38,7 @@ Figures name the run that made them; records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty | `clean_833f17e` (also `clean_d2b10f3`, the flow before the pin orders) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty; release bars 29 passed | `clean_833f17e`, `release_833f17e` (also `clean_d2b10f3`, the flow before the pin orders) |
 | Setup at SS, hold at FF | met at 1.0625 GHz with 5% OCV | setup +0.007 ps, hold +4.1 ps (hold +16.1 ps at SS) | `clean_833f17e` |
 | Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.0 ps, TNS -0.18 ns, hold +13.1 ps, ideal clocks | `clean_833f17e` |
 | Clock tree | setup at SS, hold at FF | setup -72.7 ps, hold +3.7 ps after 10,452 hold buffers | `clean_833f17e` |
@@ -51,12 +54,14 @@ Figures name the run that made them; records are in `runs/`.
 | Update visibility | at most 6 cycles | 4 | `clean_833f17e` (bench) |
 | Coverage | 90% of lines and branches | 100% and 100% | `clean_833f17e`, and in CI |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `clean_833f17e`, and in CI |
-| CI time | well inside 180 min, aim at 20 | 30 min 04 s on a clean clone of 20ed6e5 with an empty HOME, beside two 8-thread flows; global placement alone takes 22 min | `ci_65a5145` |
+| CI time | well inside 180 min, aim at 20 | 30 min 04 s on a clean clone of 20ed6e5 with an empty HOME, beside two 8-thread flows (global placement 22 min of it); 40 min 07 s on 833f17e beside a whole signoff run | `ci_65a5145` |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.0 at 833f17e: `signoff run --release` passes on the checkout of
+  the clean-checkout sign-off (record `release_833f17e`).
 - Sign-off from a clean checkout with the written pin orders, as above. A
   second clean-checkout run of the flow before the pin orders and the tree
   fixes (d2b10f3, record `clean_d2b10f3`) also ended SIGNOFF PASS, with the
@@ -90,8 +95,6 @@ Closed:
 
 Open:
 
-- Release 1.0 is not declared here: the release bars (`signoff run --release`)
-  have not been run on record.
 - CI takes 30 minutes against the aim of 20. Global placement takes 22 of
   them; a shorter placement for CI alone was not tried, since CI then would
   not run the flow that signs off.
