@@ -53,8 +53,9 @@ check-floorplan: place
 	FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 # The floorplan check seen failing on its bad inputs: a settings file with a
-# wrong pin side, the placed design with an R90 SRAM, and the placed design
-# with one pin a track off its written place
+# wrong pin side, the placed design with an R90 SRAM, the placed design with
+# one pin a track off its written place, and the placed design with the tile
+# pins written and placed outside the control channel
 check-floorplan-cases: place
 	@if FLOOR_DB=$(FLOW)/place.odb FLOOR_SETTINGS=tests/cases/floorplan_pin_side/settings.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/case_pin_side.log 2>&1; then \
@@ -70,6 +71,12 @@ check-floorplan-cases: place
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW)/logs/case_pin_moved.log 2>&1; then \
 	  echo "floorplan_pin_moved: the check passed a pin off its written place"; exit 1; fi
 	grep -F "FAIL pin tri_data[100] off its row" $(FLOW)/logs/case_pin_moved.log
+	$(OPENROAD) tests/cases/floorplan_pin_region/shift_tile_pins.tcl > $(FLOW)/logs/case_pin_region.log 2>&1
+	@if FLOOR_DB=$(FLOW)/cases/floorplan_pin_region/place.odb FLOOR_SETTINGS=$(FLOW)/cases/floorplan_pin_region/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl >> $(FLOW)/logs/case_pin_region.log 2>&1; then \
+	  echo "floorplan_pin_region: the check passed tile pins outside the control channel"; exit 1; fi
+	grep -F "ok   pins: all" $(FLOW)/logs/case_pin_region.log
+	grep -E "FAIL pin group tile: [0-9]+ of [0-9]+ pins outside" $(FLOW)/logs/case_pin_region.log
 
 # The pin order files are committed; this rewrites them from their generator.
 pin-order:

@@ -1,10 +1,11 @@
 Macoma-RAST design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it, and each finding below is a case that they worked through the plan and
-showed to fail. Each row gives its severity, the fix now in Macoma-RAST
-specification or the reason for none, and the test or run that covers it.
+Each finding below is a case that was worked through the plan before design
+work and shown to fail. Each row gives the case, its severity, the fix now in
+the Macoma-RAST specification or the reason for none, and the test or run that
+covers it. The R rows come from the first review of the plan, and the S rows,
+under Second review, are the second review's cases.
 
 .. list-table::
    :header-rows: 1

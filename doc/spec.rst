@@ -548,7 +548,12 @@ which is the tightest fit. Each group starts with its handshake pins (valid,
 then ready or credit) and continues with its data bus from bit 0 up. It is
 centred on the nearest track in its region, which comes from the floorplan of
 the frozen netlist (setup from x = 10.26 to 163.35 um, control channel from
-307.64 to 327.64 um, die 442.80 x 110.70 um).
+307.64 to 327.64 um, die 442.80 x 110.70 um). The generator holds these
+regions as typed numbers, so the floorplan check takes them afresh from the
+placed design and fails on any pin of a group outside its region. There,
+setup's span is the one that the floorplan planned, the control channel is the
+gap between the fourth and fifth SRAMs from the west, and the update region
+reaches 10 um either side of the middle of the east edge.
 
 On the west edge ``clk`` takes the track nearest the middle (55.356 um against
 55.35 um). ``rst_n`` sits five pitches (0.96 um) below it, the APB group ends

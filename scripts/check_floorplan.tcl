@@ -1,4 +1,5 @@
 # Holds a placed Macoma-RAST database (or DEF) and the flow's settings to the floorplan and scan targets
+# A DEF carries no floorplan plan, so it fails the pin regions.
 #   FLOOR_DB=build/flow/place.odb FLOOR_SETTINGS=flow/settings.tcl openroad -exit scripts/check_floorplan.tcl
 source flow/common.tcl
 foreach name {FLOOR_DB FLOOR_SETTINGS} {
@@ -259,6 +260,59 @@ foreach bterm [$block getBTerms] {
 }
 if {$off == 0} {
   pass "pins: all [llength $rows] on their written edge, layer and offset ([join $pin_files {, }])"
+}
+
+# Pin regions
+# The pin order generator has the regions as typed numbers, so the check takes
+# them from the placed design and fails once the two disagree. Setup's span is
+# the plan that the floorplan stored with the database, and the tile group's
+# channel lies between the fourth and fifth SRAMs from the west.
+set plan_property [odb::dbStringProperty_find $block macoma_plan]
+set sram_x0 [lsort -real [lmap {name box} $sram_boxes {lindex $box 0}]]
+set sram_x1 [lsort -real [lmap {name box} $sram_boxes {lindex $box 2}]]
+if {$plan_property eq "NULL"} {
+  fail "pin regions: the database carries no floorplan plan (macoma_plan)"
+} elseif {[llength $sram_x0] != 8} {
+  fail "pin regions: the control channel needs eight SRAMs, the database has [llength $sram_x0]"
+} else {
+  lassign [dict get [$plan_property getValue] setup] setup_x0 - setup_x1 -
+  set regions [dict create \
+    triangle    [list $setup_x0 [expr {$setup_x0 + 50.0}] "setup's west 50 um"] \
+    coefficient [list [expr {$setup_x1 - 60.0}] $setup_x1 "setup's east 60 um"] \
+    tile        [list [lindex $sram_x1 3] [lindex $sram_x0 4] "the control channel"] \
+    update      [list [expr {$middle - 10.0}] [expr {$middle + 10.0}] "10 um either side of the middle"]]
+  dict for {group region} $regions {
+    lassign $region low high name
+    set along [expr {[dict get $pin_groups $group side] in {north south} ? "x" : "y"}]
+    set count 0
+    set outside 0
+    foreach pattern [dict get $pin_groups $group ports] {
+      foreach bterm [$block getBTerms] {
+        if {![string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} continue
+        incr count
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            lassign [expr {$along eq "x" ? [list $x0 $x1] : [list $y0 $y1]}] from to
+            if {$from < $low - 0.001 || $to > $high + 0.001} {
+              if {$outside < 3} {
+                fail [format "pin %s of group %s at %s %.3f .. %.3f um, outside %s" [$bterm getName] $group $along $from $to $name]
+              }
+              incr outside
+            }
+          }
+        }
+      }
+    }
+    set span [format "%s %.3f .. %.3f um (%s)" $along $low $high $name]
+    if {$count == 0} {
+      fail "pin group $group matches no port"
+    } elseif {$outside} {
+      fail "pin group $group: $outside of $count pins outside $span"
+    } else {
+      pass "pin group $group: $count pins within $span"
+    }
+  }
 }
 
 # Routing layers: signals within the settings' layers, supplies on the rails and M8/M9

@@ -11,7 +11,8 @@ set gap [expr {5 * $pitch}]
 set pin_width 24
 set pin_depth 84
 
-# Outline and regions of the frozen floorplan, in nm
+# Outline and regions of the frozen floorplan, in nm. The floorplan check holds
+# the placed pins inside the same regions, taken from the placed design.
 set die_height 110700
 set setup_x0 10260
 set setup_x1 163350
