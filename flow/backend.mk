@@ -7,7 +7,6 @@
 BACKEND_DIR ?= build/backend
 FLOW_DIR ?= build/flow
 PLACE_ODB ?= $(FLOW_DIR)/place.odb
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 OPENROAD ?= openroad -no_init -no_splash -exit
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 VIEWS_DIR ?= $(BACKEND_DIR)/views
@@ -15,7 +14,7 @@ SIGNOFF_DIR ?= build/signoff
 
 BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes FORCE
+.PHONY: cts groute droute route eco eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes clock_breakdown FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
@@ -42,7 +41,7 @@ $(BACKEND_DIR)/$(1).inputs: $(2) FORCE | $(BACKEND_DIR)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-$(eval $(call inputs_of,cts,flow/cts.tcl $(BACKEND_COMMON) $(PLACE_ODB) $(SCAN_CHAINS)))
+$(eval $(call inputs_of,cts,flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_COMMON) $(PLACE_ODB)))
 $(eval $(call inputs_of,groute,flow/groute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/cts.odb))
 $(eval $(call inputs_of,droute,flow/droute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/groute.odb))
 $(eval $(call inputs_of,eco,flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/route.odb))
@@ -65,11 +64,13 @@ define openroad_stage
 	fi
 endef
 
-# The chain list is taken with the placement it was stitched in, so that a
-# later placement run cannot pair a new list with this database.
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
-	cp $(SCAN_CHAINS) $(BACKEND_DIR)/scan_chains.txt
 	$(call openroad_stage,flow/cts.tcl,cts,CTS_INPUT=$(PLACE_ODB))
+
+# The tree stage stitches the chains again by clock branch and writes their
+# list from its own database; it deletes the old list when it starts.
+$(BACKEND_DIR)/scan_chains.txt: $(BACKEND_DIR)/cts.odb
+	@test -s $@
 
 $(BACKEND_DIR)/groute.odb: $(BACKEND_DIR)/groute.inputs
 	$(call openroad_stage,flow/groute.tcl,groute,)
@@ -160,6 +161,24 @@ hold_classes hold-classes: | $(BACKEND_DIR)
 	     > $(BACKEND_DIR)/cases_hold_classes.log 2>&1; then \
 	  echo "hold_classes passed on $(PLACE_ODB), which has no hold buffers"; exit 1; \
 	else grep 'hold_classes: FAIL no hold buffers' $(BACKEND_DIR)/cases_hold_classes.log; fi
+
+# Register clock arrival by segment at SS and FF, from the tree stage's
+# databases with placement parasitics and the final layout with its SPEF; then
+# the placed database, which has no tree, where the script must fail.
+clock_breakdown: | $(BACKEND_DIR)
+	@for stage in cts_tree cts_balanced cts final; do \
+	  test -f $(BACKEND_DIR)/$$stage.odb || { echo "clock_breakdown: no $(BACKEND_DIR)/$$stage.odb"; exit 1; }; \
+	  spef=; if [ $$stage = final ]; then spef=$(BACKEND_DIR)/final.spef; fi; \
+	  if BACKEND_DIR=$(BACKEND_DIR) BREAKDOWN_ODB=$(BACKEND_DIR)/$$stage.odb BREAKDOWN_SPEF=$$spef \
+	       BREAKDOWN_OUT=$(BACKEND_DIR)/clock_breakdown_$$stage.txt $(OPENROAD) scripts/clock_breakdown.tcl \
+	       > $(BACKEND_DIR)/clock_breakdown_$$stage.log 2>&1; then \
+	    grep 'registers on clk' $(BACKEND_DIR)/clock_breakdown_$$stage.log; \
+	  else tail -5 $(BACKEND_DIR)/clock_breakdown_$$stage.log; exit 1; fi; \
+	done
+	@if BACKEND_DIR=$(BACKEND_DIR) BREAKDOWN_CORNERS=SS BREAKDOWN_ODB=$(PLACE_ODB) BREAKDOWN_OUT=$(BACKEND_DIR)/cases_clock_breakdown.txt \
+	     $(OPENROAD) scripts/clock_breakdown.tcl > $(BACKEND_DIR)/cases_clock_breakdown.log 2>&1; then \
+	  echo "clock_breakdown passed on $(PLACE_ODB), which has no clock tree"; exit 1; \
+	else grep 'FAIL no clock tree' $(BACKEND_DIR)/cases_clock_breakdown.log; fi
 
 # Read-back of the views: the GDS against the LEF, then at SS and FF the LEF and
 # Liberty in a small top and the netlist with its SPEF, each under the hand-off

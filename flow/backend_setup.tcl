@@ -114,7 +114,11 @@ proc move_clock_buffers_to_loads {stage limit} {
       foreach pin [[$output getNet] getITerms] {
         set load [$pin getInst]
         if {$load eq $inst} continue
-        lassign [$load getLocation] x y
+        # The pin, not the cell's corner: an SRAM's corner lies 84 um from its clock pin.
+        lassign [$pin getAvgXY] found x y
+        if {!$found} {
+          lassign [$load getLocation] x y
+        }
         incr sum_x $x
         incr sum_y $y
         incr loads

@@ -2,6 +2,7 @@
 source flow/backend_setup.tcl
 
 read_db [stage_database CTS_INPUT $out_dir/place.odb]
+file delete -force $build_dir/scan_chains.txt
 read_corners {SS FF}
 set_backend_rc
 read_constraints func 0
@@ -137,6 +138,11 @@ foreach inst [$block getInsts] {
     lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    dict set trunk_places [$inst getName] [$inst getLocation]
+  }
+}
 clock_tree_synthesis -clk_nets [join $tree_roots " "] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -147,17 +153,41 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder moves some trunk buffers (a tap over the control channel went
+# 46 um east, beside its neighbour); they go back to their places.
+dict for {name place} $trunk_places {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $place} {
+    puts "clock trunk: $name back from [$inst getLocation] to $place"
+    $inst setLocation {*}$place
+  }
+}
 estimate_parasitics -placement
 report_cts
 
+# Builder's buffers to their loads
+# The builder places a branch's buffer at the branch point of its own tree,
+# which for a small cluster can lie 30 to 67 um from the registers it drives.
+move_clock_buffers_to_loads cts 20.0
+estimate_parasitics -placement
+
 # SRAM clock pins onto the register tree
-# Each SRAM takes the net one stage above the leaf that clocks most of the
-# registers capturing its read data, so it is clocked a buffer delay ahead of
-# its slice for the input hold that it needs. The SRAMs run on the free clock:
-# where that leaf lies behind a clock gate (the bank's write gate clocks most of
-# its read data registers), the SRAM takes the topmost gate's clock input
-# instead. Hung below the write gate, the SRAMs missed every read outside a
-# write, and gate-level runs and equivalence failed on the first routed netlist.
+# Each SRAM runs on the free clock above the gate that clocks most of the
+# registers capturing its read data (the bank's write gate); hung below it, the
+# SRAMs missed every read outside a write, and gate-level runs and equivalence
+# failed on the first routed netlist. An SRAM needs 55 ps of input hold at
+# every corner, and at the gate's input it arrived with its input registers,
+# which took 493 hold buffers on 321 SRAM inputs (a 57 ps path, 16 ps short at
+# FF with the uncertainty and the repair margin). So each SRAM goes up the tree
+# from there by as many stages as its inputs' hold at FF lacks against the
+# repair's margin and a little more, judged by the stages' own arrivals, and
+# at most to its tap. This comes before skew balancing, which then counts the
+# SRAMs' wires on the nets they join. Input setup at SS must keep
+# sram_setup_floor, and the read path gains what the clock leads by.
+set sram_hold_goal 12.0
+set sram_setup_floor 100.0
+
 proc clock_driver {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -184,6 +214,23 @@ proc gate_above {net} {
   return $gate
 }
 
+proc sram_input_slack {inst kind} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set ends [find_timing_paths -path_delay $kind -to $inputs -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "clock: no $kind path to the inputs of [$inst getName]"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Early arrival at the pin that drives a clock net, at FF
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_min_rise
+}
+
+# First at the gate's input
+set sram_targets {}
 foreach pin $sram_pins {
   set inst [$pin getInst]
   set leaves {}
@@ -208,14 +255,41 @@ foreach pin $sram_pins {
   if {[gate_above $target] ne "NULL"} {
     error "clock: [$inst getName] would be clocked behind a clock gate on [$target getName]"
   }
-  puts "clock: [$inst getName] on [$target getName], leaf $leaf"
+  lappend sram_targets [list $pin $target $leaf]
+}
+estimate_parasitics -placement
+
+# Then up the tree by what each one's input hold lacks
+set moved_srams {}
+foreach entry $sram_targets {
+  lassign $entry pin target leaf
+  set inst [$pin getInst]
+  set short [expr {$sram_hold_goal - [sram_input_slack $inst min]}]
+  set start [net_arrival $target]
+  set steps 0
+  while {$short > 0 && $start - [net_arrival $target] < $short} {
+    set driver [clock_driver $target]
+    if {$driver eq "NULL" || [string match clock_trunk_* [[$driver getInst] getName]]} break
+    set target [[[$driver getInst] findITerm A] getNet]
+    incr steps
+  }
+  if {$steps} {
+    $pin disconnect
+    $pin connect $target
+  }
+  lappend moved_srams [list $inst $target $steps $leaf]
+}
+estimate_parasitics -placement
+foreach entry $moved_srams {
+  lassign $entry inst target steps leaf
+  set setup [sram_input_slack $inst max]
+  puts [format "clock: %s on %s, %d stages above the gate's input, input hold %.1f ps at FF, input setup %.1f ps at SS; leaf %s" \
+          [$inst getName] [$target getName] $steps [sram_input_slack $inst min] $setup $leaf]
+  if {$setup < $sram_setup_floor} {
+    error "clock: [$inst getName] keeps only $setup ps of input setup at SS"
+  }
 }
 
-# Builder's buffers to their loads
-# The builder places a branch's buffer at the branch point of its own tree,
-# which for a small cluster can lie 30 to 67 um from the registers it drives.
-move_clock_buffers_to_loads cts 20.0
-estimate_parasitics -placement
 write_db $build_dir/cts_tree.odb
 
 # Skew balancing
@@ -263,24 +337,63 @@ proc latest_below {net} {
   return $latest
 }
 
-proc delay_net {net target step} {
+proc delay_count {net target step} {
   set latest [latest_below $net]
   if {$latest < -1e8} {
     return 0
   }
   set short [expr {$target - $latest}]
-  if {$short > 20.0} {
-    set count [expr {min(4, max(1, int($short / $step)))}]
-    for {set i 0} {$i < $count} {incr i} {
-      incr ::delay_index
+  if {$short <= 20.0} {
+    return 0
+  }
+  return [expr {min(4, max(1, int($short / $step)))}]
+}
+
+proc insert_delay {net count load_pins} {
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::delay_index
+    if {[llength $load_pins]} {
+      insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell $::delay_master \
+        -buffer_name clock_delay_$::delay_index -net_name clock_delay_net_$::delay_index
+      set load_pins [get_pins clock_delay_$::delay_index/A]
+    } else {
       insert_buffer -net [$net getName] -buffer_cell $::delay_master \
         -buffer_name clock_delay_$::delay_index -net_name clock_delay_net_$::delay_index
     }
+  }
+}
+
+# A clock gate whose registers are all early is delayed at its clock input as
+# a whole, so that its flops keep sharing their clock path down to the leaves
+# and its enable is timed against the same clock; one that holds late
+# registers is searched further down, as any other net.
+proc delay_net {net target step} {
+  set count [delay_count $net $target $step]
+  if {$count} {
+    insert_delay $net $count {}
     return $count
   }
   set added 0
-  foreach child [clock_children $net] {
-    incr added [delay_net $child $target $step]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated eq "NULL"} continue
+      set count [delay_count $gated $target $step]
+      if {$count} {
+        insert_delay $net $count [get_pins [$inst getName]/CLK]
+        incr added $count
+      } else {
+        incr added [delay_net $gated $target $step]
+      }
+    } elseif {[string match BUF* $master]} {
+      set child [[$inst findITerm Y] getNet]
+      if {$child ne "NULL"} {
+        incr added [delay_net $child $target $step]
+      }
+    }
   }
   return $added
 }
@@ -309,6 +422,16 @@ for {set round 1} {$round <= 4} {incr round} {
   move_clock_buffers_to_loads cts 20.0
   estimate_parasitics -placement
 }
+
+foreach pin $sram_pins {
+  set inst [$pin getInst]
+  puts [format "clock: %s after balancing, input hold %.1f ps at FF, input setup %.1f ps at SS" \
+          [$inst getName] [sram_input_slack $inst min] [sram_input_slack $inst max]]
+}
+
+# Scan chains by clock branch, before hold repair sees their links
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
 
 # Trunk wires at double spacing on M6 and M7
 # The width stays single: these layers allow only the widths of their width

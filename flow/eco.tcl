@@ -148,9 +148,12 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && !$moved_clock} {
   # the limit (one pin at 0.3229 ns against 0.32 on the layout of 3c93687).
   repair_design -slew_margin 10
   # Gate cloning is left out, as at global route, where it stalled repair.
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_iterations 600
+  # The margins cover what the reroute below moves (setup from +5.0 to -8.6 ps
+  # on the layout of 3c93687, hold from +5 to +4.5 ps on release 1.0's) and
+  # the goals of the eco_vt stage that follows (setup +1.0, hold +5.5 ps).
+  repair_timing -setup -setup_margin 8 -skip_gate_cloning -max_iterations 600
   # Hold repair that runs out of buffers (RSZ-0060) keeps what it has done.
-  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  if {[catch {repair_timing -hold -hold_margin 8} message]} {
     puts "hold repair stopped: $message"
   }
   repair_reset_hold

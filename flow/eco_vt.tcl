@@ -6,14 +6,14 @@
 # input behind an LVT register. A cell and its LVT, RVT and SLVT variants share
 # one footprint and the same pin shapes in the kit, so a swap changes no wire.
 # This stage:
-#   - for each endpoint that misses hold at FF, slows the cells of its data path
-#     one step at a time (SLVT to LVT to RVT), launch register included, and
-#     keeps a swap only if that endpoint gains and setup at SS gets no worse
-#     than it was (or than zero, when it was met);
-#   - for each endpoint that misses setup at SS, speeds its capture register,
-#     launch register and path cells one step (RVT to LVT to SLVT), and keeps a
-#     swap only if that endpoint gains and hold gets no worse than it was (or
-#     than zero);
+#   - for each endpoint below the hold goal at FF, slows the cells of its data
+#     path one step at a time (SLVT to LVT to RVT), launch register included,
+#     and keeps a swap only if that endpoint gains and setup at SS stays above
+#     its goal (or no worse than it was, when it was below);
+#   - for each endpoint below the setup goal at SS, speeds its capture
+#     register, launch register and path cells one step (RVT to LVT to SLVT),
+#     and keeps a swap only if that endpoint gains and hold stays above its
+#     goal (or no worse than it was);
 #   - stops if any cell was added, took another footprint or lost a wire.
 # Swaps go through replace_cell, which keeps the wires; the resizer's own
 # threshold voltage pass (repair_timing -sequence vt_swap) left the nets of the
@@ -36,6 +36,18 @@ foreach corner {SS FF} {
 }
 read_constraints func 1
 report_stage_timing eco_vt_before
+
+# Goals above zero
+# Sign-off extracts and times the layout on its own, and read hold 0.4 ps
+# below this stage's figure on the layout of release 1.0 (+4.13 against
+# +4.5 ps at FF), setup 0.007 ps above it. The goals keep the final figures
+# above the release targets (setup 0.0 ps at SS, hold +4.1 ps at FF) by that
+# offset and about a picosecond more, whatever the reroute left.
+set goal_ps(max) 1.0
+set goal_ps(min) 5.5
+foreach kind {max min} {
+  set goal($kind) [sta::time_ui_sta $goal_ps($kind)]
+}
 
 set block [ord::get_db_block]
 set masters {}
@@ -111,7 +123,7 @@ proc try_swap {cell dir pin kind other} {
   replace_cell $cell $new
   set after [endpoint_slack $pin $kind]
   set other_after [sta::worst_slack_cmd $other]
-  if {$after > $before && $other_after >= min(0.0, $other_before)} {
+  if {$after > $before && $other_after >= min($::goal($other), $other_before)} {
     puts [format "eco_vt: %s %s -> %s, %s slack at %s %.1f -> %.1f ps" [get_full_name $cell] $old $new \
             $kind [get_full_name $pin] [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
     return 1
@@ -124,7 +136,7 @@ proc try_swap {cell dir pin kind other} {
 # timer's paths, and a path object kept across one crashed the session.
 proc misses {kind} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 -slack_max $::goal_ps($kind)] {
     set pin [$path_end pin]
     set cells [data_cells $path_end]
     if {$kind eq "max"} {
@@ -142,7 +154,7 @@ foreach {kind dir other} {min -1 max max 1 min} {
     foreach miss [misses $kind] {
       lassign $miss pin cells
       foreach cell $cells {
-        if {[endpoint_slack $pin $kind] >= 0} break
+        if {[endpoint_slack $pin $kind] >= $goal($kind)} break
         incr swaps [try_swap $cell $dir $pin $kind $other]
       }
     }
@@ -182,8 +194,8 @@ foreach pin [slew_violators] {
     set hold_before [sta::worst_slack_cmd min]
     replace_cell $cell $new
     set after [get_property $pin slew_max]
-    if {$after < $before && [sta::worst_slack_cmd max] >= min(0.0, $setup_before) \
-          && [sta::worst_slack_cmd min] >= min(0.0, $hold_before)} {
+    if {$after < $before && [sta::worst_slack_cmd max] >= min($goal(max), $setup_before) \
+          && [sta::worst_slack_cmd min] >= min($goal(min), $hold_before)} {
       puts [format "eco_vt: %s %s -> %s, slew at %s %.1f -> %.1f ps" [get_full_name $cell] $old $new \
               [get_full_name $pin] $before $after]
       incr swaps

@@ -40,6 +40,12 @@ check floorplan_cases make --no-print-directory check-floorplan-cases
 check signoff signoff run signoff/macoma_rast.toml --out build/signoff -j 8 "$@"
 tail -n 1 "$out/signoff.log" | tee -a "$summary"
 
+# The flow's last timing against sign-off's, for the run record; on the ECO
+# stage's log, which has no eco_vt line, it must fail.
+check timing_offset python3 scripts/timing_offset.py build/backend/eco_vt.log build/signoff/report.json
+grep '^timing_offset:' "$out/timing_offset.log" | tee -a "$summary"
+check timing_offset_case bash -c '! python3 scripts/timing_offset.py build/backend/eco.log build/signoff/report.json'
+
 # The hand-off views read back, with port slacks against the signoff run's
 check check_views make --no-print-directory check-views
 check check_views_cases make --no-print-directory check-views-cases

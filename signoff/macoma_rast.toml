@@ -26,7 +26,7 @@ synth = "build/flow/synth.v"
 odb = "$backend/final.odb"
 gds = "$backend/final.gds"
 
-# Scan flops are swapped in and stitched by placement
+# Scan flops are swapped in and stitched by placement, then stitched again by clock branch in the tree stage
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
