@@ -399,8 +399,16 @@ Modes and scan
      - 10 ns
 
 The block has full scan with 16 chains on ``clk`` and one on ``apb_pclk``. The
-chains are stitched by placement and never mix clocks, so no lockup latch is
-needed. Clock gates are ICG cells with their test enable on ``scan_en``.
+chains never mix clocks, so no lockup latch is needed. Global placement
+stitches them by position, each core chain over a horizontal band of flops,
+east along the band's lower half and back west along its upper half, so that
+both ends lie at the west edge. The tree stage stitches the core chains again
+once the tree is built: each keeps its band and its turn, but within each
+tap's stretch of a half band it takes every flop of one clock branch (one
+clock gate, or one free leaf) leaf by leaf before it moves to the next. A link
+between two flops on different branches needs hold buffers for the derated
+clock path that they do not share, so the chains cross branches about once
+per branch and stretch instead of at every other flop. Clock gates are ICG cells with their test enable on ``scan_en``.
 Synthesis maps the flops to non-scan DFFHQN cells, and a database script swaps
 them to SDFH cells after floorplanning, because the flow's own scan
 replacement does not work on ASAP7.
@@ -640,7 +648,9 @@ Clock tree
 A trunk on M6 and M7 with a double-width, double-spacing rule runs from the
 ``clk`` pin along the centre of the strip, with taps about every 50 um feeding
 local trees. The SRAM clock pins hang on the register tree rather than on a
-separate macro tree, tapped slightly ahead of their slice registers for hold.
+separate macro tree. Each SRAM starts on the free clock at the input of its
+bank's write gate and goes up the tree by as many stages as its input hold at
+FF lacks, so that it is clocked ahead of the registers that drive its inputs.
 The targets are 80 ps of skew and a port-register arrival within 5% of the
 period (47 ps) of the mean. ``apb_pclk`` has a small tree of its own at the
 west end.
@@ -777,7 +787,10 @@ above 50,000, the planned size is corrected and no function is cut.
 Vt and hold
 ~~~~~~~~~~~
 
-SLVT is used on at most 32% of the cells. Flops and clock buffers are LVT.
+SLVT is used on at most 32% of the cells. Flops are LVT. Clock buffers are
+SLVT, since cells are four fifths of the clock's insertion delay, and the
+tree's delay buffers are SLVT with them, so that the tree scales alike from
+the slow corner to the fast one.
 
 The 1,104 SRAM inputs (138 on each of eight macros) need about 55 ps of hold at
 every corner. We meet it by clocking each SRAM slightly ahead of its slice

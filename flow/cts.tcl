@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # drives the middle of the strip, and each level below halves the stretch, so
 # the eight taps stand 46 um apart with equal wire and buffers above each.
 # Places over an SRAM move to its nearest edge, into a channel.
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set trunk_levels 4
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -127,6 +127,11 @@ foreach net $trunk_nets { lappend trunk_names [$net getName] }
 puts "clock trunk: [llength $tap_nets] taps, nets $trunk_names"
 
 # Local trees
+# Every clock buffer is SLVT. Cells are four fifths of the insertion delay,
+# and with SLVT buffers the tree stage's balancing target fell from 554.9 to
+# 483.1 ps. The balancing delay buffers are SLVT too, so that the whole tree
+# scales alike from SS to FF: LVT delay buffers under an SLVT tree raised the
+# median hold skew of gated functional paths at FF from 24.9 to 33.3 ps.
 # The builder gets the tap nets and every gated net by name, so the trunk is
 # left as it is. Gated branches are not balanced against free ones this way,
 # which the skew balancing below makes up for. The builder's own rule on the
@@ -144,8 +149,8 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_roots " "] \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
@@ -398,7 +403,7 @@ proc delay_net {net target step} {
   return $added
 }
 
-set delay_master BUFx12_ASAP7_75t_L
+set delay_master BUFx12_ASAP7_75t_SL
 set delay_index 0
 set target -1e9
 for {set round 1} {$round <= 4} {incr round} {
