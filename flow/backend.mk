@@ -14,12 +14,13 @@ SIGNOFF_DIR ?= build/signoff
 
 BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes clock_breakdown FORCE
+.PHONY: cts groute droute route eco eco_hold eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes clock_breakdown FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
 droute route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
+eco_hold: $(BACKEND_DIR)/eco_hold.odb
 eco_vt: $(BACKEND_DIR)/eco_vt.odb
 finish: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/final.gds
@@ -45,7 +46,8 @@ $(eval $(call inputs_of,cts,flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_COMMON
 $(eval $(call inputs_of,groute,flow/groute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/cts.odb))
 $(eval $(call inputs_of,droute,flow/droute.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/groute.odb))
 $(eval $(call inputs_of,eco,flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/route.odb))
-$(eval $(call inputs_of,eco_vt,flow/eco_vt.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco_after.spef))
+$(eval $(call inputs_of,eco_hold,flow/eco_hold.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco_after.spef))
+$(eval $(call inputs_of,eco_vt,flow/eco_vt.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.odb $(BACKEND_DIR)/eco_hold.spef))
 $(eval $(call inputs_of,finish,flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/eco_vt.odb))
 $(eval $(call inputs_of,gds,flow/gds.py $(BACKEND_DIR)/final.odb))
 $(eval $(call inputs_of,views,flow/views.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/final.odb))
@@ -85,6 +87,13 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 # make took the file's absence from before the ECO ran and stopped ("No rule
 # to make target") in both clean-checkout runs of this flow.
 $(BACKEND_DIR)/eco_after.spef: $(BACKEND_DIR)/eco.odb
+	@test -s $@
+
+$(BACKEND_DIR)/eco_hold.odb: $(BACKEND_DIR)/eco_hold.inputs
+	$(call openroad_stage,flow/eco_hold.tcl,eco_hold,)
+
+# eco_hold writes the SPEF that eco_vt reads
+$(BACKEND_DIR)/eco_hold.spef: $(BACKEND_DIR)/eco_hold.odb
 	@test -s $@
 
 $(BACKEND_DIR)/eco_vt.odb: $(BACKEND_DIR)/eco_vt.inputs

@@ -20,16 +20,16 @@
 # cells that it swapped unrouted.
 source flow/backend_setup.tcl
 
-read_db [stage_database ECO_VT_INPUT $build_dir/eco.odb]
+read_db [stage_database ECO_VT_INPUT $build_dir/eco_hold.odb]
 read_corners {SS FF}
 set_backend_rc
-# The ECO stage's extraction of these very wires. Extracting here would drop
-# the router's patches from the database that this stage writes: on the first
-# run that did, sign-off's DRC found 32,952 V1 enclosure and 2,442 M3 corner
-# spacing markers.
-set spef [stage_database ECO_VT_SPEF $build_dir/eco_after.spef]
+# The eco_hold stage's extraction of these very wires. Extracting here would
+# drop the router's patches from the database that this stage writes: on the
+# first run that did, sign-off's DRC found 32,952 V1 enclosure and 2,442 M3
+# corner spacing markers.
+set spef [stage_database ECO_VT_SPEF $build_dir/eco_hold.spef]
 if {![file exists $spef]} {
-  error "eco_vt: no $spef from the ECO stage"
+  error "eco_vt: no $spef from the eco_hold stage"
 }
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
@@ -157,6 +157,116 @@ foreach {kind dir other} {min -1 max max 1 min} {
         if {[endpoint_slack $pin $kind] >= $goal($kind)} break
         incr swaps [try_swap $cell $dir $pin $kind $other]
       }
+    }
+  }
+}
+
+# Hold by the clocks
+# A scan link with no cell between QN and SI has only its launch register to
+# slow, and the reroute can still leave it short (-16.8 ps at FF on the layout
+# of 0f310f8, -7.1 ps after its launch register went to RVT). For each endpoint
+# still below the hold goal, the clock cell that drives its launch register is
+# slowed one step at a time. That delays every register on the leaf, so a
+# swap is kept only if the endpoint gains, no other endpoint falls below the
+# hold goal that was not there before, and setup stays above its goal (or no
+# worse than it was).
+proc hold_short_endpoints {} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $::goal_ps(min)] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  return $names
+}
+
+proc launch_clock_cell {path_end} {
+  foreach pin [[$path_end path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      set register [sta::sta_to_db_inst [$pin instance]]
+      set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      return [get_cells -quiet [[$driver getInst] getName]]
+    }
+  }
+  return ""
+}
+
+foreach miss [misses min] {
+  set pin [lindex $miss 0]
+  for {set step 1} {$step <= 2} {incr step} {
+    set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    set before [[lindex $ends 0] slack]
+    if {$before >= $goal(min)} break
+    set cell [launch_clock_cell [lindex $ends 0]]
+    if {$cell eq ""} break
+    set inst [sta::sta_to_db_inst $cell]
+    set old [[$inst getMaster] getName]
+    set new [vt_step $old -1]
+    if {$new eq ""} break
+    set short_before [hold_short_endpoints]
+    set setup_before [sta::worst_slack_cmd max]
+    replace_cell $cell $new
+    set after [endpoint_slack $pin min]
+    set added {}
+    foreach name [hold_short_endpoints] {
+      if {[lsearch -exact $short_before $name] < 0} {
+        lappend added $name
+      }
+    }
+    if {$after > $before && ![llength $added] && [sta::worst_slack_cmd max] >= min($goal(max), $setup_before)} {
+      puts [format "eco_vt: clock cell %s %s -> %s, min slack at %s %.1f -> %.1f ps" [get_full_name $cell] $old $new \
+              [get_full_name $pin] [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+      incr swaps
+    } else {
+      replace_cell $cell $old
+      break
+    }
+  }
+}
+
+# Then the capture register's clock, one cell at a time from its leaf up to
+# the trunk, one step faster where a faster variant exists (the clock gates
+# are LVT under an SLVT tree), under the same guards.
+proc capture_clock_cells {pin} {
+  set cells {}
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match clock_trunk_* [$inst getName]]} break
+    lappend cells [get_cells -quiet [$inst getName]]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return $cells
+}
+
+foreach miss [misses min] {
+  set pin [lindex $miss 0]
+  foreach cell [capture_clock_cells $pin] {
+    set before [endpoint_slack $pin min]
+    if {$before >= $goal(min)} break
+    set inst [sta::sta_to_db_inst $cell]
+    set old [[$inst getMaster] getName]
+    set new [vt_step $old 1]
+    if {$new eq ""} continue
+    set short_before [hold_short_endpoints]
+    set setup_before [sta::worst_slack_cmd max]
+    replace_cell $cell $new
+    set after [endpoint_slack $pin min]
+    set added {}
+    foreach name [hold_short_endpoints] {
+      if {[lsearch -exact $short_before $name] < 0} {
+        lappend added $name
+      }
+    }
+    if {$after > $before && ![llength $added] && [sta::worst_slack_cmd max] >= min($goal(max), $setup_before)} {
+      puts [format "eco_vt: clock cell %s %s -> %s, min slack at %s %.1f -> %.1f ps" [get_full_name $cell] $old $new \
+              [get_full_name $pin] [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+      incr swaps
+    } else {
+      replace_cell $cell $old
     }
   }
 }
