@@ -4,8 +4,9 @@ Macoma-RAST design review
 Each finding below is a case that was worked through the plan before design
 work and shown to fail. Each row gives the case, its severity, the fix now in
 the Macoma-RAST specification or the reason for none, and the test or run that
-covers it. The R rows come from the first review of the plan, and the S rows,
-under Second review, are the second review's cases.
+covers it. The R rows come from the first review of the plan, the S rows,
+under Second review, are the second review's cases, and the C rows, under
+Release 1.1 plan, are the cases of the plan for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +305,96 @@ case, as below.
        eight initial credits, each followed by exactly eight) and a bound of
        eight credits checked in every run
      - already handled; bench runs pass at 40a31f2
+
+Release 1.1 plan
+----------------
+
+The plan to recover the hold buffers and the clock's insertion delay of
+release 1.0 was worked through in the same way before its flow changes, at
+limits, on errors, at mode changes and against the budgets. It gave five more
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 24 25 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Chains stitched at global placement cannot follow the tree's branches.
+       A clock gate split per tap in the tree stage parts a branch that the
+       stitch took as one, so its links cross the tap boundary with more
+       unshared clock path than before, and balancing chains below a gate
+       split a branch the same way.
+     - serious
+     - The tree stage stitches the core chains again after balancing and
+       before hold repair, and writes the chain list from its own database.
+       Balancing delays a gate whose registers are all early at its clock
+       input.
+     - hold buffers by class at the tree stage (``make hold_classes``,
+       record ``cts_branch_stitch``), and scan shift through every chain of
+       the final netlist (record ``clean_0f76dc8``)
+     - fixed; 998 scan-link buffers on gated branches against 6,383 at the
+       tree stage, scan shift passes on 17 chains
+   * - C2
+     - Branches taken whole over a whole band multiply the scan wire, which
+       sits on QN nets that also switch in func mode. Ten interleaved gates
+       over 70 um give about 700 um of chain, and chains that end in the east
+       put the functional ``scan_out`` 400 um from its pin.
+     - moderate
+     - Each branch is taken whole only within one tap's stretch of a half
+       band, going on with the branch nearest the chain's last flop, and the
+       turn that brings both ends of every chain to the west edge stays.
+     - chain length and ends at the tree stage (record
+       ``cts_branch_stitch``), workload power from sign-off (record
+       ``clean_0f76dc8``)
+     - fixed; 46.0 mm of chain against 28.2 mm, every end at the west edge;
+       power 66.59 mW against 65.89 mW, most of the rise in the SLVT clock
+   * - C3
+     - The final margins come from the draw of the ECO's reroute. The same
+       scripts gave hold +0.8 ps on one layout and +4.1 ps on the next, and
+       sign-off read hold 0.4 ps below the flow, so release 1.1 could meet
+       its tree targets and still end below release 1.0's setup and hold.
+     - moderate
+     - The ECO repairs with 8 ps margins, and ``eco_vt`` mends every endpoint
+       below +1.0 ps of setup or +5.5 ps of hold, the release targets plus
+       the measured offset and about a picosecond.
+     - the flow-to-sign-off offset in the run record
+       (``scripts/timing_offset.py`` in ``make signoff``, record
+       ``clean_0f76dc8``)
+     - fixed; flow to sign-off -0.034 ps on setup and +0.044 ps on hold,
+       final +1.066 and +6.944 ps
+   * - C4
+     - The SRAM inputs need their clock ahead, not at the same point. At the
+       write gate's input the SRAM and its input registers arrive together
+       and still take 493 hold buffers, since a 57 ps path is 16 ps short of
+       55 ps hold plus the 8 ps uncertainty and the 10 ps margin; below the
+       gate the SRAM misses every read outside a write.
+     - serious
+     - Each SRAM goes up the free clock above its write gate by as many
+       stages as its input hold at FF lacks, before balancing, and its input
+       setup at SS is checked.
+     - the SRAM clock lead from the macro lines of ``scripts/clock_skew.tcl``
+       and the SRAM input class of hold buffers (records
+       ``cts_branch_stitch`` and ``clean_0f76dc8``)
+     - fixed; no SRAM input repaired (493 buffers in release 1.0), the
+       SRAMs 90.6 to 155.0 ps ahead of the mean at SS
+   * - C5
+     - The built commit fails its own release record check: ``--record``
+       writes ``runs/signoff.csv`` after the build, so at the built commit
+       the record check compares against release 1.0's figures, and 5,000
+       fewer buffers move cell area, wire and power past its 2%.
+     - moderate
+     - Release 1.1 is the commit that carries the renewed
+       ``runs/signoff.csv``. The built checkout moves to it, whose flow inputs
+       are equal, and ``signoff run --release`` and ``.ci/run`` run there.
+     - the ``--release`` record check on the candidate's commit, the first
+       that carries the ``runs/signoff.csv`` of record ``clean_0f76dc8``
+     - planned
 
 Runs written as ``test=NAME`` are runs of the ``signoff`` bench, named after
 their plusargs. A status of planned means that the test or run is defined and

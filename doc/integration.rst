@@ -5,9 +5,11 @@ Macoma-RAST is delivered as one flat hard macro, ``macoma_rast``, for the strip
 between the primitive engine and the fine rasterizer of each graphics processing
 cluster. These notes give what the cluster needs to place, power, clock, reset,
 test and time it. The block signs off: ``make signoff`` from a clean checkout
-of 833f17e ended SIGNOFF PASS with 28 checks passed (record
-``clean_833f17e``). Unless a figure names another run, it comes from that
-record or from the views that ``make views`` built from its final database.
+of 0f76dc8, the release 1.1 candidate, ended SIGNOFF PASS with 28 checks
+passed (record ``clean_0f76dc8``).
+Unless a figure names another run, it comes from that record or from the
+views that ``make views`` built from its final database. Release 1.0's
+figures are in record ``clean_833f17e``.
 
 Macro
 -----
@@ -37,11 +39,11 @@ Macro
      - The abstract obstructs every layer from M1 to M9 over the whole outline
        (``write_abstract_lef -bloat_occupied_layers``), with the pins cut out.
    * - Contents
-     - 107,379 logic cells, 6,436 taps, filler cells, and eight
+     - 101,342 logic cells, 6,436 taps, filler cells, and eight
        ``fakeram_256x128`` SRAMs
 
 Nothing may route over the macro. M1 to M7 carry the block's own wiring over
-the whole area (603,497 um of signal wire), and M8 and M9 carry its supply
+the whole area (612,715 um of signal wire), and M8 and M9 carry its supply
 mesh. The cluster's grid reaches the block only through its M9 supply pins
 (next section). A cluster that needs to cross the strip must go around it, or
 a later abstract must open M8 between the via stacks, which the present one
@@ -159,18 +161,20 @@ Supply
        two cuts a level, and the SRAMs' M4 stripes joined to M9 the same way;
        no supply metal on M3 to M7
    * - Power at the workload
-     - 65.9 mW at TT, including 3 mW added to each SRAM's own Liberty power
-       (47.9 mW of SRAM in all), so about 94 mA on each rail at 0.7 V
+     - 66.6 mW at TT, including 3 mW added to each SRAM's own Liberty power
+       (47.9 mW of SRAM in all), so about 95 mA on each rail at 0.7 V
    * - Static IR drop
-     - 1.41% on ``VDD`` (9.9 mV) and 1.36% on ``VSS`` (9.5 mV), against 3% per
+     - 1.52% on ``VDD`` (10.6 mV) and 1.16% on ``VSS`` (8.1 mV), against 3% per
        rail
 
 The drop was computed with every M9 stripe held at the ideal supply along its
 whole length, so it is the block's own share only. The cluster's grid adds its
 own drop at the stripes, and the two add. Of the 3% per rail (21 mV at the
-0.7 V typical supply) we take 1.5% for the block, which it meets with a little
-to spare, and leave 1.5% (10.5 mV) for the cluster's grid, measured at the
-block's M9 stripes at the current above. The cluster must therefore feed every
+0.7 V typical supply) release 1.0 took 1.5% for the block and left 1.5%
+(10.5 mV) for the cluster's grid. The release 1.1 candidate takes 1.52% on
+``VDD``, its worst point at an SLVT balancing buffer of the clock in the east,
+so it leaves 1.48% (10.4 mV) for the cluster's grid, measured at the block's
+M9 stripes at the current above. The cluster must therefore feed every
 M9 stripe of both nets, as the block's figure assumes; a stripe fed at one end
 only would add the stripe's own drop, which was not computed.
 
@@ -190,25 +194,28 @@ only the APB side of the bridge. Neither needs a phase relation to the other.
      - FF
      - Source
    * - ``clk``, from the pin (early / late, OCV)
-     - 424.0 / 482.8 ps
-     - 270.7 / 308.9 ps
+     - 383.3 / 433.1 ps
+     - 262.7 / 299.0 ps
      - hand-off SDC, reference register
-   * - ``clk``, mean, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 468.5 ps
-     - 296.7 ps
-     - sign-off, all registers
+   * - ``clk``, mean of early and late, pin driven by a ``BUFx2_ASAP7_75t_R``
+     - 422.1 ps
+     - 287.4 ps
+     - ``scripts/clock_skew.tcl``, all registers
    * - ``apb_pclk``, from the pin (early / late)
-     - 50.4 / 59.1 ps
-     - 31.3 / 36.4 ps
+     - 43.3 / 50.6 ps
+     - 29.3 / 33.8 ps
      - hand-off SDC, reference register
-   * - ``apb_pclk``, mean, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 70.6 ps
-     - 40.6 ps
-     - sign-off, all registers
+   * - ``apb_pclk``, mean of early and late, pin driven by a ``BUFx2_ASAP7_75t_R``
+     - 62.1 ps
+     - 38.0 ps
+     - ``scripts/clock_skew.tcl`` with ``SKEW_CLOCK=apb_pclk``, all registers
 
-The core clock's skew is 61.3 ps at SS and 41.3 ps at FF against 80 ps (the
-project's own skew check). The registers on port paths sit within 23.2 ps (SS)
-and 13.0 ps (FF) of the mean, against 47 ps.
+The core clock's skew is 71.9 ps at SS and 52.5 ps at FF against 80 ps (the
+project's own skew check). The registers on port paths sit within 31.9 ps
+(SS) and 23.2 ps (FF) of the mean, against 47 ps. The eight SRAMs are clocked ahead of the
+registers, 90.6 to 155.0 ps before the mean at SS and 46.7 to 94.5 ps at FF,
+because each hangs on the tree above its bank's write gate by as many stages
+as its input hold needs.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the cluster's tree must deliver ``clk`` to the pin one insertion delay ahead
@@ -216,7 +223,7 @@ of the neighbours' registers. The hand-off SDC names no pin inside the block:
 it counts every budget from the clock pin instead. Each input delay is the
 budget plus the reference register's late arrival for ``-max`` and its early
 arrival for ``-min``, and each output delay is the budget less the same
-arrivals (for example ``set_output_delay -106.8 -max`` on ``tile_valid`` at
+arrivals (for example ``set_output_delay -57.1 -max`` on ``tile_valid`` at
 SS). The reference register is the one nearest the mean, and its name and
 arrivals head each SDC file. The views are written without a driving cell on
 the clock pins, because the cluster's tree drives them. Sign-off drove them
@@ -266,7 +273,10 @@ registers, and they are timed as data on their clocks.
 Scan
 ----
 
-The block has full scan with 17 chains, stitched by placement. Each flop is an
+The block has full scan with 17 chains. Global placement stitches them by
+position, and the tree stage stitches the 16 core chains again by clock
+branch, so that neighbouring flops of a chain mostly share their clock path
+(Macoma-RAST specification, section Modes and scan). Each flop is an
 ``SDFHx1`` cell, which has only an inverted output, so a chain shifts out the
 complement of its input when it holds an odd number of inverting stages. Clock
 gates are ICG cells whose test enable is ``scan_en``.
@@ -280,20 +290,15 @@ gates are ICG cells whose test enable is ``scan_en``.
      - Clock
      - Flops
      - Output
-   * - 0, 2, 4, 6, 8, 10, 12, 14
+   * - 0, 2, 5, 8, 10, 13
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
      - 844
      - as shifted in
-   * - 1, 3, 5, 9, 11, 13, 15
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
      - 845
-     - complement
-   * - 7
-     - ``scan_in[7]`` to ``scan_out[7]``
-     - ``clk``
-     - 847
      - complement
    * - 16
      - ``scan_in[16]`` to ``scan_out[16]``
@@ -301,6 +306,8 @@ gates are ICG cells whose test enable is ``scan_en``.
      - 83
      - complement
 
+The chain list that the tree stage writes, ``build/backend/scan_chains.txt``,
+gives each chain's ports, clock, length and polarity for a tester.
 That is 13,597 flops. No chain mixes clocks, so no lockup latch is needed, and
 each chain starts and ends at the west edge. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), with 3 ns on every
@@ -375,75 +382,75 @@ and on an FF Liberty cut short, and passes only when both fail.
      - Out setup FF
      - Out hold FF
    * - triangle
-     - 131.4
-     - 41.0
-     - 289.6
-     - 203.2
-     - 328.0
-     - 7.4
-     - 404.4
-     - 107.5
+     - 114.7
+     - 50.6
+     - 291.9
+     - 200.1
+     - 316.4
+     - 13.1
+     - 404.0
+     - 108.0
    * - coefficient
-     - 67.4
-     - 49.5
-     - 266.5
-     - 84.1
-     - 281.3
-     - 12.9
-     - 403.9
-     - 38.8
+     - 131.0
+     - 60.7
+     - 274.5
+     - 88.5
+     - 313.4
+     - 13.9
+     - 407.0
+     - 42.4
    * - tile
-     - 72.6
-     - 90.1
-     - 267.3
-     - 82.0
-     - 271.8
-     - 35.6
-     - 403.5
-     - 38.8
+     - 68.5
+     - 75.5
+     - 275.9
+     - 115.5
+     - 263.1
+     - 25.4
+     - 411.3
+     - 56.1
    * - update
-     - 112.7
-     - 67.9
-     - 293.3
-     - 199.2
-     - 245.1
-     - 25.6
-     - 410.3
-     - 104.2
+     - 72.2
+     - 85.0
+     - 284.2
+     - 204.4
+     - 215.6
+     - 22.3
+     - 410.6
+     - 104.3
    * - APB
-     - 2098.1
-     - 42.5
-     - 2179.0
-     - 96.8
-     - 2213.7
-     - 13.8
-     - 2265.7
-     - 45.6
+     - 2099.4
+     - 44.1
+     - 2181.2
+     - 97.6
+     - 2214.4
+     - 14.3
+     - 2266.3
+     - 46.2
    * - scan
-     - 266.3
-     - 43.3
-     - 310.5
-     - 92.8
-     - 394.7
-     - 5.7
-     - 416.8
-     - 43.5
+     - 284.8
+     - 56.5
+     - 275.3
+     - 90.5
+     - 407.4
+     - 11.6
+     - 391.7
+     - 42.5
 
-These figures come from ``make check-views`` in record ``clean_833f17e``,
+These figures come from ``make check-views`` in record ``clean_0f76dc8``,
 compared with that run's sign-off tables. Of the port slacks that sign-off's
-tables hold for a port of its own, 1,310 at SS and 1,311 at FF agree within
+tables hold for a port of its own, 1,310 at SS and 1,310 at FF agree within
 5 ps. Inputs read a few ps better than in sign-off, which drove ``clk`` from a
-``BUFx2_ASAP7_75t_R`` that the views leave out. The 42 (SS) and 41 (FF) input
-figures whose worst path ends where another path is worse are not in
+``BUFx2_ASAP7_75t_R`` that the views leave out. The 42 input figures at each
+corner whose worst path ends where another path is worse are not in
 sign-off's tables and were compared with the model only.
 
 The Liberty model is an estimate at the ports. ``write_timing_model`` leaves
 the 5% derates out of its arcs, and a top's derates then reach the
 clock-to-output arcs but not the setup and hold arcs. The model therefore
-stands up to 43.6 ps off the netlist at SS and 24.7 ps at FF, reading input
+stands up to 40.0 ps off the netlist at SS and 23.4 ps at FF, reading input
 setup and hold and output hold better and output setup a few ps worse. The
-read-back holds it to 10% of the clock's insertion delay (49.9 ps at SS,
-32.1 ps at FF). Cluster timing that depends on these margins should use the
+read-back holds it to 10% of the clock's insertion delay (45.1 ps at SS,
+31.1 ps at FF). Cluster timing that depends on these margins should use the
 netlist with its SPEF. The Liberty header also marks the SRAM estimate: the
 SRAMs have only a typical view, derated by 10%, so the block's internal paths
 through them are estimates, although no arc of the model passes through an
@@ -469,16 +476,29 @@ Known weaknesses
        port over all twelve bench tests found no difference from the unchanged
        RTL, so it looks equivalent, but sign-off's proof did not decide it
        (19 of 20 control mutants caught).
-   * - Thin timing margins
-     - Setup at SS is met by 0.007 ps and hold at FF by 4.1 ps (record
-       ``clean_833f17e``). Hold inside the cluster's flat timing can come out
+   * - Timing margins
+     - Setup at SS is met by 1.066 ps and hold at FF by 6.944 ps (record
+       ``clean_0f76dc8``). Hold inside the cluster's flat timing can come out
        a few ps worse than the block alone.
    * - Hold buffers
-     - 10,643 hold buffers (10,452 after the clock tree, 157 at global route
-       and 34 in the ECO, record ``clean_833f17e``). Two thirds serve scan
-       links between neighbouring flops behind different clock gates, where
-       the derate on the unshared clock path gives about 15 ps of skew against
-       a 31 ps link (record ``hold_repair_classes``).
+     - 4,679 hold buffers (4,478 after the clock tree, 138 at global route, 53
+       in the ECO and 10 in eco_hold, record ``clean_0f76dc8``), against
+       10,643 in release 1.0. The scan chains are stitched by clock branch,
+       so most links join flops of one leaf; the largest class left serves
+       functional D pins behind clock gates (record ``cts_branch_stitch``).
+   * - Clock insertion delay
+     - The registers see ``clk`` 422.1 ps after the pin at SS on average
+       (287.4 ps at FF), against the release's own target of 400 ps. Cells
+       make four fifths of it, most in the trunk's six stages and in the
+       builder's trees above and below the clock gates (records
+       ``clock_breakdown_833f17e`` and ``cts_branch_stitch``).
+   * - Equivalence
+     - Sign-off proves the final netlist equal to the RTL at all but 33 of
+       42,445 compare points, which passed 64 random runs of 20,000 cycles
+       with no difference. All 33 are flops without reset that hold 0 once
+       loaded (spread bits in the coefficient buffer and the walker, and two
+       sign bits of setup's box bounds), so the proof cannot exclude another
+       value before the first load (record ``equiv_undecided_833f17e``).
    * - Synthesis stall
      - Yosys's ABC process stalls at the tile output's mapping when TERM is
        unset or ``dumb``; the Makefile sets ``TERM=xterm``. The cause inside the
@@ -488,5 +508,5 @@ Known weaknesses
        40 s. The runs themselves take about 9 s together.
    * - Size
      - 92,282 synthesized cells at four lanes against the plan's 50,000
-       placed cells (107,379 logic cells placed and routed), mostly setup and
+       placed cells (101,342 logic cells placed and routed), mostly setup and
        the coefficient buffer. LANES stays 4, and no function was cut.

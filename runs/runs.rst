@@ -364,3 +364,35 @@ and hold is at FF.
      - 0
      - 0
      - 14,784
+   * - clock_breakdown_833f17e
+     - no flow stage: release 1.0's register clock arrival by segment, read from its databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - equiv_undecided_833f17e
+     - no flow stage: the 33 compare points that sign-off's equivalence leaves to random cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts_branch_stitch, run 8 kept
+     - clock tree on release 1.0's placement: chains by clock branch, SRAMs ahead, SLVT tree (4,478 hold buffers against 10,452)
+     - -76.8
+     - -14.8
+     - -4.3
+     - 
+     - 
+     - 
+   * - clean_0f76dc8
+     - make signoff from a clean checkout, release 1.1 candidate: SIGNOFF PASS, 28 passed (4,679 hold buffers, mean clock arrival 422.1 ps)
+     - 1.066
+     - 0.0
+     - 6.9
+     - 0
+     - 0
+     - 14,332

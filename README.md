@@ -11,26 +11,64 @@ rasterizer.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed layout of record `clean_833f17e`, made by
+The routed layout of the release candidate, record `clean_0f76dc8`, made by
 `flow/backend_picture.tcl`. Setup's logic fills the west half, the eight
 SRAMs stand in mirrored pairs to the east with the HiZ bank slices in the
 channels between them, and the update pins sit on the east edge. The same
 run's placement and clock tree are in `doc/figures/placed.png` and
 `doc/figures/clock.png`.
 
-**Status: release 1.0 at 833f17e, SIGNOFF PASS.** `make signoff` from a
-clean checkout (record `clean_833f17e`) built every stage from synthesis to
-GDS and the hand-off views, with the pins placed from the written pin orders
-in `pins/`, and `signoff run` ended `SIGNOFF PASS macoma_rast: 28 passed`,
-with `signoff/pending` empty and every own check passing. In the same
-checkout, `signoff run --release` ended `SIGNOFF PASS macoma_rast: 29 passed`
-(record `release_833f17e`), and `.ci/run` passed on a clean clone of 833f17e.
-The checkout was cloned at 03217a4 and moved to 833f17e after its first `make
-signoff` stopped on a missing make rule; the commits in between change no
-flow stage's input, and every stage up to the ECO was taken as built (the
-record gives the details). The RTL is frozen at aa9e259 with its outline
-(`doc/spec.rst`, section Floorplan). Figures below come from record
-`clean_833f17e` unless a row names another run.
+**Status: release candidate 1.1, SIGNOFF PASS; release 1.0 at 833f17e stays
+the release.** The candidate recovers more than half of
+release 1.0's hold buffers and a tenth of its clock insertion delay, with the
+RTL (frozen at aa9e259), the testbench and the outline unchanged. `make
+signoff` from a clean checkout laid beside the locked limits, at eight
+threads (record `clean_0f76dc8`), built every stage and ended `SIGNOFF PASS
+macoma_rast: 28 passed`, with `signoff/pending` empty and every own check
+passing; its `--record` is the `runs/signoff.csv` of the candidate's commit,
+the first that carries it. The checkout was cloned at 4f0f8b7 and moved forward as the flow changed;
+each move kept the stages whose input content was equal, and the record lists
+which commit built each stage. Of the candidate's five targets below, three
+are met. The mean clock arrival is missed after three attempts, and workload
+power is missed by 0.69 mW, the price of the SLVT clock tree, with no attempt
+at it yet, so the candidate is not declared release 1.1.
+
+Release 1.0 is 833f17e (records `clean_833f17e` and `release_833f17e`),
+SIGNOFF PASS with 28 passed and 29 at the release bars. To build either,
+check out its commit and run `make signoff`; nothing later is needed to build
+1.0. Figures below come from record `clean_0f76dc8` unless a row names
+another run.
+
+## Release 1.1 targets
+
+| Target | 1.1 target | 1.1 measured | 1.0 | Run |
+|---|---|---|---|---|
+| Hold buffers on the final layout (tree stage, global route, ECO) | at most 5,000 | 4,679 (4,478 + 138 + 53 + 10) | 10,643 (10,452 + 157 + 34) | `clean_0f76dc8`, `cts_branch_stitch` |
+| Mean register clock arrival at SS (`scripts/clock_skew.tcl`) | at most 400 ps | 422.1 ps (missed, see below) | 468.5 ps | `clean_0f76dc8` |
+| Core clock skew at SS and FF | at most 80 ps | 71.9 / 52.5 ps | 61.3 / 41.3 ps | `clean_0f76dc8` |
+| Workload power, logic and clock apart from the SRAMs | below 65.9 mW | 66.59 mW (18.64 + 47.95 mW), missed | 65.9 mW (18.0 + 47.9 mW) | `clean_0f76dc8` |
+| Setup at SS, hold at FF | no worse than +0.0 and +4.1 ps | +1.066 / +6.944 ps | +0.007 / +4.13 ps | `clean_0f76dc8` |
+
+The uncertainty, derates, port budgets and repair margins are those of release
+1.0; the ECO's margins went up from 5 to 8 ps and `eco_vt` now aims at +1.0 ps
+of setup and +5.5 ps of hold, above the targets by the flow-to-sign-off
+offset (-0.034 ps on setup, +0.044 ps on hold in this run, -0.37 ps of hold in release 1.0).
+
+The mean arrival target is missed after three attempts at the tree stage
+(record `cts_branch_stitch`). A spine trunk lowered the balancing target by 66
+ps but worsened setup by 40 to 60 ps and crashed repair twice; an SLVT clock
+tree lowered it by 72 ps and is kept; upsizing the latest branch's buffers
+before balancing gained nothing once the wires were estimated again. What
+remains is mostly cell delay in the trunk's six stages (about 200 ps) and in
+the builder's trees above and below the clock gates (record
+`clock_breakdown_833f17e`).
+
+The power target is missed by 0.69 mW. Sign-off's clock power rose from 4.33
+to 5.06 mW with the SLVT tree, while sequential and combinational power moved
+little (4.58 to 4.61 mW and 9.03 to 8.96 mW) and the SRAMs stayed at 47.95 mW;
+leakage is 1.39 mW of the total. No attempt at it has been made yet. The next
+ones are a Vt recovery of data cells with slack in `eco_vt`, which leakage
+bounds at about 0.7 mW, and an LVT tree below the gates with SLVT above them.
 
 ## Targets and results
 
@@ -38,78 +76,91 @@ Figures name the run that made them; records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty; release bars 29 passed | `clean_833f17e`, `release_833f17e` (also `clean_d2b10f3`, the flow before the pin orders) |
-| Setup at SS, hold at FF | met at 1.0625 GHz with 5% OCV | setup +0.007 ps, hold +4.1 ps (hold +16.1 ps at SS) | `clean_833f17e` |
-| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.0 ps, TNS -0.18 ns, hold +13.1 ps, ideal clocks | `clean_833f17e` |
-| Clock tree | setup at SS, hold at FF | setup -72.7 ps, hold +3.7 ps after 10,452 hold buffers | `clean_833f17e` |
-| Global route | no overflow | 0 overflow; setup -36.7 ps, TNS -3.82 ns, hold -2.2 ps | `clean_833f17e` |
-| Detailed route | no marker | 3 markers after six iterations; 0 after the ECO's reroute; sign-off routing 0 violations, 0 shorts, 0 opens | `clean_833f17e` |
-| Core clock skew | at most 80 ps | 61.3 ps at SS, 41.3 ps at FF (`scripts/clock_skew.tcl`, and sign-off's own figure); clock-pin slew 50.1 ps at TT against 60 | `clean_833f17e` |
-| Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 107,379 logic cells on the final layout | `clean_833f17e` |
-| Outline (frozen) | 4:1, 54% utilization, die at most 49,018 um2 | die 442.80 x 110.70 um (49,018 um2), core 436.32 x 104.22 um, 54.53% placed (judged); 57.63% on the final layout (printed, not judged) | `clean_833f17e` |
-| SLVT share | at most 32% of cells | 20.1% at synthesis, 20.2% of the final logic cells | `clean_833f17e` |
-| IR drop, power | at most 3% a rail | 1.41% (9.9 mV) on VDD, 1.36% on VSS; 65.9 mW on the workload, 47.9 mW of it SRAM | `clean_833f17e` |
-| Throughput | at least 0.85 quads a cycle | 0.9689 | `clean_833f17e` (bench) |
-| Quad latency | at most 7 cycles | 6 | `clean_833f17e` (bench) |
-| Update visibility | at most 6 cycles | 4 | `clean_833f17e` (bench) |
-| Coverage | 90% of lines and branches | 100% and 100% | `clean_833f17e`, and in CI |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `clean_833f17e`, and in CI |
-| CI time | well inside 180 min, aim at 20 | 30 min 04 s on a clean clone of 20ed6e5 with an empty HOME, beside two 8-thread flows (global placement 22 min of it); 40 min 07 s on 833f17e beside a whole signoff run | `ci_65a5145` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty | `clean_0f76dc8` |
+| Setup at SS, hold at FF | met at 1.0625 GHz with 5% OCV | setup +1.066 ps, hold +6.944 ps (hold +25.3 ps at SS) | `clean_0f76dc8` |
+| Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.0 ps, TNS -0.18 ns, hold +13.1 ps, ideal clocks | `clean_0f76dc8` |
+| Clock tree | setup at SS, hold at FF | setup -76.8 ps, hold -4.3 ps after 4,478 hold buffers (hold is met again from global route on) | `clean_0f76dc8` |
+| Global route | no overflow | 0 overflow; setup -35.9 ps, TNS -3.56 ns, hold +3.2 ps | `clean_0f76dc8` |
+| Detailed route | no marker | 2 markers after six iterations; 0 after the ECO's reroute and after eco_hold's route; sign-off routing 0 violations, 0 shorts, 0 opens | `clean_0f76dc8` |
+| Core clock skew | at most 80 ps | 71.9 ps at SS, 52.5 ps at FF (`scripts/clock_skew.tcl`, and sign-off's own figure); clock-pin slew 41.6 ps at TT against 60 | `clean_0f76dc8` |
+| Size | about 50,000 placed cells | 92,282 synthesized cells at four lanes; 101,342 logic cells on the final layout | `clean_0f76dc8` |
+| Outline (frozen) | 4:1, 54% utilization, die at most 49,018 um2 | die 442.80 x 110.70 um (49,018 um2), core 436.32 x 104.22 um, 54.53% placed (judged); 56.64% on the final layout (printed, not judged) | `clean_0f76dc8` |
+| SLVT share | at most 32% of cells | 20.1% at synthesis, 22.5% of the final logic cells | `clean_0f76dc8` |
+| IR drop, power | at most 3% a rail | 1.52% (10.6 mV) on VDD, 1.16% on VSS; 66.59 mW on the workload, 47.95 mW of it SRAM | `clean_0f76dc8` |
+| Throughput | at least 0.85 quads a cycle | 0.9689 | `clean_0f76dc8` (bench) |
+| Quad latency | at most 7 cycles | 6 | `clean_0f76dc8` (bench) |
+| Update visibility | at most 6 cycles | 4 | `clean_0f76dc8` (bench) |
+| Coverage | 90% of lines and branches | 100% and 100% | `clean_0f76dc8`, and in CI |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `clean_0f76dc8`, and in CI |
+| CI time | well inside 180 min, aim at 20 | 30 min 04 s on a clean clone of 20ed6e5 with an empty HOME, beside two 8-thread flows; the stages that CI runs are unchanged since | `ci_65a5145` |
 
 ## What is closed and what is open
 
-Closed:
+Closed in the release candidate 1.1:
 
-- Release 1.0 at 833f17e: `signoff run --release` passes on the checkout of
-  the clean-checkout sign-off (record `release_833f17e`).
-- Sign-off from a clean checkout with the written pin orders, as above. A
-  second clean-checkout run of the flow before the pin orders and the tree
-  fixes (d2b10f3, record `clean_d2b10f3`) also ended SIGNOFF PASS, with the
-  figures of record `signoff_62092e2`.
-- Pin orders for both neighbours: `pins/macoma_rast.<edge>.csv`, written by
-  `scripts/pin_order.tcl`, give every pin's edge, layer and offset
-  (Macoma-RAST specification, section Pin order). The floorplan places every
-  pin from them, and `scripts/check_floorplan.tcl` holds the placed pins to
-  them in CI and in `make signoff`; a pin moved one track is its bad case.
-- Clock tree fixes at their cause: the tree stage brings delay buffers and
-  register-only leaf buffers to their loads, and the trunk's rule is legal on
-  M6 and M7 from the start. The ECO's move step now finds no buffer to move
-  (26 in record `signoff_62092e2`); before-and-after figures are in record
-  `clean_833f17e`.
-- Hold repair by class (record `hold_repair_classes`): two thirds of the hold
-  buffers serve scan links between neighbouring flops behind different clock
-  gates, where the derate on 90 to 150 ps of unshared clock path gives about
-  15 ps of skew against a 31 ps link.
-- CI stops its flow at global placement and runs beside the function checks
-  (record `ci_65a5145`).
-- Hand-off views: `make views` builds the GDS, abstract LEF, Liberty and SPEF
-  at SS and FF, the netlist, and stand-alone SDC of both modes; `make
-  check-views` reads them back and fails on its two bad views. Integration
-  notes are in `doc/integration.rst`.
-- Specification (`doc/spec.rst`), interface contract (`doc/interface.rst`),
-  review table (`doc/design_review.rst`) and model checking
-  (`doc/model_checking.rst`, `make model`).
-- The full RTL at four lanes with unit benches, the top-level testbench and
-  reference model (16 of 16 bench items), the four-state Icarus run, and scan
-  shift through all 17 chains of the routed netlist.
+- Hold buffers by clock branch. The tree stage stitches the 16 core chains
+  again by clock branch (`flow/scan_restitch.tcl`), each keeping its band and
+  its turn back to the west edge, and writes the chain list from its own
+  database. Links between branches fell from 7,582 to 1,591, and the scan
+  links on gated branches from 6,383 hold buffers to 998 at the tree stage
+  (record `cts_branch_stitch`). The chains grew from 28.2 to 46.0 mm by the
+  tree stage's estimate; the 16 core chains hold 844 or 845 flops.
+- SRAM clocks ahead of their input registers: each SRAM goes up the tree from
+  its write gate's input by what its input hold lacks, and no SRAM input is
+  repaired any more (493 buffers in 1.0). The leads are in the skew check's
+  macro lines (90.6 to 155.0 ps ahead of the mean at SS).
+- Clock tree: every clock buffer is SLVT, the trunk buffers that the builder
+  moved go back to their places, clock buffers go to their loads' pins, and
+  balancing delays a wholly early clock gate at its input. The breakdown of
+  release 1.0's arrival is record `clock_breakdown_833f17e` (`make
+  clock_breakdown`).
+- Margins after the reroute: the ECO repairs with 8 ps margins, the new stage
+  `eco_hold` mends hold left by the ECO's reroute with a route of the changed
+  nets only, and `eco_vt` aims at +1.0 ps of setup and +5.5 ps of hold and may
+  swap the Vt of the clock cells of a short endpoint's registers.
+  `scripts/timing_offset.py` prints the flow-to-sign-off offset in every
+  `make signoff`.
+- Pin regions: the floorplan check holds every pin group inside its region,
+  taken from the placed design, with the bad case `floorplan_pin_region`.
+- The review table's opening says only what was done; the release 1.1 plan's
+  five cases are its C rows.
+- Release 1.0 (833f17e) and what it closed stay as recorded in
+  `runs/clean_833f17e.rst` and `runs/release_833f17e.rst`: sign-off from a
+  clean checkout with the written pin orders, pin orders for both
+  neighbours, the hand-off views and their read-back, the specification,
+  interface contract and model checking, the full RTL at four lanes with its
+  benches, the four-state run and scan shift through all 17 chains.
 
 Open:
 
-- CI takes 30 minutes against the aim of 20. Global placement takes 22 of
-  them; a shorter placement for CI alone was not tried, since CI then would
-  not run the flow that signs off.
-- Margins are thin: setup at SS by 0.007 ps and hold at FF by 4.1 ps. Hold
-  inside a cluster's flat timing may come out a few ps worse than the block
-  alone.
+- The mean register clock arrival misses its 400 ps target after three
+  attempts, and workload power misses its target by 0.69 mW with no attempt
+  yet (above), so release 1.1 is not declared.
+- Sign-off's equivalence of the final netlist with the RTL passes, but 33 of
+  its 42,445 compare points rest on 64 random runs of 20,000 cycles rather
+  than a proof. They are flops without reset whose D input synthesis ties
+  low, since their bits are 0 for every value the design gives them: the top
+  bit of each edge spread in the coefficient buffer and the walker, the
+  walker's four low spread bits, and setup's two low-bound sign bits. The
+  proof shows that they keep 0 but not that they start at 0 (record
+  `equiv_undecided_833f17e`). Removing such flops in synthesis, or not
+  storing those bits in a later RTL, should close it; neither was tried.
+- Gated functional hold: the class grew from 2,090 to 3,198 buffers at the
+  tree stage, its median skew at FF from 20.1 to 33.2 ps, since the SLVT tree
+  balanced at SS spreads more at FF. Balancing at both corners was not tried.
+- `eco_hold` repeats three procedures of `flow/eco.tcl` (snapshot,
+  legalization of the changed cells, extraction); moving them into one file
+  changes the ECO stage's input and waits for the next rebuild.
+- The latest-branch step of run 9 gave better setup (-68.8 against -76.9 ps)
+  and 328 fewer hold buffers at the tree stage; it came after the release run
+  had started and is not in the flow.
+- CI takes about 30 minutes against the aim of 20. Global placement takes 22
+  of them; a shorter placement for CI alone was not tried, since CI then
+  would not run the flow that signs off.
 - The Liberty models leave OCV out of their arcs and rest on the SRAM's
-  typical-only view, so they are estimates at the ports (up to 43.6 ps off the
-  netlist at SS, record `clean_833f17e`); chip integration should time the
-  ports with the netlist and SPEF where margins matter.
-- Hold repair adds 10,643 buffers. Stitching scan chains within each clock
-  gate's branch would remove most of the largest class; it was not tried.
-- The pin order generator holds the regions' numbers as typed from the frozen
-  floorplan, and the floorplan does not check that the regions still agree
-  with them.
+  typical-only view, so they are estimates at the ports (up to 40.0 ps off the netlist at SS, record `clean_0f76dc8`);
+  chip integration should time the ports with the netlist and SPEF where
+  margins matter.
 - Synthesis stalls when TERM is unset or dumb (Yosys waiting on its ABC
   process); the Makefile sets TERM=xterm. The cause inside the tools is not
   known.
@@ -140,6 +191,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place` | synthesis through detailed placement into `build/flow/` |
 | `make views`, `make check-views` | the hand-off views from the final database, and their read-back |
 | `make hold_classes` | hold buffers of the tree stage by endpoint class |
+| `make clock_breakdown` | register clock arrival by segment at SS and FF, from the tree stage's databases and the final layout |
 | `make model` | the Murphi models (rumur from Debian) |
 | `signoff run signoff/macoma_rast.toml --only lock,design,bench --out build/signoff_bench` | the bench under sign-off |
 
