@@ -392,9 +392,10 @@ cases.
      - Release 1.1 is the commit that carries the renewed
        ``runs/signoff.csv``. The built checkout moves to it, whose flow inputs
        are equal, and ``signoff run --release`` and ``.ci/run`` run there.
-     - the ``--release`` record check on the candidate's commit, the first
-       that carries the ``runs/signoff.csv`` of record ``clean_0f76dc8``
-     - planned
+     - the ``--release`` record check on df90345, the first commit that
+       carries the ``runs/signoff.csv`` of record ``clean_0f76dc8`` (record
+       ``release_df90345``)
+     - fixed; 18 of 18 record figures match, SIGNOFF PASS with 29 passed
 
 Runs written as ``test=NAME`` are runs of the ``signoff`` bench, named after
 their plusargs. A status of planned means that the test or run is defined and

@@ -132,8 +132,8 @@ last legalization. Release 1.0's own tree stage is the first row.
        estimated again the target was where it had been
 
 The spine (runs 2, 4 and 6) lowered the target most, but repair crashed on
-it twice at the same place and its setup was 40 to 60 ps worse, so it was
-left. The SLVT tree lowered the target by 72 ps and the registers' late mean
+it twice at the same place, and in runs 2 and 6 its setup before repair was
+53 and 31 ps worse than on the binary trunk, so it was left. The SLVT tree lowered the target by 72 ps and the registers' late mean
 at the tree stage from 547.1 to 480.2 ps, with better setup than any LVT run.
 Run 7 shows why the delay buffers follow the tree's Vt: balanced at SS, LVT
 delay buffers under SLVT buffers leave the branches apart again at FF. Run 9

@@ -396,3 +396,11 @@ and hold is at FF.
      - 0
      - 0
      - 14,332
+   * - release_df90345
+     - signoff run --release on the checkout of record clean_0f76dc8 moved to df90345: SIGNOFF PASS, 29 passed, release 1.1 candidate; .ci/run on a clean clone of df90345 passed in 27 min 10 s
+     - 1.066
+     - 0.0
+     - 6.9
+     - 0
+     - 0
+     - 14,332

@@ -18,17 +18,19 @@ channels between them, and the update pins sit on the east edge. The same
 run's placement and clock tree are in `doc/figures/placed.png` and
 `doc/figures/clock.png`.
 
-**Status: release candidate 1.1, SIGNOFF PASS; release 1.0 at 833f17e stays
-the release.** The candidate recovers more than half of
-release 1.0's hold buffers and a tenth of its clock insertion delay, with the
-RTL (frozen at aa9e259), the testbench and the outline unchanged. `make
+**Status: release candidate 1.1 at df90345, SIGNOFF PASS; release 1.0 at
+833f17e stays the release.** The candidate recovers more than half of release 1.0's hold
+buffers and a tenth of its clock insertion delay, with the RTL (frozen at aa9e259), the testbench and the outline unchanged. `make
 signoff` from a clean checkout laid beside the locked limits, at eight
 threads (record `clean_0f76dc8`), built every stage and ended `SIGNOFF PASS
 macoma_rast: 28 passed`, with `signoff/pending` empty and every own check
-passing; its `--record` is the `runs/signoff.csv` of the candidate's commit,
-the first that carries it. The checkout was cloned at 4f0f8b7 and moved forward as the flow changed;
-each move kept the stages whose input content was equal, and the record lists
-which commit built each stage. Of the candidate's five targets below, three
+passing; its `--record` is the `runs/signoff.csv` of df90345, the first
+commit that carries it. On that checkout moved to df90345, `signoff run
+--release` ended `SIGNOFF PASS macoma_rast: 29 passed` with all 18 record
+figures matching, and `.ci/run` passed on a clean clone of df90345 in 27 min
+10 s (record `release_df90345`). The checkout was cloned at 4f0f8b7 and moved
+forward as the flow changed; each move kept the stages whose input content
+was equal, and the record lists which commit built each stage. Of the candidate's five targets below, three
 are met. The mean clock arrival is missed after three attempts, and workload
 power is missed by 0.69 mW, the price of the SLVT clock tree, with no attempt
 at it yet, so the candidate is not declared release 1.1.
@@ -52,12 +54,14 @@ another run.
 The uncertainty, derates, port budgets and repair margins are those of release
 1.0; the ECO's margins went up from 5 to 8 ps and `eco_vt` now aims at +1.0 ps
 of setup and +5.5 ps of hold, above the targets by the flow-to-sign-off
-offset (-0.034 ps on setup, +0.044 ps on hold in this run, -0.37 ps of hold in release 1.0).
+offset (-0.034 ps on setup and +0.044 ps on hold in this run, -0.37 ps on
+hold in release 1.0).
 
 The mean arrival target is missed after three attempts at the tree stage
-(record `cts_branch_stitch`). A spine trunk lowered the balancing target by 66
-ps but worsened setup by 40 to 60 ps and crashed repair twice; an SLVT clock
-tree lowered it by 72 ps and is kept; upsizing the latest branch's buffers
+(record `cts_branch_stitch`). A spine trunk lowered the balancing target by
+up to 66 ps, but its setup before repair was 53 and 31 ps worse than the
+binary trunk's in two of its three runs, and repair crashed on it twice; an
+SLVT clock tree lowered the target by 72 ps and is kept; upsizing the latest branch's buffers
 before balancing gained nothing once the wires were estimated again. What
 remains is mostly cell delay in the trunk's six stages (about 200 ps) and in
 the builder's trees above and below the clock gates (record
@@ -65,10 +69,14 @@ the builder's trees above and below the clock gates (record
 
 The power target is missed by 0.69 mW. Sign-off's clock power rose from 4.33
 to 5.06 mW with the SLVT tree, while sequential and combinational power moved
-little (4.58 to 4.61 mW and 9.03 to 8.96 mW) and the SRAMs stayed at 47.95 mW;
-leakage is 1.39 mW of the total. No attempt at it has been made yet. The next
-ones are a Vt recovery of data cells with slack in `eco_vt`, which leakage
-bounds at about 0.7 mW, and an LVT tree below the gates with SLVT above them.
+little (4.58 to 4.61 mW and 9.03 to 8.96 mW) and the SRAMs stayed at 47.95 mW.
+In sign-off's power by instance, the 1,355 clock buffers take 4.98 mW against
+4.24 mW for release 1.0's 1,431 LVT ones, nearly all of it internal power
+(3.11 against 2.43 mW), and the hold buffers 0.14 against 0.23 mW. So the
+SLVT tree's insertion delay (46 ps at SS) costs the whole miss. No attempt at
+it has been made yet; the next are LVT leaf buffers under an SLVT trunk and
+trees, with the balancing kept at both corners, and a Vt recovery of data
+cells with slack, which leakage (1.39 mW in all) bounds.
 
 ## Targets and results
 
@@ -76,7 +84,7 @@ Figures name the run that made them; records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty | `clean_0f76dc8` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, pending list empty; release bars 29 passed | `clean_0f76dc8`, `release_df90345` |
 | Setup at SS, hold at FF | met at 1.0625 GHz with 5% OCV | setup +1.066 ps, hold +6.944 ps (hold +25.3 ps at SS) | `clean_0f76dc8` |
 | Placed timing | within about 5% of the period (-47 ps) at SS | WNS -6.0 ps, TNS -0.18 ns, hold +13.1 ps, ideal clocks | `clean_0f76dc8` |
 | Clock tree | setup at SS, hold at FF | setup -76.8 ps, hold -4.3 ps after 4,478 hold buffers (hold is met again from global route on) | `clean_0f76dc8` |
@@ -92,7 +100,7 @@ Figures name the run that made them; records are in `runs/`.
 | Update visibility | at most 6 cycles | 4 | `clean_0f76dc8` (bench) |
 | Coverage | 90% of lines and branches | 100% and 100% | `clean_0f76dc8`, and in CI |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (95%) | `clean_0f76dc8`, and in CI |
-| CI time | well inside 180 min, aim at 20 | 30 min 04 s on a clean clone of 20ed6e5 with an empty HOME, beside two 8-thread flows; the stages that CI runs are unchanged since | `ci_65a5145` |
+| CI time | well inside 180 min, aim at 20 | 27 min 10 s on a clean clone of df90345 with an empty HOME, beside the release bars (global placement 20.5 min of it) | `release_df90345` |
 
 ## What is closed and what is open
 
@@ -149,13 +157,14 @@ Open:
   tree stage, its median skew at FF from 20.1 to 33.2 ps, since the SLVT tree
   balanced at SS spreads more at FF. Balancing at both corners was not tried.
 - `eco_hold` repeats three procedures of `flow/eco.tcl` (snapshot,
-  legalization of the changed cells, extraction); moving them into one file
-  changes the ECO stage's input and waits for the next rebuild.
+  legalization of the changed cells, extraction), and the two clock passes of
+  `eco_vt` repeat their guarded swap; folding them changes those stages'
+  inputs and waits for the next rebuild.
 - The latest-branch step of run 9 gave better setup (-68.8 against -76.9 ps)
   and 328 fewer hold buffers at the tree stage; it came after the release run
   had started and is not in the flow.
-- CI takes about 30 minutes against the aim of 20. Global placement takes 22
-  of them; a shorter placement for CI alone was not tried, since CI then
+- CI takes 27 to 30 minutes against the aim of 20. Global placement takes 20
+  to 22 of them; a shorter placement for CI alone was not tried, since CI then
   would not run the flow that signs off.
 - The Liberty models leave OCV out of their arcs and rest on the SRAM's
   typical-only view, so they are estimates at the ports (up to 40.0 ps off the netlist at SS, record `clean_0f76dc8`);
