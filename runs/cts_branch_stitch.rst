@@ -142,6 +142,60 @@ lower the mean with it, but the gain was the resized cells' wires left
 unestimated; it came after the release run had started and is not in the flow,
 though its setup and hold count were better.
 
+Clock power at the tree stage
+-----------------------------
+
+Sign-off's workload power of record ``clean_0f76dc8`` came out 0.69 mW above
+release 1.0's, nearly all of it the SLVT clock buffers' internal power. To
+judge changes to the tree's Vt before routing, we read each tree stage's
+database at TT with placement parasitics and the timer's default activities
+and took the clock group of ``report_power``. This overstates the difference
+(1.12 mW between release 1.0 and run 8, against sign-off's 0.73 mW), so it
+serves only to rank variants. Run 10 is run 8 with the builder's 426 leaf
+buffers swapped back to LVT before balancing, one attempt at the power
+target after the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock group at TT (mW)
+     - Target (ps)
+     - Late mean at SS (ps)
+     - Setup (ps)
+     - Hold buffers
+   * - release 1.0
+     - 4.76
+     - 557.4
+     - 547.1
+     - -72.3
+     - 10,452
+   * - 5, LVT tree
+     - 5.08
+     - 554.9
+     - 554.3
+     - -83.1
+     - 4,372
+   * - 8, SLVT tree (kept)
+     - 5.88
+     - 483.1
+     - 480.2
+     - -76.9
+     - 4,478
+   * - 10, SLVT tree with LVT leaves
+     - 5.96
+     - 499.0
+     - 499.1
+     - -80.7
+     - 4,296
+
+LVT leaves saved nothing: the slower leaves took 37 more SLVT delay buffers
+to balance (213 against 176), and the clock group came out 0.08 mW higher,
+with the target 16 ps later. Run 5 also shows that the LVT tree of this
+release costs 0.32 mW more than release 1.0's by the same estimate; the
+SRAMs now hang on the tap nets, whose wires to the SRAM clock pins switch
+every cycle, which we take as the likely cause, not measured apart.
+
 Hold buffers by class
 ---------------------
 

@@ -51,6 +51,7 @@ Of release 1.1's five targets the candidate meets three (hold buffers, setup
 and hold, skew). The mean register clock arrival (422.1 ps against 400) is
 missed after three attempts at the tree stage (record ``cts_branch_stitch``),
 and workload power (66.59 mW against below 65.89 mW) is missed, with the
-SLVT clock buffers' internal power as its cause and no attempt at it yet.
+SLVT clock buffers' internal power as its cause; its first attempt, judged at
+the tree stage after this run, gained nothing.
 Release 1.0 (833f17e) therefore stays the release, and the candidate is not
 declared release 1.1.

@@ -32,8 +32,8 @@ figures matching, and `.ci/run` passed on a clean clone of df90345 in 27 min
 forward as the flow changed; each move kept the stages whose input content
 was equal, and the record lists which commit built each stage. Of the candidate's five targets below, three
 are met. The mean clock arrival is missed after three attempts, and workload
-power is missed by 0.69 mW, the price of the SLVT clock tree, with no attempt
-at it yet, so the candidate is not declared release 1.1.
+power is missed by 0.69 mW, the price of the SLVT clock tree, after one
+attempt, so the candidate is not declared release 1.1.
 
 Release 1.0 is 833f17e (records `clean_833f17e` and `release_833f17e`),
 SIGNOFF PASS with 28 passed and 29 at the release bars. To build either,
@@ -73,10 +73,13 @@ little (4.58 to 4.61 mW and 9.03 to 8.96 mW) and the SRAMs stayed at 47.95 mW.
 In sign-off's power by instance, the 1,355 clock buffers take 4.98 mW against
 4.24 mW for release 1.0's 1,431 LVT ones, nearly all of it internal power
 (3.11 against 2.43 mW), and the hold buffers 0.14 against 0.23 mW. So the
-SLVT tree's insertion delay (46 ps at SS) costs the whole miss. No attempt at
-it has been made yet; the next are LVT leaf buffers under an SLVT trunk and
-trees, with the balancing kept at both corners, and a Vt recovery of data
-cells with slack, which leakage (1.39 mW in all) bounds.
+SLVT tree's insertion delay (46 ps at SS) costs the whole miss. One attempt
+was judged at the tree stage after the release run: LVT leaf buffers under
+the SLVT tree took 37 more delay buffers to balance and raised the clock's
+power estimate rather than lowering it (record `cts_branch_stitch`). Still
+untried are a Vt recovery of data cells with slack, which leakage (1.39 mW in
+all) bounds, and shorter clock wires to the SRAMs, which now hang on the tap
+nets.
 
 ## Targets and results
 
@@ -142,8 +145,8 @@ Closed in the release candidate 1.1:
 Open:
 
 - The mean register clock arrival misses its 400 ps target after three
-  attempts, and workload power misses its target by 0.69 mW with no attempt
-  yet (above), so release 1.1 is not declared.
+  attempts, and workload power misses its target by 0.69 mW after one
+  (above), so release 1.1 is not declared.
 - Sign-off's equivalence of the final netlist with the RTL passes, but 33 of
   its 42,445 compare points rest on 64 random runs of 20,000 cycles rather
   than a proof. They are flops without reset whose D input synthesis ties
