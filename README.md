@@ -19,21 +19,22 @@ run's placement and clock tree are in `doc/figures/placed.png` and
 `doc/figures/clock.png`.
 
 **Status: release candidate 1.1 at df90345, SIGNOFF PASS; release 1.0 at
-833f17e stays the release.** The candidate recovers more than half of release 1.0's hold
-buffers and a tenth of its clock insertion delay, with the RTL (frozen at aa9e259), the testbench and the outline unchanged. `make
-signoff` from a clean checkout laid beside the locked limits, at eight
-threads (record `clean_0f76dc8`), built every stage and ended `SIGNOFF PASS
-macoma_rast: 28 passed`, with `signoff/pending` empty and every own check
-passing; its `--record` is the `runs/signoff.csv` of df90345, the first
-commit that carries it. On that checkout moved to df90345, `signoff run
---release` ended `SIGNOFF PASS macoma_rast: 29 passed` with all 18 record
-figures matching, and `.ci/run` passed on a clean clone of df90345 in 27 min
-10 s (record `release_df90345`). The checkout was cloned at 4f0f8b7 and moved
-forward as the flow changed; each move kept the stages whose input content
-was equal, and the record lists which commit built each stage. Of the candidate's five targets below, three
-are met. The mean clock arrival is missed after three attempts, and workload
-power is missed by 0.69 mW, the price of the SLVT clock tree, after one
-attempt, so the candidate is not declared release 1.1.
+833f17e stays the release.** The candidate recovers more than half of release
+1.0's hold buffers and a tenth of its clock insertion delay, with the RTL
+(frozen at aa9e259), the testbench and the outline unchanged. `make signoff`
+from a clean checkout laid beside the locked limits, at eight threads (record
+`clean_0f76dc8`), built every stage and ended `SIGNOFF PASS macoma_rast: 28
+passed`, with `signoff/pending` empty and every own check passing; its
+`--record` is the `runs/signoff.csv` of df90345, the first commit that carries
+it. On that checkout moved to df90345, `signoff run --release` ended `SIGNOFF
+PASS macoma_rast: 29 passed` with all 18 record figures matching, and
+`.ci/run` passed on a clean clone of df90345 in 27 min 10 s (record
+`release_df90345`). The checkout was cloned at 4f0f8b7 and moved forward as
+the flow changed; each move kept the stages whose input content was equal, and
+the record lists which commit built each stage. Of the candidate's five
+targets below, three are met. The mean clock arrival is missed after three
+attempts, and workload power is missed by 0.69 mW, the price of the SLVT clock
+tree, after one attempt, so the candidate is not declared release 1.1.
 
 Release 1.0 is 833f17e (records `clean_833f17e` and `release_833f17e`),
 SIGNOFF PASS with 28 passed and 29 at the release bars. To build either,
