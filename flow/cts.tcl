@@ -306,6 +306,12 @@ write_db $build_dir/cts_tree.odb
 # first tree, so a chain that overshoots does not drag the rest. insert_buffer
 # puts a chain at the root of its net, so each round moves it to the loads
 # before the arrivals are measured again.
+# A chain for a whole subtree goes in front of the clock gate's or the
+# buffer's input that drives it, so that each of its buffers drives one pin
+# and can be a BUFx4: in sign-off's power by instance on the workload, the
+# 176 BUFx12 delay buffers of record clean_0f76dc8 took 1.21 mW, a quarter of
+# the clock power. Only a chain at a tap net's root, whose first buffer
+# drives the whole net, starts with a BUFx12.
 proc clock_children {net} {
   set children {}
   foreach pin [$net getITerms] {
@@ -358,11 +364,22 @@ proc insert_delay {net count load_pins} {
   for {set i 0} {$i < $count} {incr i} {
     incr ::delay_index
     if {[llength $load_pins]} {
+      set load [sta::sta_to_db_pin [lindex $load_pins 0]]
       insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell $::delay_master \
         -buffer_name clock_delay_$::delay_index -net_name clock_delay_net_$::delay_index
-      set load_pins [get_pins clock_delay_$::delay_index/A]
+      # With a single load pin the resizer appends a number to the names that
+      # it is given, so the new buffer is found as the load's driver. The
+      # flow up to 0f76dc8 looked it up by the name given, missed it, and put
+      # the rest of 24 chains at the root of the gate's parent net, where they
+      # delayed its late branches too.
+      set buffer [[[$load getNet] getFirstOutput] getInst]
+      if {![string match clock_delay_* [$buffer getName]]} {
+        error "cts: the delay buffer before [[$load getInst] getName] is [$buffer getName]"
+      }
+      set load_pins [get_pins [$buffer getName]/A]
     } else {
-      insert_buffer -net [$net getName] -buffer_cell $::delay_master \
+      # the first buffer at a net's root drives all its loads
+      insert_buffer -net [$net getName] -buffer_cell [expr {$i ? $::delay_master : $::delay_root_master}] \
         -buffer_name clock_delay_$::delay_index -net_name clock_delay_net_$::delay_index
     }
   }
@@ -371,7 +388,8 @@ proc insert_delay {net count load_pins} {
 # A clock gate whose registers are all early is delayed at its clock input as
 # a whole, so that its flops keep sharing their clock path down to the leaves
 # and its enable is timed against the same clock; one that holds late
-# registers is searched further down, as any other net.
+# registers is searched further down, as any other net. A clock buffer whose
+# registers are all early is delayed at its input in the same way.
 proc delay_net {net target step} {
   set count [delay_count $net $target $step]
   if {$count} {
@@ -384,26 +402,27 @@ proc delay_net {net target step} {
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated eq "NULL"} continue
-      set count [delay_count $gated $target $step]
-      if {$count} {
-        insert_delay $net $count [get_pins [$inst getName]/CLK]
-        incr added $count
-      } else {
-        incr added [delay_net $gated $target $step]
-      }
+      lassign {CLK GCLK} input output
     } elseif {[string match BUF* $master]} {
-      set child [[$inst findITerm Y] getNet]
-      if {$child ne "NULL"} {
-        incr added [delay_net $child $target $step]
-      }
+      lassign {A Y} input output
+    } else {
+      continue
+    }
+    set child [[$inst findITerm $output] getNet]
+    if {$child eq "NULL"} continue
+    set count [delay_count $child $target $step]
+    if {$count} {
+      insert_delay $net $count [get_pins [$inst getName]/$input]
+      incr added $count
+    } else {
+      incr added [delay_net $child $target $step]
     }
   }
   return $added
 }
 
-set delay_master BUFx12_ASAP7_75t_SL
+set delay_master BUFx4_ASAP7_75t_SL
+set delay_root_master BUFx12_ASAP7_75t_SL
 set delay_index 0
 set target -1e9
 for {set round 1} {$round <= 4} {incr round} {
