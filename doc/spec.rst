@@ -787,10 +787,18 @@ above 50,000, the planned size is corrected and no function is cut.
 Vt and hold
 ~~~~~~~~~~~
 
-SLVT is used on at most 32% of the cells. Flops are LVT. Clock buffers are
-SLVT, since cells are four fifths of the clock's insertion delay, and the
-tree's delay buffers are SLVT with them, so that the tree scales alike from
-the slow corner to the fast one.
+SLVT is used on at most 32% of the cells. Flops are LVT from synthesis. Clock
+buffers are SLVT, since cells are four fifths of the clock's insertion delay,
+and the tree's delay buffers are SLVT with them, so that the tree scales alike
+from the slow corner to the fast one. A balancing chain stands in front of the
+input of the clock gate or clock buffer whose registers are all early, so that
+each of its buffers drives one pin and is a BUFx4.
+
+On the routed layout, a last stage swaps cells one step slower in the same
+footprint for power: registers from LVT to RVT, SLVT data cells to LVT, then
+LVT data cells to RVT, wherever every path through them keeps 20 ps of setup
+at the slow corner and 10 ps of hold at the fast one. The clock network keeps
+its cells.
 
 The 1,104 SRAM inputs (138 on each of eight macros) need about 55 ps of hold at
 every corner. We meet it by clocking each SRAM slightly ahead of its slice

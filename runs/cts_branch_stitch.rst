@@ -113,7 +113,7 @@ last legalization. Release 1.0's own tree stage is the first row.
      - 5,055
      - -5.2
      - gated functional hold skew at FF 33.3 ps median against 24.9
-   * - 8, kept
+   * - 8
      - as 5, every clock buffer SLVT
      - 483.1
      - -76.9, -16.1
@@ -130,6 +130,27 @@ last legalization. Release 1.0's own tree stage is the first row.
      - six leaf buffers from BUFx8 to BUFx12 lowered the latest register
        from 483.1 to 468.9 ps on the wires as they were, but with the wires
        estimated again the target was where it had been
+   * - 11
+     - as 8, each delay buffer inserted at a single pin found as that pin's
+       driver
+     - 483.1
+     - -76.9, -14.9
+     - 3,802
+     - -4.3
+     - with one load pin the resizer appends a number to the name given, so
+       run 8 missed the buffer by its name and put the rest of 24 chains at
+       the root of the gate's parent net, delaying its late branches too;
+       199 delay buffers against 176
+   * - 12, kept
+     - as 11, each chain in front of the input of the clock gate or clock
+       buffer whose registers are all early, its buffers BUFx4 (a BUFx12
+       where a chain starts at a tap net's root)
+     - 483.1
+     - -88.0, -18.9
+     - 3,767
+     - -5.4
+     - 244 delay buffers, 11 of them BUFx12; the version routed for
+       release 1.1 (record ``clean_RELEASE``)
 
 The spine (runs 2, 4 and 6) lowered the target most, but repair crashed on
 it twice at the same place, and in runs 2 and 6 its setup before repair was
@@ -188,6 +209,18 @@ target after the release run.
      - 499.1
      - -80.7
      - 4,296
+   * - 11, chains at their pins
+     - 5.96
+     - 483.1
+     - 473.4
+     - -76.9
+     - 3,802
+   * - 12, BUFx4 chains in front of gates and buffers (kept)
+     - 5.34
+     - 483.1
+     - 476.2
+     - -88.0
+     - 3,767
 
 LVT leaves saved nothing: the slower leaves took 37 more SLVT delay buffers
 to balance (213 against 176), and the clock group came out 0.08 mW higher,
@@ -195,6 +228,18 @@ with the target 16 ps later. Run 5 also shows that the LVT tree of this
 release costs 0.32 mW more than release 1.0's by the same estimate; the
 SRAMs now hang on the tap nets, whose wires to the SRAM clock pins switch
 every cycle, which we take as the likely cause, not measured apart.
+
+Runs 11 and 12 come from sign-off's power by instance of record
+``clean_0f76dc8``: its 176 balancing delay buffers, all BUFx12, took
+1.21 mW, a quarter of the clock's 5.06 mW, and 101 of them drove a whole
+net because a chain went in at the root of the early net. Run 11 only
+mends the single-pin insertion; the chains then stand where they were meant
+to, the late mean falls by 7 ps and 676 fewer hold buffers are needed, but
+23 more delay buffers cost 0.08 mW. Run 12 puts every chain for a whole
+subtree in front of the input of the gate or buffer that drives it, so that
+each chain buffer drives a single pin, and makes those buffers BUFx4: the
+clock group falls by 0.54 mW against run 8 at the same target, for 11 ps of
+setup before repair, which global route and the ECO repair.
 
 Hold buffers by class
 ---------------------
