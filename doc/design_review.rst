@@ -337,9 +337,9 @@ cases.
        input.
      - hold buffers by class at the tree stage (``make hold_classes``,
        record ``cts_branch_stitch``), and scan shift through every chain of
-       the final netlist (record ``clean_0f76dc8``)
-     - fixed; 998 scan-link buffers on gated branches against 6,383 at the
-       tree stage, scan shift passes on 17 chains
+       the final netlist (records ``clean_0f76dc8`` and ``clean_7c59b05``)
+     - fixed; 974 scan-link buffers on gated branches against 6,383 at the
+       tree stage of release 1.1, scan shift passes on 17 chains
    * - C2
      - Branches taken whole over a whole band multiply the scan wire, which
        sits on QN nets that also switch in func mode. Ten interleaved gates
@@ -350,10 +350,12 @@ cases.
        band, going on with the branch nearest the chain's last flop, and the
        turn that brings both ends of every chain to the west edge stays.
      - chain length and ends at the tree stage (record
-       ``cts_branch_stitch``), workload power from sign-off (record
-       ``clean_0f76dc8``)
+       ``cts_branch_stitch``), workload power from sign-off (records
+       ``clean_0f76dc8`` and ``clean_7c59b05``)
      - fixed; 46.0 mm of chain against 28.2 mm, every end at the west edge;
-       power 66.59 mW against 65.89 mW, most of the rise in the SLVT clock
+       power 65.56 mW in release 1.1 against 65.89 mW (66.59 mW in the
+       candidate before the balancing chains and the Vt recovery, record
+       ``power_recovery``)
    * - C3
      - The final margins come from the draw of the ECO's reroute. The same
        scripts gave hold +0.8 ps on one layout and +4.1 ps on the next, and
@@ -364,10 +366,11 @@ cases.
        below +1.0 ps of setup or +5.5 ps of hold, the release targets plus
        the measured offset and about a picosecond.
      - the flow-to-sign-off offset in the run record
-       (``scripts/timing_offset.py`` in ``make signoff``, record
-       ``clean_0f76dc8``)
-     - fixed; flow to sign-off -0.034 ps on setup and +0.044 ps on hold,
-       final +1.066 and +6.944 ps
+       (``scripts/timing_offset.py`` in ``make signoff``, records
+       ``clean_0f76dc8`` and ``clean_7c59b05``)
+     - fixed; flow to sign-off -0.005 ps on setup and +0.001 ps on hold,
+       final +1.095 and +6.201 ps (-0.034 and +0.044 ps, +1.066 and
+       +6.944 ps in the candidate)
    * - C4
      - The SRAM inputs need their clock ahead, not at the same point. At the
        write gate's input the SRAM and its input registers arrive together
@@ -380,9 +383,9 @@ cases.
        setup at SS is checked.
      - the SRAM clock lead from the macro lines of ``scripts/clock_skew.tcl``
        and the SRAM input class of hold buffers (records
-       ``cts_branch_stitch`` and ``clean_0f76dc8``)
+       ``cts_branch_stitch`` and ``clean_7c59b05``)
      - fixed; no SRAM input repaired (493 buffers in release 1.0), the
-       SRAMs 90.6 to 155.0 ps ahead of the mean at SS
+       SRAMs 58.2 to 149.0 ps ahead of the mean at SS
    * - C5
      - The built commit fails its own release record check: ``--record``
        writes ``runs/signoff.csv`` after the build, so at the built commit
@@ -392,8 +395,9 @@ cases.
      - Release 1.1 is the commit that carries the renewed
        ``runs/signoff.csv``. The built checkout moves to it, whose flow inputs
        are equal, and ``signoff run --release`` and ``.ci/run`` run there.
-     - the ``--release`` record check on df90345, the first commit that
-       carries the ``runs/signoff.csv`` of record ``clean_0f76dc8`` (record
+     - the ``--release`` record check on 604fca9, the commit that carries
+       the ``runs/signoff.csv`` of record ``clean_7c59b05`` (record
+       ``release_604fca9``; df90345 for the candidate, record
        ``release_df90345``)
      - fixed; 18 of 18 record figures match, SIGNOFF PASS with 29 passed
 

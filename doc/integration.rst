@@ -5,8 +5,9 @@ Macoma-RAST is delivered as one flat hard macro, ``macoma_rast``, for the strip
 between the primitive engine and the fine rasterizer of each graphics processing
 cluster. These notes give what the cluster needs to place, power, clock, reset,
 test and time it. The block signs off: ``make signoff`` from a clean checkout
-of 0f76dc8, the release 1.1 candidate, ended SIGNOFF PASS with 28 checks
-passed (record ``clean_0f76dc8``).
+of 7c59b05 ended SIGNOFF PASS with 28 checks passed (record
+``clean_7c59b05``), and release 1.1 is 604fca9, the commit that carries its
+record (record ``release_604fca9``).
 Unless a figure names another run, it comes from that record or from the
 views that ``make views`` built from its final database. Release 1.0's
 figures are in record ``clean_833f17e``.
@@ -39,11 +40,11 @@ Macro
      - The abstract obstructs every layer from M1 to M9 over the whole outline
        (``write_abstract_lef -bloat_occupied_layers``), with the pins cut out.
    * - Contents
-     - 101,342 logic cells, 6,436 taps, filler cells, and eight
+     - 100,729 logic cells, 6,436 taps, filler cells, and eight
        ``fakeram_256x128`` SRAMs
 
 Nothing may route over the macro. M1 to M7 carry the block's own wiring over
-the whole area (612,715 um of signal wire), and M8 and M9 carry its supply
+the whole area (611,145 um of signal wire), and M8 and M9 carry its supply
 mesh. The cluster's grid reaches the block only through its M9 supply pins
 (next section). A cluster that needs to cross the strip must go around it, or
 a later abstract must open M8 between the via stacks, which the present one
@@ -161,19 +162,19 @@ Supply
        two cuts a level, and the SRAMs' M4 stripes joined to M9 the same way;
        no supply metal on M3 to M7
    * - Power at the workload
-     - 66.6 mW at TT, including 3 mW added to each SRAM's own Liberty power
-       (47.9 mW of SRAM in all), so about 95 mA on each rail at 0.7 V
+     - 65.6 mW at TT, including 3 mW added to each SRAM's own Liberty power
+       (47.9 mW of SRAM in all), so about 94 mA on each rail at 0.7 V
    * - Static IR drop
-     - 1.52% on ``VDD`` (10.6 mV) and 1.16% on ``VSS`` (8.1 mV), against 3% per
-       rail
+     - 1.501% on ``VDD`` (10.5 mV) and 1.14% on ``VSS`` (8.0 mV), against 3%
+       per rail
 
 The drop was computed with every M9 stripe held at the ideal supply along its
 whole length, so it is the block's own share only. The cluster's grid adds its
 own drop at the stripes, and the two add. Of the 3% per rail (21 mV at the
 0.7 V typical supply) release 1.0 took 1.5% for the block and left 1.5%
-(10.5 mV) for the cluster's grid. The release 1.1 candidate takes 1.52% on
-``VDD``, its worst point at an SLVT balancing buffer of the clock in the east,
-so it leaves 1.48% (10.4 mV) for the cluster's grid, measured at the block's
+(10.5 mV) for the cluster's grid. Release 1.1 takes 1.501% on ``VDD``, its
+worst point at an SLVT balancing buffer of the clock in the east, so it
+leaves 1.499% (10.49 mV) for the cluster's grid, measured at the block's
 M9 stripes at the current above. The cluster must therefore feed every
 M9 stripe of both nets, as the block's figure assumes; a stripe fed at one end
 only would add the stripe's own drop, which was not computed.
@@ -194,26 +195,27 @@ only the APB side of the bridge. Neither needs a phase relation to the other.
      - FF
      - Source
    * - ``clk``, from the pin (early / late, OCV)
-     - 383.3 / 433.1 ps
-     - 262.7 / 299.0 ps
+     - 375.7 / 429.1 ps
+     - 257.8 / 293.1 ps
      - hand-off SDC, reference register
    * - ``clk``, mean of early and late, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 422.1 ps
-     - 287.4 ps
+     - 416.2 ps
+     - 282.1 ps
      - ``scripts/clock_skew.tcl``, all registers
    * - ``apb_pclk``, from the pin (early / late)
-     - 43.3 / 50.6 ps
-     - 29.3 / 33.8 ps
+     - 43.4 / 50.6 ps
+     - 29.2 / 33.7 ps
      - hand-off SDC, reference register
    * - ``apb_pclk``, mean of early and late, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 62.1 ps
-     - 38.0 ps
+     - 61.4 ps
+     - 37.7 ps
      - ``scripts/clock_skew.tcl`` with ``SKEW_CLOCK=apb_pclk``, all registers
 
-The core clock's skew is 71.9 ps at SS and 52.5 ps at FF against 80 ps (the
-project's own skew check). The registers on port paths sit within 31.9 ps
-(SS) and 23.2 ps (FF) of the mean, against 47 ps. The eight SRAMs are clocked ahead of the
-registers, 90.6 to 155.0 ps before the mean at SS and 46.7 to 94.5 ps at FF,
+The core clock's skew is 64.5 ps at SS and 46.5 ps at FF against 80 ps (the
+project's own skew check). The registers on port paths sit within 25.9 ps
+(SS) and 17.0 ps (FF) of the mean, against 47 ps. The eight SRAMs are
+clocked ahead of the registers, 58.2 to 149.0 ps before the mean at SS and
+32.6 to 89.6 ps at FF,
 because each hangs on the tree above its bank's write gate by as many stages
 as its input hold needs.
 
@@ -313,7 +315,7 @@ each chain starts and ends at the west edge. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), with 3 ns on every
 port each way. In func mode both are held at 0. Shifting every chain through
 the routed netlist in simulation passes (``scripts/scan_shift.sh``, record
-``clean_833f17e``). No test patterns are delivered.
+``clean_7c59b05``). No test patterns are delivered.
 
 Views
 -----
@@ -382,62 +384,66 @@ and on an FF Liberty cut short, and passes only when both fail.
      - Out setup FF
      - Out hold FF
    * - triangle
-     - 114.7
-     - 50.6
-     - 291.9
-     - 200.1
-     - 316.4
-     - 13.1
-     - 404.0
-     - 108.0
+     - 58.3
+     - 74.1
+     - 243.3
+     - 244.3
+     - 299.1
+     - 14.9
+     - 384.1
+     - 125.7
    * - coefficient
-     - 131.0
-     - 60.7
-     - 274.5
-     - 88.5
-     - 313.4
-     - 13.9
-     - 407.0
-     - 42.4
+     - 111.7
+     - 61.8
+     - 274.7
+     - 97.7
+     - 308.1
+     - 17.8
+     - 414.8
+     - 44.0
    * - tile
-     - 68.5
-     - 75.5
-     - 275.9
-     - 115.5
-     - 263.1
-     - 25.4
-     - 411.3
-     - 56.1
+     - 50.7
+     - 58.0
+     - 204.9
+     - 145.0
+     - 260.3
+     - 18.9
+     - 384.4
+     - 69.4
    * - update
-     - 72.2
-     - 85.0
-     - 284.2
-     - 204.4
-     - 215.6
-     - 22.3
-     - 410.6
-     - 104.3
+     - 73.4
+     - 80.8
+     - 202.7
+     - 272.8
+     - 226.3
+     - 17.9
+     - 381.0
+     - 131.6
    * - APB
-     - 2099.4
-     - 44.1
-     - 2181.2
-     - 97.6
-     - 2214.4
-     - 14.3
-     - 2266.3
-     - 46.2
+     - 2004.2
+     - 60.5
+     - 2135.6
+     - 126.3
+     - 2184.5
+     - 21.7
+     - 2252.6
+     - 56.2
    * - scan
-     - 284.8
-     - 56.5
-     - 275.3
-     - 90.5
-     - 407.4
-     - 11.6
-     - 391.7
-     - 42.5
+     - 249.7
+     - 64.6
+     - 225.9
+     - 125.5
+     - 386.8
+     - 14.3
+     - 376.3
+     - 55.0
 
-These figures come from ``make check-views`` in record ``clean_0f76dc8``,
-compared with that run's sign-off tables. Of the port slacks that sign-off's
+These figures come from ``make check-views`` in record ``clean_7c59b05``,
+compared with that run's sign-off tables. Output setup and input setup at SS
+read up to 95 ps lower than in the candidate of record ``clean_0f76dc8``,
+and hold mostly higher: ``eco_vt``'s power recovery slows cells wherever the
+flow's own constraints leave 40 ps of setup at SS, port paths included, and
+leaves no endpoint that had more below 20 ps. Of the port slacks that sign-off's
 tables hold for a port of its own, 1,310 at SS and 1,310 at FF agree within
 5 ps. Inputs read a few ps better than in sign-off, which drove ``clk`` from a
 ``BUFx2_ASAP7_75t_R`` that the views leave out. The 42 input figures at each
@@ -447,10 +453,10 @@ sign-off's tables and were compared with the model only.
 The Liberty model is an estimate at the ports. ``write_timing_model`` leaves
 the 5% derates out of its arcs, and a top's derates then reach the
 clock-to-output arcs but not the setup and hold arcs. The model therefore
-stands up to 40.0 ps off the netlist at SS and 23.4 ps at FF, reading input
+stands up to 43.0 ps off the netlist at SS and 24.3 ps at FF, reading input
 setup and hold and output hold better and output setup a few ps worse. The
-read-back holds it to 10% of the clock's insertion delay (45.1 ps at SS,
-31.1 ps at FF). Cluster timing that depends on these margins should use the
+read-back holds it to 10% of the clock's insertion delay (44.4 ps at SS,
+30.3 ps at FF). Cluster timing that depends on these margins should use the
 netlist with its SPEF. The Liberty header also marks the SRAM estimate: the
 SRAMs have only a typical view, derated by 10%, so the block's internal paths
 through them are estimates, although no arc of the model passes through an
@@ -477,18 +483,18 @@ Known weaknesses
        RTL, so it looks equivalent, but sign-off's proof did not decide it
        (19 of 20 control mutants caught).
    * - Timing margins
-     - Setup at SS is met by 1.066 ps and hold at FF by 6.944 ps (record
-       ``clean_0f76dc8``). Hold inside the cluster's flat timing can come out
+     - Setup at SS is met by 1.095 ps and hold at FF by 6.201 ps (record
+       ``clean_7c59b05``). Hold inside the cluster's flat timing can come out
        a few ps worse than the block alone.
    * - Hold buffers
-     - 4,679 hold buffers (4,478 after the clock tree, 138 at global route, 53
-       in the ECO and 10 in eco_hold, record ``clean_0f76dc8``), against
+     - 3,989 hold buffers (3,767 after the clock tree, 120 at global route, 85
+       in the ECO and 17 in eco_hold, record ``clean_7c59b05``), against
        10,643 in release 1.0. The scan chains are stitched by clock branch,
        so most links join flops of one leaf; the largest class left serves
        functional D pins behind clock gates (record ``cts_branch_stitch``).
    * - Clock insertion delay
-     - The registers see ``clk`` 422.1 ps after the pin at SS on average
-       (287.4 ps at FF), against the release's own target of 400 ps. Cells
+     - The registers see ``clk`` 416.2 ps after the pin at SS on average
+       (282.1 ps at FF), against the release's own target of 400 ps. Cells
        make four fifths of it, most in the trunk's six stages and in the
        builder's trees above and below the clock gates (records
        ``clock_breakdown_833f17e`` and ``cts_branch_stitch``).

@@ -796,9 +796,10 @@ each of its buffers drives one pin and is a BUFx4.
 
 On the routed layout, a last stage swaps cells one step slower in the same
 footprint for power: registers from LVT to RVT, SLVT data cells to LVT, then
-LVT data cells to RVT, wherever every path through them keeps 20 ps of setup
-at the slow corner and 10 ps of hold at the fast one. The clock network keeps
-its cells.
+LVT data cells to RVT, where every pin of the cell has 40 ps of setup at the
+slow corner and 10 ps of hold at the fast one, and it takes a swap back where
+an endpoint then falls below 20 ps of setup or 10 ps of hold. The clock
+network keeps its cells.
 
 The 1,104 SRAM inputs (138 on each of eight macros) need about 55 ps of hold at
 every corner. We meet it by clocking each SRAM slightly ahead of its slice

@@ -150,7 +150,7 @@ last legalization. Release 1.0's own tree stage is the first row.
      - 3,767
      - -5.4
      - 244 delay buffers, 11 of them BUFx12; the version routed for
-       release 1.1 (record ``clean_RELEASE``)
+       release 1.1 (record ``clean_7c59b05``)
 
 The spine (runs 2, 4 and 6) lowered the target most, but repair crashed on
 it twice at the same place, and in runs 2 and 6 its setup before repair was
@@ -244,9 +244,10 @@ setup before repair, which global route and the ECO repair.
 Hold buffers by class
 ---------------------
 
-``make hold_classes`` on release 1.0's tree stage and on run 8, which the
-clean-checkout run repeated exactly. Skew is the median over the class at FF,
-capture less launch as the hold check sees it.
+``make hold_classes`` on release 1.0's tree stage, on run 8, which the
+clean-checkout run of record ``clean_0f76dc8`` repeated exactly, and on run
+12. Skew is the median over the class at FF, capture less launch as the hold
+check sees it.
 
 .. list-table::
    :header-rows: 1
@@ -254,21 +255,29 @@ capture less launch as the hold check sees it.
    * - Class
      - 1.0 buffers
      - 1.0 skew (ps)
-     - 1.1 buffers
-     - 1.1 skew (ps)
+     - run 8 buffers
+     - run 8 skew (ps)
+     - run 12 buffers
+     - run 12 skew (ps)
    * - scan link, gated branch
      - 6,383
      - 13.4
      - 998
      - 13.8
+     - 974
+     - 13.3
    * - flop D, gated branch
      - 2,090
      - 20.1
      - 3,198
      - 33.2
+     - 2,549
+     - 24.3
    * - SRAM input
      - 493
      - -1.9
+     - 0
+     - 
      - 0
      - 
    * - scan link, free branch
@@ -276,9 +285,13 @@ capture less launch as the hold check sees it.
      - 23.5
      - 35
      - 20.1
+     - 44
+     - 22.7
    * - flop D, apb_pclk
      - 38
      - 6.3
+     - 38
+     - 5.6
      - 38
      - 5.6
    * - several classes
@@ -286,8 +299,12 @@ capture less launch as the hold check sees it.
      - 
      - 207
      - 
+     - 160
+     - 
    * - other
      - 4
+     - 
+     - 2
      - 
      - 2
      - 
@@ -295,6 +312,8 @@ capture less launch as the hold check sees it.
      - 10,452
      - 
      - 4,478
+     - 
+     - 3,767
      - 
 
 The scan class moved because its links now join flops on one leaf (9,883 of
@@ -304,7 +323,10 @@ branches, against 7,582. The gated functional class grew by 1,108 buffers and
 its skew by 13 ps. Part of that is buffers that release 1.0 counted under
 several classes (1,139 served a D pin and a scan link at once), and part is the
 wider spread of an SLVT tree at FF after balancing at SS; the LVT run 5 had
-2,881 there at 24.9 ps.
+2,881 there at 24.9 ps. Run 12 brought the class back to 2,549 buffers at
+24.3 ps: the chains that run 8 had put at the root of a gate's parent net
+delayed the late branches beside the gate as well, which the balancing then
+made up for elsewhere.
 
 Chains
 ------

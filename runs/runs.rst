@@ -380,7 +380,7 @@ and hold is at FF.
      - 
      - 
      - 
-   * - cts_branch_stitch, run 8 kept
+   * - cts_branch_stitch, run 8
      - clock tree on release 1.0's placement: chains by clock branch, SRAMs ahead, SLVT tree (4,478 hold buffers against 10,452)
      - -76.8
      - -14.8
@@ -404,3 +404,35 @@ and hold is at FF.
      - 0
      - 0
      - 14,332
+   * - cts_branch_stitch, run 12 kept
+     - clock tree: balancing chains in BUFx4 in front of the early gate's or buffer's input, single-pin insertions found as the pin's driver (3,767 hold buffers, clock estimate 5.34 against 5.88 mW)
+     - -88.2
+     - -19.3
+     - -5.4
+     - 
+     - 
+     - 
+   * - power_recovery
+     - workload power: where the candidate's went, the balancing chains, and eco_vt's threshold voltage recovery judged on the candidate's database (18.61 to 18.16 mW of logic and clock by estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clean_7c59b05
+     - make signoff from a clean checkout, release 1.1: SIGNOFF PASS, 28 passed (3,989 hold buffers, mean clock arrival 416.2 ps, 65.56 mW)
+     - 1.095
+     - 0.0
+     - 6.2
+     - 0
+     - 0
+     - 14,268
+   * - release_604fca9
+     - signoff run --release on the checkout of record clean_7c59b05 moved to 604fca9: SIGNOFF PASS, 29 passed, release 1.1; .ci/run on a clean clone of 604fca9 passed in 28 min 47 s
+     - 1.095
+     - 0.0
+     - 6.2
+     - 0
+     - 0
+     - 14,268
