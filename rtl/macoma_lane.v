@@ -24,6 +24,8 @@ module macoma_lane #(
   input  wire [23:0]  coef_depth_lo,
   input  wire [23:0]  coef_depth_hi,
   input  wire         coef_saturated,
+  input  wire [13:0]  coef_bound_lo,
+  input  wire [13:0]  coef_bound_hi,
   input  wire [119:0] coef_spread,
   output reg          covered,
   output reg          full,
@@ -118,15 +120,17 @@ module macoma_lane #(
 
   // Clamp and code
   // A saturated gradient no longer bounds the triangle, so its tiles take the
-  // whole vertex range.
+  // whole vertex range. Otherwise the bounds are clamped to the walker's codes
+  // of the vertex range widened by 128, which still holds the packet's plane
+  // at every sample inside the triangle.
   // Clamping commutes with dropping the low 22 bits, so we clamp the code
-  // (depth >>> 12 >> 10) against the codes of the vertex depth range. Both
-  // range decisions come from the carry-save pair beside the sum, so the
-  // 14-bit compares do not follow the 56-bit adder.
+  // (depth >>> 12 >> 10) against those codes. Both range decisions come from
+  // the carry-save pair beside the sum, so the 14-bit compares do not follow
+  // the 56-bit adder.
   wire [13:0] code_lo = coef_depth_lo[23:10];
   wire [13:0] code_hi = coef_depth_hi[23:10];
-  wire [55:0] below_bound = ~{20'd0, code_lo, 22'd0};
-  wire [55:0] above_bound = {20'd0, code_hi, 22'h3FFFFF};
+  wire [55:0] below_bound = ~{20'd0, coef_bound_lo, 22'd0};
+  wire [55:0] above_bound = {20'd0, coef_bound_hi, 22'h3FFFFF};
 
   function [13:0] depth_code;
     input [111:0] pair;
@@ -155,8 +159,8 @@ module macoma_lane #(
     end
   endfunction
 
-  wire [13:0] near_code = depth_code(near_pair, below_bound, above_bound, code_lo, code_hi);
-  wire [13:0] far_code = depth_code(far_pair, below_bound, above_bound, code_lo, code_hi);
+  wire [13:0] near_code = depth_code(near_pair, below_bound, above_bound, coef_bound_lo, coef_bound_hi);
+  wire [13:0] far_code = depth_code(far_pair, below_bound, above_bound, coef_bound_lo, coef_bound_hi);
 
   // Lanes register
   wire lane_clk;

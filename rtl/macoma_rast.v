@@ -212,6 +212,8 @@ module macoma_rast #(
   wire [23:0]  coef_depth_lo;
   wire [23:0]  coef_depth_hi;
   wire         coef_saturated;
+  wire [13:0]  coef_bound_lo;
+  wire [13:0]  coef_bound_hi;
   wire [119:0] coef_spread;
   wire         lane_valid;
   wire         lane_last;
@@ -243,6 +245,8 @@ module macoma_rast #(
     .coef_depth_lo     (coef_depth_lo),
     .coef_depth_hi     (coef_depth_hi),
     .coef_saturated    (coef_saturated),
+    .coef_bound_lo     (coef_bound_lo),
+    .coef_bound_hi     (coef_bound_hi),
     .coef_spread       (coef_spread),
     .lane_valid        (lane_valid),
     .lane_last         (lane_last),
@@ -283,6 +287,8 @@ module macoma_rast #(
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
         .coef_saturated (coef_saturated),
+        .coef_bound_lo (coef_bound_lo),
+        .coef_bound_hi (coef_bound_hi),
         .coef_spread   (coef_spread),
         .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),

@@ -30,6 +30,8 @@ module macoma_walker (
   output reg  [23:0]  coef_depth_lo,
   output reg  [23:0]  coef_depth_hi,
   output reg          coef_saturated,
+  output reg  [13:0]  coef_bound_lo,
+  output reg  [13:0]  coef_bound_hi,
   output reg  [119:0] coef_spread,
 
   output reg          lane_valid,
@@ -123,6 +125,15 @@ module macoma_walker (
   wire [8:0]  start_x1 = start_direction ? record_first_qx + 9'd2 : record_first_qx - 9'd2;
   wire        start_single0 = record_first_qx == start_last0;
 
+  // Clamp codes of the tile depth bounds. The packet's plane, with its rounded
+  // gradients, can leave the vertex depth range by up to 65 at a sample inside
+  // the triangle, so the range is widened by 128 on each side, within 0 and
+  // 2^24 - 1, before it is taken to codes.
+  wire [13:0] record_code_lo = record_depth_lo[23:10];
+  wire [13:0] record_code_hi = record_depth_hi[23:10];
+  wire        bound_lo_step = (record_depth_lo[9:7] == 3'd0) & (record_code_lo != 14'd0);
+  wire        bound_hi_step = (record_depth_hi[9:7] == 3'd7) & ~&record_code_hi;
+
   // Coefficient register
   wire coef_clk;
 
@@ -143,6 +154,8 @@ module macoma_walker (
     coef_depth_lo <= {record_depth_lo[23:1], 1'b0};
     coef_saturated <= record_depth_lo[0];
     coef_depth_hi <= record_depth_hi;
+    coef_bound_lo <= record_code_lo - {13'd0, bound_lo_step};
+    coef_bound_hi <= record_code_hi + {13'd0, bound_hi_step};
     coef_spread <= record_spread;
     triangle_id <= record_id;
     triangle_cull_class <= record_cull_class;
