@@ -10,7 +10,7 @@ STAGE    := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 RTL      := $(sort $(wildcard rtl/*.v))
 SDC      := constraints/macoma_rast.sdc constraints/macoma_rast.func.sdc constraints/macoma_rast.shift.sdc
-SESSION  := flow/settings.tcl flow/common.tcl $(SDC)
+SESSION  := flow/settings.tcl flow/synchronizers.tcl flow/common.tcl $(SDC)
 PINS     := pins/macoma_rast.north.csv pins/macoma_rast.south.csv pins/macoma_rast.east.csv pins/macoma_rast.west.csv
 
 .PHONY: all synth pin-order floorplan scan pdn global-place place picture early check-floorplan check-floorplan-cases vt-share ci-flow clean-flow signoff

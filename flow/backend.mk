@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 VIEWS_DIR ?= $(BACKEND_DIR)/views
 SIGNOFF_DIR ?= build/signoff
 
-BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
+BACKEND_COMMON := flow/settings.tcl flow/synchronizers.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: cts groute droute route eco eco_hold eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes clock_breakdown FORCE
 

@@ -1,5 +1,6 @@
 # Kit views, corners and wire parasitics for the back-end stages
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] synchronizers.tcl]
 
 set platform_dir $platform
 set library_dir $platform_dir/lib/NLDM

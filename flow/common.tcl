@@ -1,5 +1,6 @@
 # Macoma-RAST OpenROAD session helpers, shared by every stage
 source flow/settings.tcl
+source flow/synchronizers.tcl
 set_thread_count $threads
 
 proc read_views {} {

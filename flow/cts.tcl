@@ -2,6 +2,7 @@
 source flow/backend_setup.tcl
 
 read_db [stage_database CTS_INPUT $out_dir/place.odb]
+keep_synchronizers 0
 file delete -force $build_dir/scan_chains.txt
 read_corners {SS FF}
 set_backend_rc
@@ -455,6 +456,7 @@ foreach pin $sram_pins {
 
 # Scan chains by clock branch, before hold repair sees their links
 source flow/scan_restitch.tcl
+keep_synchronizers 1
 estimate_parasitics -placement
 
 # Trunk wires at double spacing on M6 and M7
@@ -478,7 +480,7 @@ repair_design
 # printed no iteration in 11 minutes on the placement of f5916e7 (74 ps short,
 # the worst endpoint a clock gate's enable), as on the first full placement.
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the next stage.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+if {[catch {repair_hold -hold_margin 10 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

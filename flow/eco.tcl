@@ -4,6 +4,7 @@
 source flow/backend_setup.tcl
 
 read_db [stage_database ECO_INPUT $build_dir/route.odb]
+keep_synchronizers 1
 source flow/eco_setup.tcl
 
 # Every signal wire is routed again along the guides. On the full design the
@@ -69,7 +70,7 @@ if {$scan_enable_loads > 64} {
 proc repair_reset_hold {} {
   set reset_pins [lmap port [get_ports {rst_n apb_presetn}] {sta::get_port_pin $port}]
   sta::reset_path_cmd [sta::make_exception_from $reset_pins {} {} rise_fall] {} NULL min
-  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  if {[catch {repair_hold -hold_margin 5} message]} {
     puts "hold repair stopped: $message"
   }
 }
@@ -90,7 +91,7 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && !$moved_clock} {
   # the goals of the eco_vt stage that follows (setup +1.0, hold +5.5 ps).
   repair_timing -setup -setup_margin 8 -skip_gate_cloning -max_iterations 600
   # Hold repair that runs out of buffers (RSZ-0060) keeps what it has done.
-  if {[catch {repair_timing -hold -hold_margin 8} message]} {
+  if {[catch {repair_hold -hold_margin 8} message]} {
     puts "hold repair stopped: $message"
   }
   repair_reset_hold

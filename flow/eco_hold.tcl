@@ -11,6 +11,7 @@
 source flow/backend_setup.tcl
 
 read_db [stage_database ECO_HOLD_INPUT $build_dir/eco.odb]
+keep_synchronizers 1
 source flow/eco_setup.tcl
 
 set spef [stage_database ECO_HOLD_SPEF $build_dir/eco_after.spef]
@@ -33,7 +34,7 @@ if {$hold_wns >= $hold_margin} {
 } else {
   set before [snapshot]
   global_route -start_incremental
-  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  if {[catch {repair_hold -hold_margin $hold_margin} message]} {
     puts "hold repair stopped: $message"
   }
   legalize_changed $before

@@ -23,6 +23,7 @@
 source flow/backend_setup.tcl
 
 read_db [stage_database ECO_VT_INPUT $build_dir/eco_hold.odb]
+keep_synchronizers 1
 read_corners {SS FF}
 set_backend_rc
 # The eco_hold stage's extraction of these very wires. Extracting here would
@@ -84,6 +85,14 @@ proc vt_step {master dir} {
   return $name
 }
 
+# The same for an instance; none for a dont_touch one (the synchronizer stages)
+proc swap_target {inst dir} {
+  if {[$inst isDoNotTouch]} {
+    return ""
+  }
+  return [vt_step [[$inst getMaster] getName] $dir]
+}
+
 # The cells of a path's data part (timer instances), endpoint first, launch
 # register last. Objects, not names: names hold brackets that a search reads
 # as a pattern.
@@ -116,7 +125,7 @@ proc endpoint_slack {pin kind} {
 proc try_swap {cell dir pin kind other} {
   set inst [sta::sta_to_db_inst $cell]
   set old [[$inst getMaster] getName]
-  set new [vt_step $old $dir]
+  set new [swap_target $inst $dir]
   if {$new eq ""} {
     return 0
   }
@@ -323,6 +332,7 @@ proc recover_pass {pass clock_cells} {
   set candidates {}
   foreach cell [sta::network_leaf_instances] {
     if {[dict exists $clock_cells [get_full_name $cell]]} continue
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
     set old [get_property $cell ref_name]
     set new [recover_target $pass $old]
     if {$new eq ""} continue
@@ -462,7 +472,7 @@ proc launch_clock_cell {path_end} {
 proc try_clock_swap {cell dir pin before} {
   set inst [sta::sta_to_db_inst $cell]
   set old [[$inst getMaster] getName]
-  set new [vt_step $old $dir]
+  set new [swap_target $inst $dir]
   if {$new eq ""} {
     return -1
   }
@@ -536,7 +546,7 @@ foreach pin [slew_violators] {
   foreach step {1 2} {
     set inst [sta::sta_to_db_inst $cell]
     set old [[$inst getMaster] getName]
-    set new [vt_step $old 1]
+    set new [swap_target $inst 1]
     if {$new eq ""} break
     set before [get_property $pin slew_max]
     set setup_before [sta::worst_slack_cmd max]

@@ -13,7 +13,9 @@ set_dont_use $dont_use
 # it would reach the router as one net of about 13,700 pins. Freed for one
 # repair_design, it gets a buffer tree for its slew and capacitance.
 unset_case_analysis [get_ports {scan_en test_mode}]
+keep_synchronizers 0
 repair_design
+keep_synchronizers 1
 read_constraints func 1
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 puts "groute: scan_en drives [llength [$scan_enable_net getITerms]] pins"
@@ -27,7 +29,7 @@ puts "groute: scan_en drives [llength [$scan_enable_net getITerms]] pins"
 # detours are left to the ECO stage on extracted parasitics.
 repair_timing -setup -setup_margin 20 -skip_gate_cloning -repair_tns 50 -max_iterations 600
 # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to the ECO stage.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+if {[catch {repair_hold -hold_margin 10 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -10,6 +10,7 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 estimate_parasitics -placement
+keep_synchronizers 1
 repair_design
 
 # Detailed placement
