@@ -145,6 +145,9 @@ backend_cases: | $(BACKEND_DIR)
 	@if tclsh scripts/vt_share.tcl tests/cases/vt_share_slvt/netlist.v > $(BACKEND_DIR)/cases_vt_share.log 2>&1; then \
 	  echo "vt_share passed on tests/cases/vt_share_slvt"; exit 1; \
 	else grep 'FAIL' $(BACKEND_DIR)/cases_vt_share.log; fi
+	@if tclsh scripts/synchronizer_cells.tcl tests/cases/synchronizer_rvt/netlist.v > $(BACKEND_DIR)/cases_synchronizer_cells.log 2>&1; then \
+	  echo "synchronizer_cells passed on tests/cases/synchronizer_rvt"; exit 1; \
+	else grep 'FAIL' $(BACKEND_DIR)/cases_synchronizer_cells.log; fi
 	@# The skew check on the final layout with its parasitics left unread
 	@test -f $(BACKEND_DIR)/final.odb || { echo "backend_cases: no $(BACKEND_DIR)/final.odb for the skew check's parasitics case"; exit 1; }
 	@if SKEW_SKIP_SPEF=1 SKEW_CORNERS=SS SKEW_ODB=$(BACKEND_DIR)/final.odb $(OPENROAD) scripts/clock_skew.tcl \
