@@ -257,8 +257,10 @@ together they act as a core reset.
        returned on ``upd_credit``.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
-     - ``apb_pready`` and ``apb_pslverr`` are low while it is held.
-       Configuration, counters and traffic are untouched. An access cut off by
+     - ``apb_pready`` and ``apb_pslverr`` are low from the fourth
+       ``apb_pclk`` edge after ``apb_presetn`` falls until it rises, and an
+       access that the block was answering in the first three edges
+       completes. Configuration, counters and traffic are untouched. An access cut off by
        it may or may not take effect.
    * - both
      - both lengths

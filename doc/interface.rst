@@ -107,7 +107,8 @@ Ports
      - in
      - 1
      - 
-     - APB clock, 200 MHz, asynchronous to ``clk``
+     - APB clock, 200 MHz, asynchronous to ``clk``. It may stop while no APB
+       access is in progress, because the core does not need it.
    * - ``apb_presetn``
      - in
      - 1
@@ -354,9 +355,9 @@ Setup
 -----
 
 Setup takes one triangle every two cycles at most, and keeps that rate while
-nothing downstream stalls: with ``tri_valid`` held high and both output ports
-ready, the k-th triangle after the first is accepted no later than 2k cycles
-after it. The input buffer can take the first two back to back. For the
+nothing downstream stalls: with ``tri_valid`` held high, both output ports
+ready and the coefficient buffer not full, the k-th triangle after the first
+is accepted no later than 2k cycles after it. The input buffer can take the first two back to back. For the
 triangle word it computes
 
 .. code-block:: text
@@ -485,13 +486,26 @@ Tile depth bounds
 ~~~~~~~~~~~~~~~~~
 
 The plane is evaluated at the tile's four sample corners. The least and
-greatest of the four values of ``Zq >>> 12`` are clamped to
-``[min(z0, z1, z2), max(z0, z1, z2)]``, and their codes are
+greatest of the four values of ``Zq >>> 12`` are clamped to the vertex depth
+range widened by 128 on each side, and their codes are
 
 .. code-block:: text
 
-   tile_min_code = clamped least >> 10
-   tile_max_code = clamped greatest >> 10
+   zmin = min(z0, z1, z2)
+   zmax = max(z0, z1, z2)
+   low  = max(zmin - 128, 0)
+   high = min(zmax + 128, 2^24 - 1)
+   tile_min_code = min(max(least, low), high) >> 10
+   tile_max_code = min(max(greatest, low), high) >> 10
+
+The widening is needed because the packet's plane, not the exact one, decides
+a fragment's depth. At a sample inside the triangle the exact plane lies
+within ``[zmin, zmax]``, and ``Zq`` differs from it by less than 65 units of
+depth: the rounding of ``dzdx`` and ``dzdy`` adds at most half a unit of
+``Zq`` per 1/16 pixel over ``|x - x0|`` and ``|y - y0|``, both below 2^18, and
+the reciprocal adds at most 2^-24 of the depth change. So ``Zq >>> 12`` at
+every inside sample lies within ``[low, high]``, and the four corners bound
+it over the tile.
 
 A minimum code ``c`` stands for depth ``c * 1024`` and a maximum code ``c``
 for ``c * 1024 + 1023``, so both bounds round outward and never overflow 14
@@ -755,7 +769,8 @@ and complete with ``apb_pslverr``, and writes there have no effect.
      - ``CLEAR``
      - RW
      - 0
-     - write 1 to bit 0 to start a clear; bit 0 reads 1 while a clear runs
+     - write 1 to bit 0 to start a clear; bit 0 reads 1 while a clear runs,
+       the clear after a core reset included
    * - 0x010
      - ``STATUS``
      - RO
@@ -815,8 +830,10 @@ and complete with ``apb_pslverr``, and writes there have no effect.
      - ``STALL_CYCLES``
      - RO
      - 0
-     - cycles in which the stall was set
+     - cycles in which the stall was set, every cycle of a running clear
+       included
 
+A write to a read-only register has no effect and completes without PSLVERR.
 Fields not listed read 0 and ignore writes. Counters are 32 bits and wrap. The
 block is idle when no triangle is in setup or the coefficient buffer, the
 walker and the tile pipeline are empty, the tile port register is empty, the
@@ -866,8 +883,10 @@ Resets
        runs, and then eight credits are returned.
    * - ``apb_presetn`` alone
      - 4 ``apb_pclk`` cycles
-     - The APB side of the bridge is reset, so ``apb_pready`` and
-       ``apb_pslverr`` are low while it is held. Configuration, counters and
+     - The APB side of the bridge is reset. ``apb_pready`` and
+       ``apb_pslverr`` are low from the fourth ``apb_pclk`` edge after
+       ``apb_presetn`` falls until it rises, and an access that the block was
+       answering in the first three edges completes. Configuration, counters and
        traffic are untouched. An access cut off by it may or may not take
        effect.
    * - both

@@ -186,9 +186,13 @@ wide.
 
 Each lane tests the three edges at its tile's reject corner under the top-left
 rule, tests the accept corner for the full mask, and bounds the depth plane
-over the tile, clamped to the triangle's vertex depth range. Both bounds are
-coded as ``z[23:10]``, and a maximum code ``c`` stands for ``c * 1024 + 1023``.
-The code then never overflows, and the bound always rounds outward.
+over the tile. The bounds are clamped to the triangle's vertex depth range
+widened by 128 on each side, because the packet's rounded plane can leave the
+vertex range by up to 65 at a sample inside the triangle. The walker takes that
+range to codes once per triangle, so a lane clamps against two 14-bit values.
+Both bounds are coded as ``z[23:10]``, and a maximum code ``c`` stands for
+``c * 1024 + 1023``. The code then never overflows, and the bound always
+rounds outward.
 
 With eight lanes the walker issues two quads of one row a cycle. Owned quads of
 a row are four quads apart, which puts neighbours in different banks, so the
@@ -762,8 +766,8 @@ The output FIFO takes its input from the collect stage. The stall is computed
 a cycle before it acts, so when the FIFO cause is raised the quad in transport
 and those in the three stages beyond it (four in all) still arrive. The
 registered copy of ``tile_ready`` can add one more. Eight entries cover those
-five with three to spare, which keeps short drops of ``tile_ready`` from
-stalling the walker.
+five with three to spare, which keeps a drop of ``tile_ready`` of up to three
+cycles from stalling the walker.
 
 Eight credits let the render backends send a burst of eight updates at one a
 cycle. At the workload's rate of one update every four cycles they cover a
@@ -800,6 +804,13 @@ LVT data cells to RVT, where every pin of the cell has 40 ps of setup at the
 slow corner and 10 ps of hold at the fast one, and it takes a swap back where
 an endpoint then falls below 20 ps of setup or 10 ps of hold. The clock
 network keeps its cells.
+
+Both flops of each of the five synchronizers (the APB bridge's request,
+acknowledge and alive synchronizers, and those of the two reset synchronizers)
+keep the LVT scan flop that synthesis and the scan stage give them, because a
+slower threshold voltage resolves metastability more slowly. The threshold
+voltage stage passes them over, and every stage that repairs cells marks them
+``dont_touch`` so that the resizer neither sizes nor swaps them.
 
 The 1,104 SRAM inputs (138 on each of eight macros) need about 55 ps of hold at
 every corner. We meet it by clocking each SRAM slightly ahead of its slice
