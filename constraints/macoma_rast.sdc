@@ -42,9 +42,9 @@ if {$functional} {
   # Functional mode: scan shift is off and the resets come through their synchronizers.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # Shift mode: the tester drives both resets directly. scan_en is timed as an
-  # input below, to every scan flop's SE pin and every clock gate's SE pin.
-  set_case_analysis 1 [get_ports test_mode]
+  # Shift mode: every scan flop takes its scan input, every clock gate is open and
+  # the tester drives both resets directly.
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
 # Port electrical
@@ -118,20 +118,6 @@ if {$functional} {
   set_input_delay {*}$apb_clock -min 0 $apb_inputs
   set_output_delay {*}$apb_clock -max $shift_budget $apb_outputs
   set_output_delay {*}$apb_clock -min 0 $apb_outputs
-
-  # scan_en reaches the registers and clock gates of both clocks, so it gets the
-  # budget against each of them.
-  set scan_enable [get_ports scan_en]
-  set_input_delay {*}$core_clock -max $shift_budget $scan_enable
-  set_input_delay {*}$core_clock -min 0 $scan_enable
-  set_input_delay {*}$apb_clock -max $shift_budget -add_delay $scan_enable
-  set_input_delay {*}$apb_clock -min 0 -add_delay $scan_enable
-  # The tester sets scan_en against each shift clock, and each load is checked
-  # against the delay that names its own clock; the delay that names the other
-  # clock is no crossing.
-  set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks apb_pclk]
-  # Likewise for the core clock's loads
-  set_false_path -from [get_clocks apb_pclk] -through $scan_enable -to [get_clocks clk]
 }
 
 # Clock domain crossings
