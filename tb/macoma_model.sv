@@ -286,6 +286,8 @@ package macoma_model;
     wide_t        dzdy;
     wide_t        z_lo;
     wide_t        z_hi;
+    wide_t        clamp_lo;
+    wide_t        clamp_hi;
     int           px_lo;
     int           px_hi;
     int           py_lo;
@@ -418,6 +420,16 @@ package macoma_model;
       z_lo = wmin3(z[0], z[1], z[2]);
       z_hi = wmax3(z[0], z[1], z[2]);
 
+      // Clamp range of the tile bounds. At a sample inside the triangle the
+      // packet's plane can lie up to 65 outside the vertex range, so the range
+      // is widened by 128. A saturated triangle keeps the vertex range.
+      clamp_lo = z_lo;
+      clamp_hi = z_hi;
+      if (!saturated) begin
+        clamp_lo = (z_lo < 128) ? 0 : z_lo - 128;
+        clamp_hi = (z_hi > 24'hffffff - 128) ? 24'hffffff : z_hi + 128;
+      end
+
       packet[15:0] = id;
       packet[27:16] = state;
       packet[45:28] = x[0][17:0];
@@ -508,10 +520,10 @@ package macoma_model;
           if (c == 0 || d < least) least = d;
           if (c == 0 || d > greatest) greatest = d;
         end
-        if (least < z_lo) least = z_lo;
-        if (least > z_hi) least = z_hi;
-        if (greatest < z_lo) greatest = z_lo;
-        if (greatest > z_hi) greatest = z_hi;
+        if (least < clamp_lo) least = clamp_lo;
+        if (least > clamp_hi) least = clamp_hi;
+        if (greatest < clamp_lo) greatest = clamp_lo;
+        if (greatest > clamp_hi) greatest = clamp_hi;
         q.min_codes[14*t +: 14] = least[23:10];
         q.max_codes[14*t +: 14] = greatest[23:10];
       end
