@@ -610,6 +610,7 @@
     pass_directions();
     saturated_bounds();
     boundary_bounds();
+    margin_bounds();
   endtask
 
   // Pass direction on one quad whose tiles all hold codes 10000 to 10000.
@@ -825,6 +826,131 @@
       wait_drained();
     end
     $display("depth: %0d probes with %0d tile bounds on a code boundary", probes, tiles);
+    clear_cache();
+  endtask
+
+  // Tile bounds past the vertex depth range. Each triangle has an inside
+  // sample whose plane depth (Zq >>> 12) lies outside the vertex range, in a
+  // tile whose cached bound admits that depth under the triangle's function,
+  // so the tile must stay covered. Clamping to the vertex range itself moves
+  // the bound across a code boundary and culls the tile. The last three move
+  // every depth by one or two, off the code boundary.
+  localparam int MARGIN_CASES = 8;
+
+  // {depth_func, x0, y0, z0, x1, y1, z1, x2, y2, z2, qx, qy, tile, cached
+  // code, pixel x, pixel y, sample depth, dzdx, dzdy, tile code}
+  int margin_case[MARGIN_CASES][20] = '{
+    '{LEQUAL, 3090, 3100, 7092224, 5491, 2414, 7092224, 5239, 5350, 8625038,
+      18, 10, 0, 6925, 295, 164, 7092223, 626337, 2192181, 6925},
+    '{LESS, 2368, 4720, 11226112, 54995, 4767, 11226112, 1858, 6471, 12907890,
+      114, 18, 2, 10962, 1827, 296, 11226110, -3513, 3933051, 10962},
+    '{LEQUAL, 2368, 4720, 11226112, 54995, 4767, 11226112, 1858, 6471, 12907890,
+      114, 18, 2, 10962, 1827, 296, 11226110, -3513, 3933051, 10962},
+    '{GREATER, 848, 3792, 4677631, 44396, 4265, 4677631, 296, 6270, 4611993,
+      132, 16, 1, 4568, 2124, 259, 4677634, 1176, -108234, 4568},
+    '{GEQUAL, 848, 3792, 4677631, 44396, 4265, 4677631, 296, 6270, 4611993,
+      132, 16, 1, 4568, 2124, 259, 4677634, 1176, -108234, 4568},
+    '{LEQUAL, 2368, 4720, 11226113, 54995, 4767, 11226113, 1858, 6471, 12907891,
+      114, 18, 2, 10962, 1827, 296, 11226111, -3513, 3933051, 10962},
+    '{GREATER, 848, 3792, 4677630, 44396, 4265, 4677630, 296, 6270, 4611992,
+      132, 16, 1, 4568, 2124, 259, 4677633, 1176, -108234, 4568},
+    '{GEQUAL, 848, 3792, 4677629, 44396, 4265, 4677629, 296, 6270, 4611991,
+      132, 16, 1, 4568, 2124, 259, 4677632, 1176, -108234, 4568}
+  };
+
+  task automatic margin_bounds();
+    for (int i = 0; i < MARGIN_CASES; i++) begin
+      int c[20];
+      int func;
+      int qx;
+      int qy;
+      int tile;
+      int sx;
+      int sy;
+      int k;
+      bit less_family;
+      bit admitted;
+      bit found;
+      int allowed;
+      triangle t;
+      c = margin_case[i];
+      func = c[0];
+      qx = c[10];
+      qy = c[11];
+      tile = c[12];
+      sx = 16 * c[14] + 8;
+      sy = 16 * c[15] + 8;
+      less_family = (func == LESS || func == LEQUAL);
+
+      // The first case starts from the clear after a core reset, the others
+      // from a CLEAR. Either one opens the pass and empties the cache.
+      wait_drained();
+      if (i == 0) begin
+        core_reset(32);
+        after_core_reset();
+      end else begin
+        clear_cache();
+      end
+      queue_update(make_update(0, qx, qy, tile, c[13], c[13]));
+      wait_drained();
+
+      t = send_triangle(c[1], c[2], c[3], c[4], c[5], c[6], c[7], c[8], c[9], make_state(func, 1, 1, 0, 0));
+      wait_done(t);
+
+      // The case itself, as the contract gives it
+      if ($signed(t.packet[191:160]) != c[17] || $signed(t.packet[223:192]) != c[18]
+          || t.packet[237:224] != t.z_lo[23:10] || t.drop != DROP_NONE || t.saturated) begin
+        fail($sformatf("margin case %0d: %s no longer has dzdx %0d and dzdy %0d", i, t.text(), c[17], c[18]));
+      end
+      for (int e = 0; e < 3; e++) begin
+        if (!t.passes(e, sx, sy)) fail($sformatf("margin case %0d: sample (%0d, %0d) fails edge %0d", i, sx, sy, e));
+      end
+      if (t.depth_at(sx, sy) != c[16]) begin
+        fail($sformatf("margin case %0d: depth %0d at (%0d, %0d), expected %0d", i, t.depth_at(sx, sy), sx, sy, c[16]));
+      end
+      if (less_family ? (c[16] >= t.z_lo) : (c[16] <= t.z_hi)) begin
+        fail($sformatf("margin case %0d: sample depth %0d inside the vertex range", i, c[16]));
+      end
+      allowed = less_family ? 1024 * c[13] + 1023 : 1024 * c[13];
+      case (func)
+        LESS: admitted = c[16] < allowed;
+        LEQUAL: admitted = c[16] <= allowed;
+        GREATER: admitted = c[16] > allowed;
+        default: admitted = c[16] >= allowed;
+      endcase
+      if (!admitted) fail($sformatf("margin case %0d: depth %0d does not pass against code %0d", i, c[16], c[13]));
+      if (less_family ? (t.z_lo[23:10] <= c[13]) : (t.z_hi[23:10] >= c[13])) begin
+        fail($sformatf("margin case %0d: the vertex range alone would not cull against code %0d", i, c[13]));
+      end
+
+      // Tile code in the model
+      k = -1;
+      foreach (t.quads[j]) begin
+        if (t.quads[j].qx == qx && t.quads[j].qy == qy) k = j;
+      end
+      if (k < 0) begin
+        fail($sformatf("margin case %0d: quad (%0d, %0d) is not walked", i, qx, qy));
+      end else if ((less_family ? t.quads[k].min_codes[14*tile +: 14] : t.quads[k].max_codes[14*tile +: 14]) != c[19]) begin
+        fail($sformatf("margin case %0d: model tile code %0d, expected %0d", i,
+                       less_family ? t.quads[k].min_codes[14*tile +: 14] : t.quads[k].max_codes[14*tile +: 14], c[19]));
+      end
+
+      // The block's beat keeps the tile
+      found = 0;
+      foreach (t.beats[j]) begin
+        if (t.beats[j][8:0] == qx && t.beats[j][17:9] == qy) begin
+          logic [3:0] kept;
+          found = 1;
+          kept = beat_cover(t.beats[j]);
+          if (!kept[tile]) begin
+            fail($sformatf("margin case %0d: beat %s culls tile %0d, whose sample (%0d, %0d) at depth %0d passes against code %0d",
+                           i, beat_text(t.beats[j]), tile, sx, sy, c[16], c[13]));
+          end
+        end
+      end
+      if (!found) fail($sformatf("margin case %0d: no beat for quad (%0d, %0d) of %s", i, qx, qy, t.text()));
+    end
+    wait_drained();
     clear_cache();
   endtask
 
