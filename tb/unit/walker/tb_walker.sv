@@ -74,6 +74,8 @@ module tb_walker;
   wire [23:0]  coef_depth_lo;
   wire [23:0]  coef_depth_hi;
   wire         coef_saturated;
+  wire [13:0]  coef_bound_lo;
+  wire [13:0]  coef_bound_hi;
   wire [119:0] coef_spread;
   wire         lane_valid;
   wire         lane_last;
@@ -107,6 +109,8 @@ module tb_walker;
     .coef_depth_lo     (coef_depth_lo),
     .coef_depth_hi     (coef_depth_hi),
     .coef_saturated    (coef_saturated),
+    .coef_bound_lo     (coef_bound_lo),
+    .coef_bound_hi     (coef_bound_hi),
     .coef_spread       (coef_spread),
     .lane_valid        (lane_valid),
     .lane_last         (lane_last),
@@ -147,6 +151,8 @@ module tb_walker;
         .coef_depth_lo (coef_depth_lo),
         .coef_depth_hi (coef_depth_hi),
         .coef_saturated (coef_saturated),
+        .coef_bound_lo (coef_bound_lo),
+        .coef_bound_hi (coef_bound_hi),
         .coef_spread   (coef_spread),
         .covered       (lane_cover[tile]),
         .full          (lane_full[tile]),
@@ -187,6 +193,29 @@ module tb_walker;
   int quads_made = 0;
   int errors = 0;
 
+  // Directed triangles ahead of the random ones, with a plane from setup or
+  // a steep one, and the codes of one of their tiles
+  typedef struct {
+    int   vertex [9];
+    logic steep;
+    int   qx;
+    int   qy;
+    int   tile;
+    int   min_code;
+    int   max_code;
+  } directed_t;
+
+  directed_t directed [$];
+
+  // Tiles whose clamp lands on each edge of the widened vertex range
+  int clamp_lo_step = 0;
+  int clamp_lo_zero = 0;
+  int clamp_lo_plain = 0;
+  int clamp_hi_step = 0;
+  int clamp_hi_top = 0;
+  int clamp_hi_plain = 0;
+  int clamp_saturated = 0;
+
   function automatic wide_t sext18(logic [17:0] value);
     return wide_t'(signed'(value));
   endfunction
@@ -214,6 +243,24 @@ module tb_walker;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
+  function automatic void reference_error(string what);
+    errors++;
+    if (errors <= 20) $display("ERROR reference: %s", what);
+  endfunction
+
+  // Clamp codes of the vertex range widened by 128, at code level
+  function automatic wide_t bound_lo_code(wide_t zlo);
+    wide_t code = zlo >>> 10;
+    if (zlo[9:7] == 3'd0 && code != 0) code = code - 1;
+    return code;
+  endfunction
+
+  function automatic wide_t bound_hi_code(wide_t zhi);
+    wide_t code = zhi >>> 10;
+    if (zhi[9:7] == 3'd7 && code != 16383) code = code + 1;
+    return code;
+  endfunction
+
   // Edge sample test, straight from the definition
   function automatic logic edge_passes(wide_t a, wide_t b, wide_t xa, wide_t ya, logic top_left, wide_t x, wide_t y);
     wide_t value = a * (x - xa) + b * (y - ya);
@@ -222,7 +269,7 @@ module tb_walker;
 
   // Builds one triangle, its record and its expected quads. Returns 0 when
   // setup would drop it.
-  function automatic int make_triangle(int triangle_index);
+  function automatic int make_triangle(int triangle_index, int directed_index = -1);
     logic saturated;
     logic [17:0] vx [3];
     logic [17:0] vy [3];
@@ -242,6 +289,7 @@ module tb_walker;
     wide_t nx, ny, area, recip, dzdx, dzdy;
     int    n;
     wide_t zlo, zhi;
+    wide_t clamp_lo, clamp_hi;
     int    first_qx, first_qy;
     int    count;
     logic [15:0] id;
@@ -293,9 +341,27 @@ module tb_walker;
       logic [23:0] corner [5] = '{24'h0, 24'h3FF, 24'hFFFC00, 24'hFFFC01, 24'hFFFFFF};
       for (int v = 0; v < 3; v++) vz[v] = corner[$urandom % 5];
     end
+    // Vertex depths near the edges of their codes, where the widened clamp
+    // range reaches into the next code or stops at 0 or 16383
+    if (($urandom % 8) == 0) begin
+      logic [13:0] edge_code [5] = '{14'd0, 14'd1, 14'd8191, 14'd16382, 14'd16383};
+      for (int v = 0; v < 3; v++) begin
+        vz[v][23:10] = ($urandom % 2) ? edge_code[$urandom % 5] : 14'($urandom);
+        vz[v][9:0] = ($urandom % 2) ? 10'($urandom % 128) : 10'(896 + $urandom % 128);
+      end
+    end
     // Axis-aligned edges for the top-left rule
     if (($urandom % 6) == 0) vy[1] = vy[0];
     if (($urandom % 6) == 0) vx[2] = vx[1];
+
+    if (directed_index >= 0) begin
+      for (int v = 0; v < 3; v++) begin
+        vx[v] = 18'(directed[directed_index].vertex[3 * v]);
+        vy[v] = 18'(directed[directed_index].vertex[3 * v + 1]);
+        vz[v] = 24'(directed[directed_index].vertex[3 * v + 2]);
+      end
+      aligned = 1'b0;
+    end
 
     for (int v = 0; v < 3; v++) begin
       x[v] = sext18(vx[v]);
@@ -332,7 +398,7 @@ module tb_walker;
     scissor_x_max = 8191;
     scissor_y_min = 0;
     scissor_y_max = 8191;
-    if (($urandom % 5) == 0) begin
+    if (($urandom % 5) == 0 && directed_index < 0) begin
       scissor_x_min = random_range(0, 8191);
       scissor_x_max = random_range(scissor_x_min, 8191);
       scissor_y_min = random_range(0, 8191);
@@ -366,6 +432,7 @@ module tb_walker;
     qy_lo = int'(py_lo) >> 4;
     qy_hi = int'(py_hi) >> 4;
     cid = 3'($urandom);
+    if (directed_index >= 0) cid = 3'd0;
 
     // Depth plane
     nx = (z[1] - z[0]) * (y[2] - y[0]) - (z[2] - z[0]) * (y[1] - y[0]);
@@ -389,11 +456,24 @@ module tb_walker;
     end
     // A record flagged as saturated takes the whole vertex range in every tile
     saturated = ($urandom % 16) == 0;
+    if (directed_index >= 0) begin
+      dzdx = sat32(floor_shift(nx * recip + (128'sd1 <<< (n + 10)), n + 11));
+      dzdy = sat32(floor_shift(ny * recip + (128'sd1 <<< (n + 10)), n + 11));
+      if (directed[directed_index].steep) begin
+        dzdx = -128'sd2147483648;
+        dzdy = 0;
+      end
+      saturated = 1'b0;
+    end
     zlo = z[0]; zhi = z[0];
     for (int v = 1; v < 3; v++) begin
       if (z[v] < zlo) zlo = z[v];
       if (z[v] > zhi) zhi = z[v];
     end
+    // At a sample inside the triangle the packet's plane can lie up to 65
+    // outside the vertex range, so the clamp range is widened by 128
+    clamp_lo = (zlo < 128) ? 0 : zlo - 128;
+    clamp_hi = (zhi > 24'hFFFFFF - 128) ? 24'hFFFFFF : zhi + 128;
 
     id = 16'($urandom);
     cull_class = 2'($urandom % 3);
@@ -418,6 +498,7 @@ module tb_walker;
           logic all_pass = 1'b1;
           logic all_inside = 1'b1;
           wide_t zq_min, zq_max;
+          wide_t least, greatest;
           for (int e = 0; e < 3; e++) begin
             wide_t rx = 128 * tx + ((a_edge[e] > 0) ? 120 : 8);
             wide_t ry = 128 * ty + ((b_edge[e] > 0) ? 120 : 8);
@@ -435,16 +516,45 @@ module tb_walker;
             if (c == 0 || zq < zq_min) zq_min = zq;
             if (c == 0 || zq > zq_max) zq_max = zq;
           end
-          if (zq_min < zlo) zq_min = zlo;
-          if (zq_min > zhi) zq_min = zhi;
-          if (zq_max < zlo) zq_max = zlo;
-          if (zq_max > zhi) zq_max = zhi;
+          least = zq_min;
+          greatest = zq_max;
+          if (zq_min < clamp_lo) zq_min = clamp_lo;
+          if (zq_min > clamp_hi) zq_min = clamp_hi;
+          if (zq_max < clamp_lo) zq_max = clamp_lo;
+          if (zq_max > clamp_hi) zq_max = clamp_hi;
           if (saturated) begin
             zq_min = zlo;
             zq_max = zhi;
           end
           quad.min_code[t] = 14'(zq_min >> 10);
           quad.max_code[t] = 14'(zq_max >> 10);
+
+          // The same clamp at code level
+          if (!saturated) begin
+            wide_t code_lo = bound_lo_code(zlo);
+            wide_t code_hi = bound_hi_code(zhi);
+            wide_t near_code = least >>> 10;
+            wide_t far_code = greatest >>> 10;
+            if (near_code < code_lo) near_code = code_lo;
+            if (near_code > code_hi) near_code = code_hi;
+            if (far_code < code_lo) far_code = code_lo;
+            if (far_code > code_hi) far_code = code_hi;
+            if (near_code != quad.min_code[t] || far_code != quad.max_code[t])
+              reference_error($sformatf("tile %0d of (%0d,%0d): codes %0d and %0d at code level, %0d and %0d from the depths",
+                             t, qx, qy, near_code, far_code, quad.min_code[t], quad.max_code[t]));
+          end
+
+          // Clamp coverage
+          if (saturated) begin
+            clamp_saturated++;
+          end else begin
+            if (zlo[9:7] == 3'd0 && (zlo >> 10) != 0 && quad.min_code[t] == (zlo >> 10) - 1) clamp_lo_step++;
+            if (zlo < 128 && least < 0) clamp_lo_zero++;
+            if (zlo[9:7] != 3'd0 && least < zlo) clamp_lo_plain++;
+            if (zhi[9:7] == 3'd7 && (zhi >> 10) != 16383 && quad.max_code[t] == (zhi >> 10) + 1) clamp_hi_step++;
+            if (zhi > 24'hFFFFFF - 128 && greatest > 24'hFFFFFF) clamp_hi_top++;
+            if (zhi[9:7] != 3'd7 && greatest > zhi) clamp_hi_plain++;
+          end
         end
         triangle_quads.push_back(quad);
         count++;
@@ -452,7 +562,23 @@ module tb_walker;
     end
     if (count == 0) return 0;
     // Class 3 is the sustained workload's mix of 2 to 30 owned quads
-    if (size_class == 3 && (count < 2 || count > 30)) return 0;
+    if (size_class == 3 && (count < 2 || count > 30) && directed_index < 0) return 0;
+
+    // Tile codes given with the directed triangles
+    if (directed_index >= 0) begin
+      directed_t d = directed[directed_index];
+      int found = 0;
+      foreach (triangle_quads[k]) begin
+        if (triangle_quads[k].qx == d.qx && triangle_quads[k].qy == d.qy) begin
+          found = 1;
+          if (triangle_quads[k].min_code[d.tile] != d.min_code || triangle_quads[k].max_code[d.tile] != d.max_code)
+            reference_error($sformatf("directed triangle %0d: tile %0d of (%0d,%0d) has codes %0d and %0d, worked out as %0d and %0d",
+                           directed_index, d.tile, d.qx, d.qy, triangle_quads[k].min_code[d.tile],
+                           triangle_quads[k].max_code[d.tile], d.min_code, d.max_code));
+        end
+      end
+      if (!found) reference_error($sformatf("directed triangle %0d walks no quad (%0d,%0d)", directed_index, d.qx, d.qy));
+    end
     triangle_quads[count - 1].last = 1'b1;
     first_qx = triangle_quads[0].qx;
     first_qy = triangle_quads[0].qy;
@@ -676,6 +802,67 @@ module tb_walker;
     end
   end
 
+  // Directed triangles. The first five hold a sample whose plane depth lies
+  // just outside the vertex range, below a minimum near the bottom of its
+  // code or above a maximum near the top of its code.
+  // The rest put each vertex depth bound at the ends of codes 0, 1, 8191,
+  // 16382 and 16383 under a plane that runs past both ends in tile 0.
+  function automatic void directed_triangles();
+    directed_t d;
+    int codes [5] = '{0, 1, 8191, 16382, 16383};
+    int lows [6] = '{0, 127, 128, 895, 896, 1023};
+
+    d.steep = 1'b0;
+    d.vertex = '{3090, 3100, 7092224, 5491, 2414, 7092224, 5239, 5350, 8625038};
+    d.qx = 18;
+    d.qy = 10;
+    d.tile = 0;
+    d.min_code = 6925;
+    d.max_code = 6951;
+    directed.push_back(d);
+    d.vertex = '{2368, 4720, 11226112, 54995, 4767, 11226112, 1858, 6471, 12907890};
+    d.qx = 114;
+    d.qy = 18;
+    d.tile = 2;
+    d.min_code = 10962;
+    d.max_code = 11068;
+    directed.push_back(d);
+    d.vertex = '{848, 3792, 4677631, 44396, 4265, 4677631, 296, 6270, 4611993};
+    d.qx = 132;
+    d.qy = 16;
+    d.tile = 1;
+    d.min_code = 4566;
+    d.max_code = 4568;
+    directed.push_back(d);
+    d.vertex = '{848, 3792, 4677629, 44396, 4265, 4677629, 296, 6270, 4611991};
+    directed.push_back(d);
+    d.vertex = '{2368, 4720, 11226113, 54995, 4767, 11226113, 1858, 6471, 12907891};
+    d.qx = 114;
+    d.qy = 18;
+    d.tile = 2;
+    d.min_code = 10962;
+    d.max_code = 11068;
+    directed.push_back(d);
+
+    d.steep = 1'b1;
+    d.qx = 0;
+    d.qy = 0;
+    d.tile = 0;
+    foreach (codes[c]) begin
+      foreach (lows[l]) begin
+        int z = 1024 * codes[c] + lows[l];
+        d.vertex = '{64, 0, z, 576, 0, 24'hFFFFFF, 64, 512, z};
+        d.min_code = int'(bound_lo_code(z));
+        d.max_code = 16383;
+        directed.push_back(d);
+        d.vertex = '{64, 0, 0, 576, 0, z, 64, 512, 0};
+        d.min_code = 0;
+        d.max_code = int'(bound_hi_code(z));
+        directed.push_back(d);
+      end
+    end
+  endfunction
+
   // Run
   initial begin
     int made;
@@ -691,7 +878,12 @@ module tb_walker;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
 
-    while (made < triangle_target) begin
+    directed_triangles();
+    foreach (directed[i]) begin
+      if (make_triangle(made, i) != 0) made++;
+      else reference_error($sformatf("directed triangle %0d dropped", i));
+    end
+    while (made < directed.size() + triangle_target) begin
       if (make_triangle(made) != 0) made++;
       else triangles_dropped++;
     end
@@ -706,6 +898,12 @@ module tb_walker;
     if (quads_expected.size() != 0) fail($sformatf("%0d quads never issued", quads_expected.size()));
     if (packets_expected.size() != 0) fail($sformatf("%0d packets never sent", packets_expected.size()));
     if (!walker_idle || !buffer_idle) fail("not idle at the end");
+
+    $display("COVER clamp lo_step=%0d lo_zero=%0d lo_plain=%0d hi_step=%0d hi_top=%0d hi_plain=%0d saturated=%0d",
+             clamp_lo_step, clamp_lo_zero, clamp_lo_plain, clamp_hi_step, clamp_hi_top, clamp_hi_plain, clamp_saturated);
+    if (clamp_lo_step == 0 || clamp_lo_zero == 0 || clamp_lo_plain == 0 || clamp_hi_step == 0 || clamp_hi_top == 0
+        || clamp_hi_plain == 0)
+      fail("a clamp edge of the tile depth bounds was never reached");
 
     $display("RESULT seed=%0d stall=%0d ready=%0d offer=%0d size=%0d triangles=%0d quads=%0d cycles=%0d stall_cycles=%0d quads_per_cycle=%0.3f errors=%0d",
              seed, stall_percent, ready_percent, offer_percent, size_class, triangles_made, quads_issued, cycle, stall_cycles,
