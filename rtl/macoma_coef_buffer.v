@@ -289,6 +289,8 @@ module macoma_coef_buffer (
       reg [255:0] packet;
       reg [1:0]   cull_class;
       reg         saturated;
+      reg [2:0]   min_low_bits;
+      reg [2:0]   max_low_bits;
       reg [39:0]  tile_box;
       reg [343:0] corner;
       reg [119:0] spread;
@@ -307,6 +309,8 @@ module macoma_coef_buffer (
         packet <= record_packet;
         cull_class <= record_walk[430:429];
         saturated <= record_walk[381];
+        min_low_bits <= record_walk[390:388];
+        max_low_bits <= record_walk[414:412];
         tile_box <= record_walk[380:341];
       end
 
@@ -330,12 +334,14 @@ module macoma_coef_buffer (
   // simulation.
   wire [255:0] packets [0:3];
   wire [386:0] walks [0:3];
+  wire [5:0]   low_bits [0:3];
   wire [119:0] spreads [0:3];
 
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_read
       assign packets[e] = g_entry[e].packet;
       assign walks[e] = g_entry[e].walk;
+      assign low_bits[e] = {g_entry[e].max_low_bits, g_entry[e].min_low_bits};
       assign spreads[e] = g_entry[e].spread;
     end
   endgenerate
@@ -348,9 +354,11 @@ module macoma_coef_buffer (
   wire [386:0] walk_taken = walks[take_pointer[1:0]];
 
   assign entry_packet = {packet_taken[255:160], spreads[take_pointer[1:0]], packet_taken[39:0]};
-  // The saturation flag rides in the low bit of the minimum depth, which the
-  // codes leave free
-  assign entry_walk = {walk_taken[386:382], packet_taken[251:238], 10'd0, packet_taken[237:224], 9'd0, walk_taken[381:0]};
+  // Beside the codes, the walker needs bits 9:7 of both vertex depth bounds for
+  // its widened clamp. The saturation flag rides in the low bit of the minimum
+  // depth, which nothing else uses.
+  wire [5:0] low_taken = low_bits[take_pointer[1:0]];
+  assign entry_walk = {walk_taken[386:382], packet_taken[251:238], low_taken[5:3], 7'd0, packet_taken[237:224], low_taken[2:0], 6'd0, walk_taken[381:0]};
 
   // Port register
   // It loads when empty or when the raw pin is high, which is one gate after
