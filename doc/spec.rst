@@ -857,7 +857,9 @@ eleven in all and under 40 s together.
        a full 2048 x 2048 fill walked for hits
    * - ``test=depth``
      - depths 0, 0x3FF, 0xFFFC00, 0xFFFC01 and 0xFFFFFF under every depth
-       function, against fresh and updated words
+       function, against fresh and updated words, and triangles whose inside
+       sample has a plane depth just outside the vertex depth range, in a tile
+       whose cached depth the plain vertex range would cull it against
    * - ``test=edges``
      - edge tests, the top-left rule, bounding box, scissor, face culling and
        the depth plane

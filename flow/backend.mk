@@ -14,7 +14,7 @@ SIGNOFF_DIR ?= build/signoff
 
 BACKEND_COMMON := flow/settings.tcl flow/synchronizers.tcl flow/backend_setup.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts groute droute route eco eco_hold eco_vt finish gds views check-views check-views-cases scan_shift clock_skew backend backend_cases pictures hold_classes hold-classes clock_breakdown FORCE
+.PHONY: cts groute droute route eco eco_hold eco_vt finish gds views check-views check-views-cases scan_shift clock_skew scan_enable_tree backend backend_cases pictures hold_classes hold-classes clock_breakdown FORCE
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
@@ -129,6 +129,11 @@ $(BACKEND_DIR)/clock_skew.stamp: $(BACKEND_DIR)/clock_skew.inputs
 	SKEW_ODB=$(BACKEND_DIR)/final.odb $(OPENROAD) scripts/clock_skew.tcl
 	@cp $< $@
 
+# The scan enable tree's delay and the window for scan_en in shift mode, which
+# the shift constraints hold by case analysis
+scan_enable_tree: | $(BACKEND_DIR)
+	TREE_ODB=$(BACKEND_DIR)/final.odb TREE_SPEF=$(BACKEND_DIR)/final.spef $(OPENROAD) scripts/scan_enable_tree.tcl
+
 # The own checks on the cases made to fail them; this target passes when each check fails.
 backend_cases: | $(BACKEND_DIR)
 	@for case in polarity lost_bit; do \
@@ -148,6 +153,10 @@ backend_cases: | $(BACKEND_DIR)
 	@if tclsh scripts/synchronizer_cells.tcl tests/cases/synchronizer_rvt/netlist.v > $(BACKEND_DIR)/cases_synchronizer_cells.log 2>&1; then \
 	  echo "synchronizer_cells passed on tests/cases/synchronizer_rvt"; exit 1; \
 	else grep 'FAIL' $(BACKEND_DIR)/cases_synchronizer_cells.log; fi
+	@# The scan enable report on the floorplan, which has no scan flops yet
+	@if TREE_ODB=$(FLOW_DIR)/floorplan.odb $(OPENROAD) scripts/scan_enable_tree.tcl > $(BACKEND_DIR)/cases_scan_enable_tree.log 2>&1; then \
+	  echo "scan_enable_tree passed on $(FLOW_DIR)/floorplan.odb"; exit 1; \
+	else grep 'FAIL only' $(BACKEND_DIR)/cases_scan_enable_tree.log; fi
 	@# The skew check on the final layout with its parasitics left unread
 	@test -f $(BACKEND_DIR)/final.odb || { echo "backend_cases: no $(BACKEND_DIR)/final.odb for the skew check's parasitics case"; exit 1; }
 	@if SKEW_SKIP_SPEF=1 SKEW_CORNERS=SS SKEW_ODB=$(BACKEND_DIR)/final.odb $(OPENROAD) scripts/clock_skew.tcl \

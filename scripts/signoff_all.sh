@@ -29,6 +29,8 @@ check backend_cases make --no-print-directory backend_cases
 check four_state scripts/four_state.sh
 check vt_share_final tclsh scripts/vt_share.tcl build/backend/final.v
 check synchronizer_cells tclsh scripts/synchronizer_cells.tcl build/backend/final.v
+check scan_enable_tree make --no-print-directory scan_enable_tree
+grep '^scan_enable_tree:' "$out/scan_enable_tree.log" | tee -a "$summary"
 # The utilization target holds for the netlist as placed; the final layout is
 # held to the other floorplan targets and its utilization is printed.
 check floorplan_placed env FLOOR_DB=build/flow/place.odb FLOOR_SETTINGS=flow/settings.tcl \
