@@ -611,6 +611,7 @@
     saturated_bounds();
     boundary_bounds();
     margin_bounds();
+    step_bounds();
   endtask
 
   // Pass direction on one quad whose tiles all hold codes 10000 to 10000.
@@ -949,6 +950,142 @@
         end
       end
       if (!found) fail($sformatf("margin case %0d: no beat for quad (%0d, %0d) of %s", i, qx, qy, t.text()));
+    end
+    wait_drained();
+    clear_cache();
+  endtask
+
+  // Clamp steps decided by one vertex. The three vertex depths of each
+  // triangle share one code, and only the greatest (or least) of them widens
+  // the clamp into the next code up (or down), so setup must pick exactly that
+  // vertex. Each of setup's four compares meets that vertex in both orders
+  // against a middle depth 100 to 500 away, chosen so that a fault in bit 7, 8
+  // or 9 of either operand flips the compare. The rows alternate between codes
+  // 5000 and 11383, whose bits are complements, so that a fault in a code bit
+  // flips some compare as well. A tiny triangle in tile 0 of its quad puts the
+  // plane far past both ends of the vertex range at the tile corners, so the
+  // tile takes the clamp codes.
+  // The tile's cached code is one past the vertex code, which culls the tile
+  // unless its bound steps.
+  localparam int STEP_CASES = 24;
+
+  // {depth_func, z0, z1, z2, cached code}
+  int step_case[STEP_CASES][5] = '{
+    // maximum, z0 above z1
+    '{GREATER, 5120900, 5120800, 5120300, 5001},
+    '{GREATER, 11657092, 11656892, 11656492, 11384},
+    '{GREATER, 5120900, 5120500, 5120300, 5001},
+    // maximum, z1 above z0
+    '{GREATER, 11656992, 11657092, 11656492, 11384},
+    '{GREATER, 5120700, 5120900, 5120300, 5001},
+    '{GREATER, 11656692, 11657092, 11656492, 11384},
+    // maximum, z0 above z2
+    '{GREATER, 5120900, 5120300, 5120800, 5001},
+    '{GREATER, 11657092, 11656492, 11656892, 11384},
+    '{GREATER, 5120900, 5120300, 5120500, 5001},
+    // maximum, z2 above z0 and z1
+    '{GREATER, 11656992, 11656492, 11657092, 11384},
+    '{GREATER, 5120700, 5120300, 5120900, 5001},
+    '{GREATER, 11656692, 11656492, 11657092, 11384},
+    // minimum, z0 below z1
+    '{LESS, 5120100, 5120200, 5121000, 4999},
+    '{LESS, 11656292, 11656492, 11657192, 11382},
+    '{LESS, 5120100, 5120600, 5121000, 4999},
+    // minimum, z1 below z0
+    '{LESS, 11656392, 11656292, 11657192, 11382},
+    '{LESS, 5120300, 5120100, 5121000, 4999},
+    '{LESS, 11656792, 11656292, 11657192, 11382},
+    // minimum, z0 below z2
+    '{LESS, 5120100, 5121000, 5120200, 4999},
+    '{LESS, 11656292, 11657192, 11656492, 11382},
+    '{LESS, 5120100, 5121000, 5120600, 4999},
+    // minimum, z2 below z0 and z1
+    '{LESS, 11656392, 11657192, 11656292, 11382},
+    '{LESS, 5120300, 5121000, 5120100, 4999},
+    '{LESS, 11656792, 11657192, 11656292, 11382}
+  };
+
+  task automatic step_bounds();
+    // the GREATER half, then the LESS half, each in its own pass
+    for (int half = 0; half < 2; half++) begin
+      triangle sent[$];
+      int quad_x[12];
+      int quad_y[12];
+      wait_drained();
+      clear_cache();
+      for (int j = 0; j < 12; j++) begin
+        quad_y[j] = 24 + 2 * j;
+        quad_x[j] = owned_qx(20, quad_y[j], 0);
+        queue_update(make_update(0, quad_x[j], quad_y[j], 0, step_case[12 * half + j][4], step_case[12 * half + j][4]));
+      end
+      wait_drained();
+
+      // right triangle of 2 x 2 pixels around a sample near the middle of tile 0
+      for (int j = 0; j < 12; j++) begin
+        int c[5];
+        int x;
+        int y;
+        c = step_case[12 * half + j];
+        x = 256 * quad_x[j] + 56;
+        y = 256 * quad_y[j] + 56;
+        sent.push_back(send_triangle(x - 16, y - 16, c[1], x + 16, y - 16, c[2], x, y + 16, c[3],
+                                     make_state(c[0], 1, 1, 0, 0)));
+      end
+      wait_drained();
+
+      foreach (sent[j]) begin
+        int i;
+        int cached;
+        bit upward;
+        wide_t middle;
+        wide_t bound;
+        int code;
+        int tile_code;
+        bit found;
+        triangle t;
+        i = 12 * half + j;
+        t = sent[j];
+        cached = step_case[i][4];
+        upward = (step_case[i][0] == GREATER);
+        code = int'(t.z_lo[23:10]);
+
+        // The case itself, as the contract gives it
+        if (t.drop != DROP_NONE || t.saturated || t.z_hi[23:10] != code) begin
+          fail($sformatf("step case %0d: %s is dropped, saturated or spans two codes", i, t.text()));
+        end
+        middle = t.z[0] + t.z[1] + t.z[2] - t.z_lo - t.z_hi;
+        bound = upward ? t.z_hi : t.z_lo;
+        if (bound[9:7] != (upward ? 3'd7 : 3'd0) || middle[9:7] == (upward ? 3'd7 : 3'd0)) begin
+          fail($sformatf("step case %0d: bits 9:7 of %0d and %0d do not step only the %s", i, bound, middle,
+                         upward ? "maximum" : "minimum"));
+        end
+        if (cached != (upward ? code + 1 : code - 1)) begin
+          fail($sformatf("step case %0d: cached code %0d is not next to vertex code %0d", i, cached, code));
+        end
+
+        // Tile code in the model
+        if (t.quads.size() != 1 || t.quads[0].qx != quad_x[j] || t.quads[0].qy != quad_y[j] || !t.quads[0].edge_cover[0]) begin
+          fail($sformatf("step case %0d: %s does not cover tile 0 of quad (%0d, %0d) alone", i, t.text(), quad_x[j], quad_y[j]));
+        end else begin
+          tile_code = upward ? t.quads[0].max_codes[13:0] : t.quads[0].min_codes[13:0];
+          if (tile_code != cached) fail($sformatf("step case %0d: model tile code %0d, expected %0d", i, tile_code, cached));
+        end
+
+        // The block's beat keeps the tile
+        found = 0;
+        foreach (t.beats[k]) begin
+          if (t.beats[k][8:0] == quad_x[j] && t.beats[k][17:9] == quad_y[j]) begin
+            logic [3:0] kept;
+            found = 1;
+            kept = beat_cover(t.beats[k]);
+            if (!kept[0]) begin
+              fail($sformatf("step case %0d: beat %s culls tile 0, whose %s code %0d meets cached code %0d", i,
+                             beat_text(t.beats[k]), upward ? "maximum" : "minimum", cached, cached));
+            end
+          end
+        end
+        if (!found) fail($sformatf("step case %0d: no beat for quad (%0d, %0d) of %s", i, quad_x[j], quad_y[j], t.text()));
+      end
     end
     wait_drained();
     clear_cache();
