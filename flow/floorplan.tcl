@@ -52,6 +52,15 @@ set core_width [expr {round(($aspect_ratio * $die_height - 2 * $m) / $site_width
 set die_width [expr {$core_width + 2 * $m}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2, taps %.0f (%.1f um2)" \
   $cell_area $scan_growth $sram_area $taps [expr {$taps * $tap_area}]]
+puts [format "floorplan: this netlist would size the core %.3f x %.3f um" $core_width $core_height]
+
+# The outline was frozen at RTL freeze (die 442.80 x 110.70 um). A later
+# netlist is placed inside it at the utilization it gives, and the sizing above
+# is only printed.
+set core_width 436.320
+set core_height 104.220
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {$core_width + 2 * $m}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
