@@ -5,8 +5,9 @@ Each finding below is a case that was worked through the plan before design
 work and shown to fail. Each row gives the case, its severity, the fix now in
 the Macoma-RAST specification or the reason for none, and the test or run that
 covers it. The R rows come from the first review of the plan, the S rows,
-under Second review, are the second review's cases, and the C rows, under
-Release 1.1 plan, are the cases of the plan for release 1.1.
+under Second review, are the second review's cases, the C rows, under
+Release 1.1 plan, are the cases of the plan for release 1.1, and the D rows,
+under Release 1.1 cases, are cases worked through the signed-off release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,69 @@ cases.
        ``release_604fca9``; df90345 for the candidate, record
        ``release_df90345``)
      - fixed; 18 of 18 record figures match, SIGNOFF PASS with 29 passed
+
+Release 1.1 cases
+-----------------
+
+Three cases were worked through the signed-off release 1.1 and shown to
+fail. Each fix went into the RTL, the flow or the constraints, and the block
+was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 24 25 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A LEQUAL triangle with vertex depths 7,092,224 (code 6926) covers a
+       sample on edge 0 at which the packet's plane gives ``Zq >>> 12`` =
+       7,092,223, one below the least vertex depth. Its tile was drawn at
+       7,092,223 (code 6925). The lane clamped the tile's minimum to the
+       vertex range, so its code 6926 lay above the cached maximum and the
+       tile was culled with a passing fragment in it. LESS, GREATER and GEQUAL
+       fail the same way at either end of the range.
+     - serious
+     - The clamp range is the vertex depth range widened by 128 on each side,
+       within 0 and 2^24 - 1. At an inside sample the packet's plane stays
+       within 65 of the vertex range, so the bounds contain its depth. The
+       walker takes the range to codes once per triangle, from bits 9:7 of
+       the bounds that the coefficient buffer keeps.
+     - ``test=depth``: eight margin cases (LEQUAL, LESS, GREATER, GEQUAL),
+       which fail on the RTL of release 1.1 (18 errors), and 24 cases whose
+       three vertex depths share a code, which kill the mutants of setup's
+       depth range compares; the walker unit bench at the codes' ends
+     - fixed; ``test=depth`` passes in the sign-off run of record
+       ``clean_0bc6178``
+   * - D2
+     - The threshold voltage stage swaps every LVT register with 40 ps of
+       setup and 10 ps of hold to RVT. The first stage of each synchronizer
+       has only the 800 ps bound on its input and nearly a cycle to the second
+       stage, so it qualifies, and a slower threshold voltage resolves
+       metastability more slowly.
+     - moderate
+     - Both stages of the five synchronizers are marked ``dont_touch`` in
+       every stage that repairs cells, and the threshold voltage stage passes
+       over them.
+     - ``scripts/synchronizer_cells.tcl`` on the final netlist, which fails
+       on ``tests/cases/synchronizer_rvt``
+     - fixed; all ten are ``SDFHx1_ASAP7_75t_L`` on the final layout of
+       record ``clean_0bc6178``
+   * - D3
+     - ``scan_en`` is held by case analysis in both modes, so no timing run
+       covers its tree to the 13,679 scan flops and the clock gates.
+     - moderate
+     - It cannot be timed with the 3 ns budget (integration notes, section
+       Scan). Its delay and the window it leaves the tester are measured on
+       the final layout.
+     - ``make scan_enable_tree``
+     - open; measured on record ``clean_0bc6178``: scan_en must reach its
+       pin 38.0 ps to 5.94 ns after a shift edge, so hold against a 0 ps
+       minimum is missed by 38.0 ps
 
 Runs written as ``test=NAME`` are runs of the ``signoff`` bench, named after
 their plusargs. A status of planned means that the test or run is defined and

@@ -5,12 +5,11 @@ Macoma-RAST is delivered as one flat hard macro, ``macoma_rast``, for the strip
 between the primitive engine and the fine rasterizer of each graphics processing
 cluster. These notes give what the cluster needs to place, power, clock, reset,
 test and time it. The block signs off: ``make signoff`` from a clean checkout
-of 7c59b05 ended SIGNOFF PASS with 28 checks passed (record
-``clean_7c59b05``), and release 1.1 is 604fca9, the commit that carries its
-record (record ``release_604fca9``).
-Unless a figure names another run, it comes from that record or from the
-views that ``make views`` built from its final database. Release 1.0's
-figures are in record ``clean_833f17e``.
+of 0bc6178 ended SIGNOFF PASS with 28 checks passed (record
+``clean_0bc6178``). Unless a figure names another run, it comes from that
+record or from the views that ``make views`` built from its final database.
+Release 1.1 (604fca9) and release 1.0 (833f17e) have their figures in
+records ``clean_7c59b05`` and ``clean_833f17e``.
 
 Macro
 -----
@@ -131,7 +130,9 @@ block's registers, and a budget of 376 ps out means that the neighbour needs
 the data 376 ps before the next edge. Every minimum is 0 ps, so the
 neighbour's hold margin is counted from the same edge. Inputs are timed with a
 ``BUFx2_ASAP7_75t_R`` driving them and outputs with 4 fF of load. In shift mode
-every port has 3 ns (30% of the 10 ns period) each way on its chain's clock.
+every port but ``scan_en`` and ``test_mode`` has 3 ns (30% of the 10 ns
+period) each way on its chain's clock. Those two are held by case analysis in
+both modes (section Scan).
 
 Reserved bits are given in Macoma-RAST interface, sections Tile beat, Update
 word and APB registers. ``tile_data[63:47]`` are driven low.
@@ -162,20 +163,21 @@ Supply
        two cuts a level, and the SRAMs' M4 stripes joined to M9 the same way;
        no supply metal on M3 to M7
    * - Power at the workload
-     - 65.6 mW at TT, including 3 mW added to each SRAM's own Liberty power
-       (47.9 mW of SRAM in all), so about 94 mA on each rail at 0.7 V
+     - 65.7 mW at TT, including 3 mW added to each SRAM's own Liberty power
+       (47.9 mW of SRAM in all), so about 94 mA on each rail at 0.7 V; an
+       estimate, since the SRAM has only a typical view
    * - Static IR drop
-     - 1.501% on ``VDD`` (10.5 mV) and 1.14% on ``VSS`` (8.0 mV), against 3%
+     - 1.640% on ``VDD`` (11.5 mV) and 1.18% on ``VSS`` (8.3 mV), against 3%
        per rail
 
 The drop was computed with every M9 stripe held at the ideal supply along its
 whole length, so it is the block's own share only. The cluster's grid adds its
 own drop at the stripes, and the two add. Of the 3% per rail (21 mV at the
 0.7 V typical supply) release 1.0 took 1.5% for the block and left 1.5%
-(10.5 mV) for the cluster's grid. Release 1.1 takes 1.501% on ``VDD``, its
+(10.5 mV) for the cluster's grid. This layout takes 1.640% on ``VDD``, its
 worst point at an SLVT balancing buffer of the clock in the east, so it
-leaves 1.499% (10.49 mV) for the cluster's grid, measured at the block's
-M9 stripes at the current above. The cluster must therefore feed every
+leaves 1.36% (9.5 mV) for the cluster's grid, measured at the block's M9
+stripes at the current above. The cluster must therefore feed every
 M9 stripe of both nets, as the block's figure assumes; a stripe fed at one end
 only would add the stripe's own drop, which was not computed.
 
@@ -195,27 +197,27 @@ only the APB side of the bridge. Neither needs a phase relation to the other.
      - FF
      - Source
    * - ``clk``, from the pin (early / late, OCV)
-     - 375.7 / 429.1 ps
-     - 257.8 / 293.1 ps
+     - 377.0 / 430.6 ps
+     - 259.0 / 295.1 ps
      - hand-off SDC, reference register
    * - ``clk``, mean of early and late, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 416.2 ps
-     - 282.1 ps
+     - 417.9 ps
+     - 283.7 ps
      - ``scripts/clock_skew.tcl``, all registers
    * - ``apb_pclk``, from the pin (early / late)
-     - 43.4 / 50.6 ps
-     - 29.2 / 33.7 ps
+     - 44.1 / 51.5 ps
+     - 29.8 / 34.4 ps
      - hand-off SDC, reference register
    * - ``apb_pclk``, mean of early and late, pin driven by a ``BUFx2_ASAP7_75t_R``
-     - 61.4 ps
-     - 37.7 ps
+     - 64.8 ps
+     - 39.3 ps
      - ``scripts/clock_skew.tcl`` with ``SKEW_CLOCK=apb_pclk``, all registers
 
-The core clock's skew is 64.5 ps at SS and 46.5 ps at FF against 80 ps (the
-project's own skew check). The registers on port paths sit within 25.9 ps
-(SS) and 17.0 ps (FF) of the mean, against 47 ps. The eight SRAMs are
-clocked ahead of the registers, 58.2 to 149.0 ps before the mean at SS and
-32.6 to 89.6 ps at FF,
+The core clock's skew is 55.7 ps at SS and 39.0 ps at FF against 80 ps (the
+project's own skew check). The registers on port paths sit within 23.1 ps
+(SS) and 15.2 ps (FF) of the mean, against 47 ps. The eight SRAMs are
+clocked ahead of the registers, 64.7 to 150.1 ps before the mean at SS and
+38.9 to 89.7 ps at FF,
 because each hangs on the tree above its bank's write gate by as many stages
 as its input hold needs.
 
@@ -225,7 +227,7 @@ of the neighbours' registers. The hand-off SDC names no pin inside the block:
 it counts every budget from the clock pin instead. Each input delay is the
 budget plus the reference register's late arrival for ``-max`` and its early
 arrival for ``-min``, and each output delay is the budget less the same
-arrivals (for example ``set_output_delay -57.1 -max`` on ``tile_valid`` at
+arrivals (for example ``set_output_delay -54.6 -max`` on ``tile_valid`` at
 SS). The reference register is the one nearest the mean, and its name and
 arrivals head each SDC file. The views are written without a driving cell on
 the clock pins, because the cluster's tree drives them. Sign-off drove them
@@ -294,16 +296,16 @@ gates are ICG cells whose test enable is ``scan_en``.
      - Clock
      - Flops
      - Output
-   * - 0, 2, 5, 8, 10, 13
+   * - 0, 4, 8, 12
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
-     - 844
-     - as shifted in
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-     - ``scan_in[n]`` to ``scan_out[n]``
-     - ``clk``
-     - 845
+     - 849
      - complement
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 850
+     - as shifted in
    * - 16
      - ``scan_in[16]`` to ``scan_out[16]``
      - ``apb_pclk``
@@ -312,12 +314,33 @@ gates are ICG cells whose test enable is ``scan_en``.
 
 The chain list that the tree stage writes, ``build/backend/scan_chains.txt``,
 gives each chain's ports, clock, length and polarity for a tester.
-That is 13,597 flops. No chain mixes clocks, so no lockup latch is needed, and
+That is 13,679 flops. No chain mixes clocks, so no lockup latch is needed, and
 each chain starts and ends at the west edge. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz (10 ns), with 3 ns on every
-port each way. In func mode both are held at 0. Shifting every chain through
-the routed netlist in simulation passes (``scripts/scan_shift.sh``, record
-``clean_7c59b05``). No test patterns are delivered.
+other port each way. In func mode both are held at 0. Shifting every chain
+through the routed netlist in simulation passes (``scripts/scan_shift.sh``,
+record ``clean_0bc6178``). No test patterns are delivered.
+
+``test_mode`` is a static mode pin. ``scan_en`` is not timed by sign-off,
+because it stays under case analysis in shift mode too. It reaches the SE pins
+of both clocks' flops and clock gates, so a 3 ns input delay would have to name
+each clock, and the delay that names one clock would reach the other clock's
+loads as a crossing. The specification bounds a crossing by at most 0.94 ns,
+which a 3 ns delay cannot meet, and sign-off fails a false path that removes
+the bound (record ``clean_0bc6178``).
+
+The tree was measured on the final layout instead (``make scan_enable_tree``,
+record ``clean_0bc6178``). From the pin it takes 30.6 to 3,898.7 ps at SS
+(latest edge) and 12.4 to 1,742.2 ps at FF (earliest edge) to reach the 13,759
+SE pins of the 13,679 scan flops and 80 clock gates. Counted as the port
+budgets are, from the mean clock arrival at the registers, ``scan_en`` must
+reach its pin between 38.0 ps and 5,942.0 ps after a shift clock edge. Against
+the 3 ns budget of the other ports, setup would be met with 2,942.0 ps to
+spare and hold would be missed by 38.0 ps at FF, at the SE pins nearest the
+pin. The tester must therefore change ``scan_en`` at least 38 ps after a shift
+edge reaches the registers and no later than 5.94 ns after it. The tree is
+built by the global route stage's repair for slew and capacitance, which
+strings its buffers in chains.
 
 Views
 -----
@@ -386,79 +409,78 @@ and on an FF Liberty cut short, and passes only when both fail.
      - Out setup FF
      - Out hold FF
    * - triangle
-     - 58.3
-     - 74.1
-     - 243.3
-     - 244.3
-     - 299.1
-     - 14.9
-     - 384.1
-     - 125.7
+     - 50.5
+     - 63.9
+     - 224.8
+     - 258.5
+     - 296.1
+     - 10.2
+     - 374.6
+     - 134.6
    * - coefficient
-     - 111.7
-     - 61.8
-     - 274.7
-     - 97.7
-     - 308.1
-     - 17.8
-     - 414.8
-     - 44.0
+     - 92.5
+     - 49.2
+     - 224.7
+     - 115.4
+     - 290.1
+     - 9.9
+     - 385.6
+     - 48.5
    * - tile
-     - 50.7
-     - 58.0
-     - 204.9
-     - 145.0
-     - 260.3
-     - 18.9
-     - 384.4
-     - 69.4
+     - 44.3
+     - 78.0
+     - 230.3
+     - 138.3
+     - 255.7
+     - 27.6
+     - 398.6
+     - 66.5
    * - update
-     - 73.4
-     - 80.8
-     - 202.7
-     - 272.8
-     - 226.3
-     - 17.9
-     - 381.0
-     - 131.6
+     - 52.9
+     - 85.4
+     - 221.6
+     - 270.8
+     - 216.2
+     - 19.1
+     - 379.7
+     - 131.9
    * - APB
-     - 2004.2
-     - 60.5
-     - 2135.6
-     - 126.3
-     - 2184.5
-     - 21.7
-     - 2252.6
-     - 56.2
+     - 1998.0
+     - 60.8
+     - 2141.0
+     - 127.6
+     - 2182.9
+     - 21.6
+     - 2254.3
+     - 56.7
    * - scan
-     - 249.7
-     - 64.6
-     - 225.9
-     - 125.5
-     - 386.8
+     - 254.4
+     - 60.0
+     - 230.8
+     - 127.9
+     - 391.6
      - 14.3
-     - 376.3
-     - 55.0
+     - 387.4
+     - 56.4
 
-These figures come from ``make check-views`` in record ``clean_7c59b05``,
-compared with that run's sign-off tables. Output setup and input setup at SS
-read up to 95 ps lower than in the candidate of record ``clean_0f76dc8``,
-and hold mostly higher: ``eco_vt``'s power recovery slows cells wherever the
-flow's own constraints leave 40 ps of setup at SS, port paths included, and
-leaves no endpoint that had more below 20 ps. Of the port slacks that sign-off's
-tables hold for a port of its own, 1,310 at SS and 1,310 at FF agree within
-5 ps. Inputs read a few ps better than in sign-off, which drove ``clk`` from a
-``BUFx2_ASAP7_75t_R`` that the views leave out. The 42 input figures at each
-corner whose worst path ends where another path is worse are not in
-sign-off's tables and were compared with the model only.
+These figures come from ``make check-views`` in record ``clean_0bc6178``,
+compared with that run's sign-off tables. ``eco_vt``'s power recovery slows
+cells wherever the flow's own constraints leave 40 ps of setup at SS, port
+paths included, and leaves no endpoint that had more below 20 ps, so port
+setup at SS stands well below the budgets' full margin. Of the port slacks
+that sign-off's tables hold for a port of its own, 1,309 at SS and 1,310 at FF
+agree within 5 ps. Inputs read a few ps better than in sign-off, which drove
+``clk`` from a ``BUFx2_ASAP7_75t_R`` that the views leave out. The 43 input
+figures at SS and 42 at FF whose worst path ends where another path is worse
+are not in sign-off's tables and were compared with the model only.
 
 The Liberty model is an estimate at the ports. ``write_timing_model`` leaves
 the 5% derates out of its arcs, and a top's derates then reach the
 clock-to-output arcs but not the setup and hold arcs. The model therefore
-stands up to 43.0 ps off the netlist at SS and 24.3 ps at FF, reading input
+stands up to 43.4 ps off the netlist at SS and 24.8 ps at FF, reading input
 setup and hold and output hold better and output setup a few ps worse. The
-read-back holds it to 10% of the clock's insertion delay (44.4 ps at SS,
-30.3 ps at FF). Cluster timing that depends on these margins should use the
+read-back holds it to 10% of the clock's insertion delay (44.2 ps at SS,
+30.2 ps at FF). Cluster timing that depends on these margins should use the
 netlist with its SPEF. The Liberty header also marks the SRAM estimate: the
 SRAMs have only a typical view, derated by 10%, so the block's internal paths
 through them are estimates, although no arc of the model passes through an
@@ -480,41 +502,46 @@ Known weaknesses
    * - Weakness
      - Figure and state
    * - Surviving mutant
-     - One mutant survives: bank 1's SRAM enable stuck on. Tracing every output
-       port over all twelve bench tests found no difference from the unchanged
-       RTL, so it looks equivalent, but sign-off's proof did not decide it
-       (19 of 20 control mutants caught).
+     - One control mutant survives: bank 1's SRAM enable stuck on, which
+       reads the stale lookup index while the bank is idle. Tracing every
+       output port over the bench tests of release 1.1 found no difference
+       from the unchanged RTL, so it looks equivalent, but sign-off's proof
+       did not decide it (19 of 20 control mutants caught).
    * - Timing margins
-     - Setup at SS is met by 1.095 ps and hold at FF by 6.201 ps (record
-       ``clean_7c59b05``). Hold inside the cluster's flat timing can come out
-       a few ps worse than the block alone.
+     - Setup at SS is met by 2.564 ps and hold at FF by 7.701 ps (record
+       ``clean_0bc6178``), estimates on the SRAM paths. Hold inside the
+       cluster's flat timing can come out a few ps worse than the block
+       alone.
    * - Hold buffers
-     - 3,989 hold buffers (3,767 after the clock tree, 120 at global route, 85
-       in the ECO and 17 in eco_hold, record ``clean_7c59b05``), against
+     - 3,870 hold buffers (3,620 after the clock tree, 142 at global route, 93
+       in the ECO and 15 in eco_hold, record ``clean_0bc6178``), against
        10,643 in release 1.0. The scan chains are stitched by clock branch,
        so most links join flops of one leaf; the largest class left serves
        functional D pins behind clock gates (record ``cts_branch_stitch``).
    * - Clock insertion delay
-     - The registers see ``clk`` 416.2 ps after the pin at SS on average
-       (282.1 ps at FF), against the release's own target of 400 ps. Cells
+     - The registers see ``clk`` 417.9 ps after the pin at SS on average
+       (283.7 ps at FF), against release 1.1's own target of 400 ps. Cells
        make four fifths of it, most in the trunk's six stages and in the
        builder's trees above and below the clock gates (records
        ``clock_breakdown_833f17e`` and ``cts_branch_stitch``).
    * - Equivalence
      - Sign-off proves the final netlist equal to the RTL at all but 33 of
-       42,445 compare points, which passed 64 random runs of 20,000 cycles
-       with no difference. All 33 are flops without reset that hold 0 once
-       loaded (spread bits in the coefficient buffer and the walker, and two
-       sign bits of setup's box bounds), so the proof cannot exclude another
-       value before the first load (record ``equiv_undecided_833f17e``).
+       42,691 compare points, which passed its random runs with no difference. They
+       are flops without reset that hold 0 once loaded (spread bits in the
+       coefficient buffer and the walker, and two sign bits of setup's box
+       bounds), so the proof cannot exclude another value before the first
+       load (record ``equiv_undecided_833f17e``).
    * - Synthesis stall
      - Yosys's ABC process stalls at the tile output's mapping when TERM is
        unset or ``dumb``; the Makefile sets ``TERM=xterm``. The cause inside the
        tools is not known.
    * - Bench time
-     - The bench check takes 46 to 80 s with its Verilator build, against
+     - The bench check takes 110 s in the sign-off run of record ``clean_0bc6178`` with its Verilator build, against
        40 s. The runs themselves take about 9 s together.
    * - Size
-     - 92,282 synthesized cells at four lanes against the plan's 50,000
-       placed cells (101,342 logic cells placed and routed), mostly setup and
+     - 93,494 synthesized cells at four lanes against the plan's 50,000
+       placed cells (101,740 logic cells placed and routed), mostly setup and
        the coefficient buffer. LANES stays 4, and no function was cut.
+   * - Scan enable
+     - ``scan_en`` is not timed by sign-off, and its tree is strung as chains
+       of buffers (section Scan).

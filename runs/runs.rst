@@ -436,3 +436,35 @@ and hold is at FF.
      - 0
      - 0
      - 14,268
+   * - clean_0bc6178 (first start, 4366b2e)
+     - global route, stopped in detailed route: scan_en timed in shift mode failed sign-off's early check (constrained, crossings), and the RTL still lacked the coefficient buffer's bits
+     - -38.3
+     - -3.26
+     - -5.4
+     - 0
+     - 
+     - 
+   * - clean_0bc6178 (second start, 322b31b)
+     - floorplan, stopped: test=depth failed on the walker's clamp codes, whose low bits the coefficient buffer sent as zeros
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clean_0bc6178 (third start, df9ffa7)
+     - placement, stopped: the floorplan sized from the netlist gave a die of 49,497 um2
+     - -7.6
+     - -0.08
+     - 11.8
+     - 
+     - 
+     - 
+   * - clean_0bc6178
+     - make signoff from a clean checkout, tile depth bounds, synchronizer stages and the scan enable tree: SIGNOFF PASS, 28 passed (3,870 hold buffers, mean clock arrival 417.9 ps, 65.72 mW, IR 1.640% on VDD)
+     - 2.564
+     - 0.0
+     - 7.7
+     - 0
+     - 0
+     - 14,390
